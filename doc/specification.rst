@@ -1,0 +1,430 @@
+CEANOTHUS-DET specification
+===========================
+
+1 Design
+--------
+
+CEANOTHUS-DET is the two-track iterative detector of a TDMR read channel. Two
+readers see a pair of adjacent tracks. Reader A is centred on the detected
+track, and reader B is the adjacent reader, whose timing and gain drift
+against the data. Eight identical engines run a four-state joint trellis over
+both tracks and give a 6-bit LLR for each bit of each track to the LDPC
+decoder. Every survivor of the trellis keeps its own fractional offset and
+gain for reader B, interpolates that reader's samples with them before the
+branch metrics are formed, and updates both from its own decisions.
+
+The top level (``ceanothus_det``) takes sample pairs from the west, buffers
+them in sixteen register-file macros, schedules them onto the engines in
+segment sets, collects the LLRs and sends them east. It also holds the APB
+registers, the reset sequence and the clock dividers, and it passes the
+formatter's 256-bit write bus from north to south through exactly two
+register stages. The engine (``det_engine``) is hardened once in ASAP7 and
+placed eight times.
+
+The design is timed at SS, 0.63 V, 100 C with 5% OCV, and at FF for hold.
+The channel clock ``clk_ch`` runs at 900 MHz.
+
+2 Levels and sizes
+------------------
+
+The two levels are listed below. Cell counts are the plan's. The measured
+counts stand in the run records.
+
+=========  ================  =====================  ==============  ================
+Level      Module            Instances              Planned cells   Routing layers
+=========  ================  =====================  ==============  ================
+engine     ``det_engine``    ``u_engine_0`` to 7    26,000          M1 to M6
+top        ``ceanothus_det`` 1                      15,000          M1 to M7
+=========  ================  =====================  ==============  ================
+
+The engine has two parameters. ``TAPS`` (default 4, accepted 3 to 5) is the
+interpolator length and the sizing parameter. ``DEPTH`` (default 16) is the
+register-exchange depth of the soft-output unit. Both are default values of
+the engine and are never overridden at an instance.
+
+3 Data formats
+--------------
+
+3.1 Sample pair
+^^^^^^^^^^^^^^^
+
+A sample pair is 20 bits wide. Samples are two's complement, and a prior is a
+two's complement LLR from the decoder in which a positive value favours a 1.
+
+=========  =============  =====================================
+Bits       Field          Range
+=========  =============  =====================================
+5:0        ``sample_a``   -32 to 31
+11:6       ``sample_b``   -32 to 31
+15:12      ``prior_a``    -8 to 7
+19:16      ``prior_b``    -8 to 7
+=========  =============  =====================================
+
+In every wider word the older pair takes the lower bits. An ingest beat holds
+16 pairs in 8 lanes of 40 bits, and lane ``e`` (bits ``40e+39`` to ``40e``)
+belongs to engine ``e``. A buffer word holds three pairs in bits 59 to 0, and
+bits 63 to 60 are zero.
+
+3.2 LLR pair
+^^^^^^^^^^^^
+
+An LLR pair is 12 bits wide, ``llr_a`` in bits 5 to 0 and ``llr_b`` in bits 11
+to 6, each a two's complement value from -31 to 31. A positive LLR stands for
+a 1. An engine's LLR beat holds four pairs in 48 bits, and the east beat holds
+eight lanes of 48 bits, lane ``e`` in bits ``48e+47`` to ``48e``.
+
+4 Detection
+-----------
+
+This section defines the detector exactly. The reference model and the RTL
+compute the same integers, and the testbench compares the LLRs bit for bit.
+``floor`` is rounding toward minus infinity, which is an arithmetic right shift
+in the RTL. ``clamp(v, lo, hi)`` saturates. ``x(bit)`` is ``2*bit-1``.
+
+4.1 Trellis
+^^^^^^^^^^^
+
+The state after step ``k`` is ``s = 2*a_k + b_k``, where ``a_k`` is the bit of
+track A and ``b_k`` the bit of track B at step ``k``. Every state can follow
+every state, so there are 16 branches and each state has four candidates. A
+branch from state ``q`` to state ``s`` carries the bits ``(a_{k-1}, b_{k-1})``
+of ``q`` and ``(a_k, b_k)`` of ``s``.
+
+The channel targets come from the configuration as eight signed 6-bit values.
+The noiseless samples of the branch are::
+
+    ya(q,s) = ha0*x(a_k) + ha1*x(a_{k-1}) + ga0*x(b_k) + ga1*x(b_{k-1})
+    yb(q,s) = hb0*x(b_k) + hb1*x(b_{k-1}) + gb0*x(a_k) + gb1*x(a_{k-1})
+
+4.2 Interpolation of reader B
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each survivor holds an offset ``tau`` (unsigned, 8 bits, in 1/256 of a
+sample) and a gain ``gain`` (unsigned, 8 bits, in 1/64). The phase
+``ph = floor(tau/16)`` selects one row of a coefficient table. The taps sit at
+sample offsets ``o_j = j - floor((TAPS-1)/2)`` for ``j = 0 .. TAPS-1``, so four
+taps use the samples ``k-1`` to ``k+2``. Each coefficient is the Lagrange
+weight of its tap at ``mu = ph/16``, scaled by 64 and rounded half away from
+zero::
+
+    C[ph][j] = round(64 * prod_{m != j} (mu - o_m) / (o_j - o_m))
+
+The interpolated and scaled sample of a survivor at step ``k`` is::
+
+    i = clamp(floor(sum_j C[ph][j] * yB[k + o_j] / 64), -128, 127)
+    z = clamp(floor(gain * i / 64), -64, 63)
+
+``yB[n]`` is the reader B sample of pair ``n`` of the part, and zero for
+``n < 0`` and for ``n`` beyond the part's last pair. The table is generated for
+3, 4 and 5 taps by the reference model's generator and committed as an RTL
+package, which says so in its banner.
+
+4.3 Branch metrics
+^^^^^^^^^^^^^^^^^^
+
+The metric of branch ``q`` to ``s`` at step ``k`` is the sum of three terms::
+
+    bma(q,s) = floor((yA[k] - ya(q,s))^2 / 16) + floor(yb(q,s)^2 / 16) + prior cost
+    bmb(q,s) = floor(z_q^2 / 16)
+             - x(b_k)*floor(z_q*hb0/8) - x(b_{k-1})*floor(z_q*hb1/8)
+             - x(a_k)*floor(z_q*gb0/8) - x(a_{k-1})*floor(z_q*gb1/8)
+
+``z_q`` is the interpolated sample of the survivor in ``q``. The prior cost is
+``4*(ca + cb)``, where ``ca`` is ``max(0, -prior_a)`` for ``a_k = 1`` and
+``max(0, prior_a)`` for ``a_k = 0``, and ``cb`` alike for track B. The second
+form of ``bmb`` is the square ``(z - yb)^2/16`` expanded, so that the ACS cycle
+forms it from the survivor's carried square and products by additions alone
+(section 5.3).
+
+4.4 Add-compare-select
+^^^^^^^^^^^^^^^^^^^^^^
+
+Path metrics are 16-bit unsigned values taken modulo 2^16. A candidate is
+``c(q,s) = m_q + bma(q,s) + bmb(q,s)`` modulo 2^16. Candidate ``u`` is smaller
+than ``v`` when ``(u - v) mod 2^16`` is 2^15 or more. The winner ``w(s)`` is
+the smallest candidate, and among equal candidates the lowest ``q``. The new
+metric of ``s`` is ``c(w,s)``. No other normalization is needed, because the
+spread of the four metrics stays far below 2^15.
+
+4.5 Offset and gain update
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The selected branch ``w`` to ``s`` gives the error ``e = z_w - yb(w,s)`` and
+the updates::
+
+    dtau  = -step_offset * sign(e) * (b_k - b_{k-1})
+    dgain = -step_gain   * sign(e) * sign(yb(w,s))
+    tau   = clamp(tau + dtau, 0, 255)
+    gain  = clamp(gain + dgain, 0, 255)
+
+``sign`` is -1, 0 or 1. The update of step ``k`` becomes part of the survivor
+that ``s`` holds after step ``k``. The values used to form ``z`` at step ``k``
+contain exactly the updates of the survivor's own path at steps ``k-5`` and
+earlier, applied in order. Steps 0 to 4 of a part use the initial values.
+Section 5.4 gives the proof that the pipeline meets this bound.
+
+4.6 Soft output
+^^^^^^^^^^^^^^^
+
+Each state holds, for each track, a history of ``DEPTH`` hard bits and
+``DEPTH`` reliabilities of 5 bits. Position 0 is the newest. At step ``k``, for
+state ``s`` with winner ``w``, each other candidate ``q`` has the difference
+``d_q = min(31, floor(((c(q,s) - c(w,s)) mod 2^16) / 4))``. The new history of
+``s`` for track A is::
+
+    bit[0] = a_k, rel[0] = 31
+    bit[j] = bitA_w[j-1]
+    rel[j] = min(relA_w[j-1], min over q != w with bitA_q[j-1] != bitA_w[j-1] of d_q)
+
+for ``j = 1 .. DEPTH-1``, and alike for track B. After step ``k+DEPTH-1`` the
+state with the smallest metric (ties to the lowest index) holds step ``k`` at
+position ``DEPTH-1``. Its bits and reliabilities give
+``llr = rel`` for a 1 and ``llr = -rel`` for a 0.
+
+4.7 Parts, warm-up and tail
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A sector is split into eight parts, one for each engine, and each part is
+processed as one trellis of ``N`` pairs. At step 0 every state has metric 0,
+bits 0, reliabilities 31, and the configured initial offset and gain. The first
+``W = 12*warmup`` pairs of the part give no LLR. After the part's last pair the
+engine runs ``DEPTH-1`` tail steps in which every branch metric is zero, so
+that the last pairs reach position ``DEPTH-1``. A part therefore gives
+``N - W`` LLR pairs, in step order. ``N`` and ``W`` are multiples of 12, so the
+LLR pairs fill whole beats.
+
+5 Engine
+--------
+
+5.1 Pipeline
+^^^^^^^^^^^^
+
+The engine's pipeline is listed below, in data order. A step is one clock of
+the gated ``clk_ch`` in which the pipeline advances. The pipeline advances
+when a pair is issued from the sample input, and during the tail. In a cycle
+without a pair every stage holds, so a gap in the sample stream changes no
+result. The latencies below are in steps.
+
+=======================  ============  ========  ==========================================================
+Unit                     Clock         Latency   Function
+=======================  ============  ========  ==========================================================
+``engine_clocks``        ``clk_ch``    n/a       dividers, test muxes, clock gates, reset and enable registers
+``sample_input``         ``clk_d2``    n/a       registers a two-pair beat and issues one pair per ``clk_ch``
+sample window            ``clk_ch``    5         reader B window and reader A delay; pair ``k`` reaches ACS 5 steps after issue
+``branch_metric``        ``clk_ch``    3         ``bma`` for the 16 branches, registered before ACS
+``interpolator`` (4)     ``clk_ch``    3         taps and sum (1), gain (1), square and products (1)
+``acs``                  ``clk_ch``    1         select, ``bmb`` by additions, compare, new metrics
+``survivor_update``      ``clk_ch``    1         offset and gain of each survivor from its selected branch
+``sova``                 ``clk_ch``    DEPTH+1   register exchange one step behind ACS
+``llr_output``           ``clk_ch``    2         best state, LLR pair, four pairs to a ``clk_d4`` beat
+``engine_control``       ``clk_d4``    n/a       part start and end, warm-up, tail, configuration and status
+=======================  ============  ========  ==========================================================
+
+From the issue of pair ``k`` to its LLR pair in the output packer the latency
+is ``DEPTH + 8`` steps, 24 at the default depth.
+
+5.2 Survivor registers
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every register of the interpolate-update loop is held once for each state and
+travels with its survivor. At the end of each ACS step, state ``s`` loads the
+next stage of the survivor that it selected. Stage values that do not depend on
+the survivor, such as the reader B window and ``bma``, are held once.
+
+5.3 ACS cycle
+^^^^^^^^^^^^^
+
+The one-cycle recursion holds, for each state, the metric and the carried
+square and products of its survivor. In one ``clk_ch`` cycle it forms the
+reader B part of the 16 branch metrics from these by additions and sign
+changes, adds the registered reader A part, compares four candidates per state,
+selects, and loads the selected survivor's values into the state's registers.
+The square of ``z`` and its four products with the reader B targets are formed
+one step earlier, in the survivor's own stage, so no multiplier lies in the
+loop.
+
+5.4 Loop latency
+^^^^^^^^^^^^^^^^
+
+The decision of step ``k`` is registered at the end of ACS step ``k``. In step
+``k+1`` the survivor update adds it to ``tau`` and ``gain``. In step ``k+2`` the
+interpolator forms ``i`` for step ``k+5`` from these values and the window, and
+carries ``gain`` with it. In step ``k+3`` it forms ``z``, and in step ``k+4``
+the square and products. ACS step ``k+5`` uses them. Each register on this
+path moves with its survivor, so the values used at step ``k+5`` belong to a
+path that contains the decision of step ``k``. The offset and gain used at step
+``k`` therefore reflect every decision of step ``k-5`` and earlier, and no later
+one, which is the bound of section 4.5.
+
+6 Clocking
+----------
+
+6.1 Clocks
+^^^^^^^^^^
+
+The clocks are listed below. SDC names equal these names at both levels.
+
+==========  ===================  ========  ============  ==========================================
+Clock       Source               Period    Uncertainty   Relation
+==========  ===================  ========  ============  ==========================================
+``clk_ch``  port, south edge     1111 ps   34 ps         master
+``clk_d2``  divider              2222 ps   67 ps         generated from ``clk_ch``, rising edges aligned
+``clk_d4``  divider              4444 ps   134 ps        generated from ``clk_ch``, rising edges aligned
+``clk_wr``  port, north edge     1666 ps   50 ps         asynchronous, write bus only
+``pclk``    port, north edge     10000 ps  300 ps        asynchronous, APB
+==========  ===================  ========  ============  ==========================================
+
+Setup uncertainty is 3% of the period, and hold uncertainty is 8 ps on every
+clock. Paths among ``clk_ch``, ``clk_d2`` and ``clk_d4`` are timed as
+single-cycle paths at the faster clock. No multicycle path is used.
+
+6.2 Dividers
+^^^^^^^^^^^^
+
+Each divider has two flip-flops on ``clk_ch``. ``div2`` toggles on every edge,
+and ``div4`` toggles on the edges at which ``div2`` is 0, so both divided clocks
+rise on the same ``clk_ch`` edge. ``divider_hold`` forces both to 0. The top
+and each engine hold one divider. In the shift mode a clock mux selects
+``clk_ch`` in place of each divided clock.
+
+6.3 Clock gates
+^^^^^^^^^^^^^^^
+
+Each engine gates its ``clk_ch``, ``clk_d2`` and ``clk_d4`` branches with one
+clock gate each. The enable register sits on the free ``clk_ch`` and changes
+only in the ``clk_ch`` cycle that begins with a common rising edge of ``clk_d2``
+and ``clk_d4``. A change made after edge ``n`` reaches the gated ``clk_ch`` at
+edge ``n+1``, ``clk_d2`` at ``n+2`` and ``clk_d4`` at ``n+4``. The three branches
+therefore stop after the same edge and restart as if no time had passed. The
+gated ``clk_ch`` branch keeps its own copy of the divider phase, which pauses
+with the gates. The gates are open while ``ch_reset`` is asserted, and their
+test enable is ``test_mode``.
+
+6.4 Clock tree budget
+^^^^^^^^^^^^^^^^^^^^^
+
+The insertion delay is counted from the top's ``clk_ch`` port. The split is
+listed below. Targets hold at SS with OCV.
+
+==========================================================  =====================
+Segment                                                     Budget
+==========================================================  =====================
+``clk_ch`` port to each engine's ``clk_ch`` pin             280 ps, within 20 ps
+engine pin to engine ``clk_ch`` flops                       295 ps (575 ps total)
+engine pin to engine ``clk_d2`` and ``clk_d4`` flops        414 ps (694 ps total)
+``clk_ch`` against divided flops that exchange data          60 ps in an engine
+skew within one clock in an engine                          80 ps
+skew within one clock across the hierarchy                  100 ps
+macro clock pins against the top flops that drive them      60 ps to 100 ps early
+==========================================================  =====================
+
+The totals leave 20 ps of the 595 ps and 714 ps targets for the top's own
+variation. The 60 ps of the ``clk_ch`` to divided-clock skew in an engine
+leave 40 ps of the 100 ps target for the top.
+
+7 Reset
+-------
+
+7.1 Channel reset
+^^^^^^^^^^^^^^^^^
+
+``rst_n`` is asynchronous and resets the ``clk_ch``, ``clk_d2`` and ``clk_d4``
+domains through a two-flop synchronizer on ``clk_ch``. Every reset inside the
+design is synchronous. Once the synchronized reset is seen, the top runs the
+sequence below to its end, even if ``rst_n`` rises earlier.
+
+=========  =====================  ==============  ===========================================
+Phase      ``clk_ch`` cycles      Dividers        Action
+=========  =====================  ==============  ===========================================
+clear      8                      running         ``ch_reset`` asserted, ports cleared
+hold       4, and while low       held at 0       ``divider_hold`` asserted
+start      8                      running         ``ch_reset`` still asserted
+release    n/a                    running         ``ch_reset`` released on a common edge
+=========  =====================  ==============  ===========================================
+
+In the clear phase the divided clocks still run, so ``ingest_ready`` and
+``llr_valid`` fall before the dividers stop. ``divider_hold`` and ``ch_reset``
+reach the top's divider and each engine through pipelines of equal depth, so
+all nine dividers start on the same ``clk_ch`` edge. The start phase gives every
+divided register two ``clk_d4`` edges in reset. The minimum length of ``rst_n``
+is 4 ``clk_ch`` cycles.
+
+A channel reset alone clears ingest, the buffer banks, the scheduler, the
+engines, the LLR collection and the ``clk_d4`` half of the configuration
+handshake, and discards every pair and LLR in flight. The APB registers keep
+their values, and the configuration is sent to the ``clk_d4`` side again.
+``ingest_ready`` stays low until that transfer is complete.
+
+7.2 APB reset
+^^^^^^^^^^^^^
+
+``presetn`` is asynchronous and resets the ``pclk`` domain through its own
+two-flop synchronizer. Its minimum length is 4 ``pclk`` cycles. An APB reset
+alone returns the registers to their reset values and the handshake to idle,
+and then sends the reset values to the ``clk_d4`` side. A sector in progress
+keeps the configuration it started with. ``pready`` is low while the ``pclk``
+domain is in reset, so no access completes.
+
+7.3 Shift and return
+^^^^^^^^^^^^^^^^^^^^
+
+After any scan shift the dividers and every register hold scan data, so a
+channel reset and an APB reset are needed before functional operation.
+
+8 Sectors, sets and throughput
+------------------------------
+
+A sector arrives at the west port as a sequence of beats between
+``ingest_start`` and ``ingest_end``. Each beat gives two pairs to each engine.
+The sector is sent in sets, and each set gives every engine the same number of
+pairs, ``SET_LENGTH`` (a multiple of 12 from 12 to 384). A sector's last set
+may be shorter. If a sector ends with a set that is not a multiple of 12 pairs,
+ingest pads it with zero pairs to the next multiple of 12 and sets the
+``length_error`` status bit. An engine carries its trellis and survivors from
+one set of its part to the next.
+
+The configuration of a sector is taken when its ``ingest_start`` beat is
+accepted and travels with the sector. The engines, readers and LLR collection
+use it when the sector reaches them. A sector starts in the engines only after
+the previous sector's last LLR beat has left every engine.
+
+The bar is four passes per sector at 1.6 Gb/s per track, 6.4 G pairs per
+second, which is 14.222 LLR pairs per ``clk_d2`` cycle at the east port,
+rounded up to 14.23. In steady state the array takes 16 pairs per ``clk_d2``
+cycle. The workload run of the testbench measures the figure from the first to
+the last LLR beat.
+
+9 Floorplan
+-----------
+
+9.1 Engine
+^^^^^^^^^^
+
+The engine is square. Its side follows from the synthesized cell area at 58%
+starting utilization. For the planned 26,000 cells at about 0.13 um2 each the
+side is about 77 um. All pins lie on the edge that faces the spine, with
+``clk_ch`` at its middle. Signals route on M1 to M6, and the supply reaches the
+engine's M6 straps, which are its power pins.
+
+9.2 Top
+^^^^^^^
+
+The engines stand in two rows of four around a spine that runs east to west.
+North engines are placed in R0 and south engines mirrored, so that every pin
+edge faces the spine. Channels between engines in a row are at most 12 um
+wide. In each engine column the spine holds that column's four macros side by
+side, in R0 and MY so that each macro's pin edge faces a logic channel, and the
+top logic for those two engines. ``ingest`` sits at the spine's west end and
+``llr_collect`` at its east end. For an outline of about 1.6 to 1 the spine is
+about 55 um tall and the die about 360 um by 225 um. The write bus runs on M7
+over both engine rows, with its first stage along the north side of the spine
+and its second along the south side, each in a fenced region.
+
+9.3 Power
+^^^^^^^^^
+
+The top's grid runs on M7 to M9 over the engines and joins their M6 straps. It
+is fed at bump sites on M9, 50 um apart for each rail. Static IR drop is shared
+as 2% for the top and 1% for the engine, 3% per rail in all. Each SRAM macro
+counts 3 mW. SLVT cells are at most 28% of cells at each level. Hold buffers
+are held under 10% of cell area at each level.
