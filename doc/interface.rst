@@ -1,11 +1,14 @@
 CEANOTHUS-DET interface
 =======================
 
-1 Overview
-----------
+1 Design
+--------
 
-This document gives what is seen at the ports and registers of
-``ceanothus_det`` and of its engine ``det_engine``, cycle by cycle. Data
+``ceanothus_det`` takes sample pairs at its west port, detects them in eight
+engines (``det_engine``) and sends LLR pairs at its east port. Its APB port is
+on the north edge, and the formatter's write bus passes through from north to
+south. What is seen at the ports and registers of both levels is given here,
+cycle by cycle. Data
 formats and the detection itself are in the specification, sections 3 and 4.
 Edge numbers count rising edges of ``clk_ch``. Because ``clk_d2`` and
 ``clk_d4`` are divided on-block with rising edges aligned, every ``clk_d4``
@@ -62,8 +65,8 @@ Ports                             Budget                                        
 ``llr_ready``                     valid 1780 ps after the launching ``clk_d4`` edge   requirement
 ``write_bus_*``                   830 ps input and output delay on ``clk_wr``         requirement
 APB                               4500 ps input and output delay on ``pclk``          requirement
-``phase_west``, ``phase_east``    due 555 ps before the capturing ``clk_ch`` edge     specification
-``scan_*``, ``scan_en``           3000 ps input and output delay at 100 MHz           specification
+``phase_west``, ``phase_east``    due 555 ps before the capturing ``clk_ch`` edge     half a period
+``scan_*``, ``scan_en``           3000 ps input and output delay at 100 MHz           30% of the test clock
 ================================  ==================================================  =================
 
 3 Transfers
@@ -79,11 +82,12 @@ A beat moves at a rising edge of ``clk_d2`` at which ``ingest_valid`` and
 that arrives inside a sector begins a new sector, and the previous sector ends
 with its last moved beat, padded as in the specification, section 8.
 
-``ingest_ready`` is 1 when the configuration has been transferred, a buffer
-bank is free for writing, fewer than two sectors are waiting in the top, and no
-reset is in progress. It falls within one ``clk_d2`` edge of the start of a
-channel reset and stays low until the reset sequence and the configuration
-transfer that follows it are complete.
+``ingest_ready`` is 1 when no reset is in progress, the configuration
+transfer that follows a reset has completed, a buffer bank is free for writing
+and fewer than two sectors wait in the top. It is 0 from the first ``clk_d2``
+edge that comes 8 ``clk_ch`` cycles or more after ``rst_n`` falls, and stays 0
+until the reset sequence and the configuration transfer that follows it are
+complete. A beat that moves outside a sector is discarded.
 
 3.2 East port
 ^^^^^^^^^^^^^
@@ -92,17 +96,20 @@ A beat moves at a rising edge of ``clk_d4`` at which ``llr_valid`` and
 ``llr_ready`` are both 1. ``llr_valid`` stays high and the beat stays unchanged
 until it moves. The LLR pairs of a sector leave in step order, four pairs of
 each engine in each beat. A disabled engine's lane is zero. ``llr_start`` marks
-a sector's first beat and ``llr_end`` its last. ``llr_valid`` falls within one
-``clk_d4`` edge of the start of a channel reset.
+a sector's first beat and ``llr_end`` its last. ``llr_valid`` is 0 from the
+first ``clk_d4`` edge that comes 8 ``clk_ch`` cycles or more after ``rst_n``
+falls. A channel reset ends a sector in progress at the east port without
+``llr_end``, and the next beat sent carries ``llr_start``.
 
 3.3 Phase outputs
 ^^^^^^^^^^^^^^^^^
 
 ``phase_west`` and ``phase_east`` are registered on ``clk_ch``. Each is 1 for
 exactly one ``clk_ch`` cycle in four, the cycle that ends with a common rising
-edge of ``clk_d2`` and ``clk_d4``. A neighbour launches ingest beats and
-captures LLR beats on the edge that ends such a cycle, or on every second
-``clk_ch`` edge after it for ``clk_d2``.
+edge of ``clk_d2`` and ``clk_d4``. A neighbour's ``clk_d4`` rises on the
+``clk_ch`` edge that ends such a cycle, and its ``clk_d2`` rises on that edge and
+on the second ``clk_ch`` edge after it. Both outputs are 0 while the dividers
+are held and in the shift mode.
 
 3.4 Write bus
 ^^^^^^^^^^^^^
@@ -192,10 +199,10 @@ are in flight during the round trip.
 
 ``status_busy`` rises at the first ``clk_d4`` edge after the engine takes a beat
 with ``sample_start``, and falls at the ``clk_d4`` edge that launches the part's
-last LLR beat (with ``llr_end``). The top sends the next part's first beat only
-after it has seen ``status_busy`` fall. The tail and the pipeline take
-``DEPTH + 8`` steps after the last pair, so ``status_busy`` is always seen high
-before it falls.
+last LLR beat (with ``llr_end``), or at the end of the tail for a part that
+gives no LLR. The top sends the next part's first beat only after it has seen
+``status_busy`` fall. The tail lasts many ``clk_d4`` periods, so ``status_busy``
+is always seen high before it falls.
 
 6 Registers
 -----------
@@ -219,27 +226,36 @@ Address    Name              Access  Reset           Fields
 0x024      ``SECTORS``       RO      0               15:0 sectors sent east, modulo 2^16
 0x028      ``CLEAR``         WO      n/a             0 clears the length error
 0x040      ``TRACK0``        RO      0               7:0 offset, 15:8 gain of engine 0
-0x044+     ``TRACK1`` to 7   RO      0               as ``TRACK0``, 4 bytes apart
+0x044      ``TRACK1``        RO      0               as ``TRACK0`` for engines 1 to 7, at 0x044 to 0x05C
 =========  ================  ======  ==============  ===============================================================
 
 A write to ``SET_LENGTH`` with a value that is not a multiple of 12 from 12 to
 384 gives ``pslverr`` and keeps the old value. Every other RW field takes any
-value. Reads of ``CLEAR`` return 0.
+value. Bits that are not listed read as 0, and writes to them are ignored.
+Writing 1 to bit 0 of ``CLEAR`` clears the length error, and reads of
+``CLEAR`` return 0. ``STATUS.busy`` is 1 while any sector is in the top.
+``SECTORS`` counts at the edge at which a beat with ``llr_end`` moves. A
+``TRACK`` register shows the engine's ``status_offset`` and ``status_gain``.
+The RW registers are cleared by ``presetn`` only. ``STATUS``, ``SECTORS`` and
+the ``TRACK`` registers are cleared by either reset.
 
 7 Requests that meet
 --------------------
 
 The outcomes where two requests meet on one resource are listed below.
 
-==================================================  =============================================================
-Case                                                Outcome
-==================================================  =============================================================
-bank write and bank read                            a bank is read only once full, and written only after its last word was read, so they never meet on one bank
-``llr_ready`` low with a beat in flight              the beat stays in the skid buffer; ``run`` falls, and every beat already launched is kept and sent in order
-configuration write during a sector                 the sector keeps the configuration taken at its ``ingest_start``; the next sector uses the new one
-two writes before a transfer ends                   the transfer in flight completes, and one more transfer carries the latest values
-``presetn`` during a sector                         the registers return to reset values, which the next sector uses
-``rst_n`` during a sector                           the sector is discarded; the registers keep their values and are sent again
-``ingest_start`` while two sectors wait             ``ingest_ready`` is low, so it cannot meet
-APB read and status update in the same cycle        the read returns the status held before the update
-==================================================  =============================================================
+=============================================  ==========================================================================
+Case                                           Outcome
+=============================================  ==========================================================================
+bank write and bank read                       A bank is read only once full and written only after its last word was read, so they never meet.
+``llr_ready`` low with a beat in flight         The beat stays in the skid buffer. ``run`` falls, and every beat already launched is sent in order.
+configuration write during a sector            The sector keeps the configuration taken at its ``ingest_start``. The next sector uses the new one.
+write and ``ingest_start`` on one edge           The sector takes the configuration held on the ``clk_d4`` side at that edge.
+two writes before a transfer ends              The transfer in flight completes, and one more transfer carries the latest values.
+``presetn`` during a sector                    The registers return to reset values, which the next sector uses.
+``rst_n`` during a sector                      The sector is discarded. The registers keep their values and are sent again.
+``rst_n`` together with ``presetn``            Each has its own outcome, and the reset values are sent after both end.
+``CLEAR`` write and a new length error         The new error is kept.
+``ingest_start`` while two sectors wait         ``ingest_ready`` is low, so they cannot meet.
+APB read and status update on one edge         The read returns the status held before the update.
+=============================================  ==========================================================================

@@ -27,15 +27,15 @@ The channel clock ``clk_ch`` runs at 900 MHz.
 2 Levels and sizes
 ------------------
 
-The two levels are listed below. Cell counts are the plan's. The measured
-counts stand in the run records.
+The two levels are listed below. Cell counts are planned figures. The measured
+counts are in the run records.
 
-=========  ================  =====================  ==============  ================
-Level      Module            Instances              Planned cells   Routing layers
-=========  ================  =====================  ==============  ================
-engine     ``det_engine``    ``u_engine_0`` to 7    26,000          M1 to M6
-top        ``ceanothus_det`` 1                      15,000          M1 to M7
-=========  ================  =====================  ==============  ================
+=========  =================  ====================================  ==============  ================
+Level      Module             Instances                             Planned cells   Routing layers
+=========  =================  ====================================  ==============  ================
+engine     ``det_engine``     ``u_engine_0`` to ``u_engine_7``      26,000          M1 to M6
+top        ``ceanothus_det``  1                                     15,000          M1 to M7
+=========  =================  ====================================  ==============  ================
 
 The engine has two parameters. ``TAPS`` (default 4, accepted 3 to 5) is the
 interpolator length and the sizing parameter. ``DEPTH`` (default 16) is the
@@ -50,6 +50,7 @@ the engine and are never overridden at an instance.
 
 A sample pair is 20 bits wide. Samples are two's complement, and a prior is a
 two's complement LLR from the decoder in which a positive value favours a 1.
+The fields of a pair are listed below.
 
 =========  =============  =====================================
 Bits       Field          Range
@@ -132,7 +133,8 @@ The metric of branch ``q`` to ``s`` at step ``k`` is the sum of three terms::
 ``z_q`` is the interpolated sample of the survivor in ``q``. The prior cost is
 ``4*(ca + cb)``, where ``ca`` is ``max(0, -prior_a)`` for ``a_k = 1`` and
 ``max(0, prior_a)`` for ``a_k = 0``, and ``cb`` alike for track B. The second
-form of ``bmb`` is the square ``(z - yb)^2/16`` expanded, so that the ACS cycle
+form of ``bmb``, together with the ``yb`` square in ``bma``, is the expansion of
+``(z - yb)^2/16`` with each product floored on its own. The ACS cycle therefore
 forms it from the survivor's carried square and products by additions alone
 (section 5.3).
 
@@ -191,7 +193,8 @@ bits 0, reliabilities 31, and the configured initial offset and gain. The first
 engine runs ``DEPTH-1`` tail steps in which every branch metric is zero, so
 that the last pairs reach position ``DEPTH-1``. A part therefore gives
 ``N - W`` LLR pairs, in step order. ``N`` and ``W`` are multiples of 12, so the
-LLR pairs fill whole beats.
+LLR pairs fill whole beats. A part that is not longer than its warm-up gives no
+LLR pair.
 
 5 Engine
 --------
@@ -199,18 +202,21 @@ LLR pairs fill whole beats.
 5.1 Pipeline
 ^^^^^^^^^^^^
 
-The engine's pipeline is listed below, in data order. A step is one clock of
-the gated ``clk_ch`` in which the pipeline advances. The pipeline advances
-when a pair is issued from the sample input, and during the tail. In a cycle
-without a pair every stage holds, so a gap in the sample stream changes no
-result. The latencies below are in steps.
+A step is one clock of the gated ``clk_ch`` in which the pipeline advances.
+The pipeline advances when a pair is issued from the sample input, and during
+the tail. In a cycle without a pair every stage holds, so a gap in the sample
+stream changes no result. After a part's last pair the sample input issues
+tail steps until the part's last LLR beat has left. Every ACS step after the
+last pair has zero branch metrics, and only the first ``DEPTH-1`` of them
+affect an LLR. The engine's pipeline is listed below, in data order, with
+latencies in steps.
 
 =======================  ============  ========  ==========================================================
 Unit                     Clock         Latency   Function
 =======================  ============  ========  ==========================================================
 ``engine_clocks``        ``clk_ch``    n/a       dividers, test muxes, clock gates, reset and enable registers
 ``sample_input``         ``clk_d2``    n/a       registers a two-pair beat and issues one pair per ``clk_ch``
-sample window            ``clk_ch``    5         reader B window and reader A delay; pair ``k`` reaches ACS 5 steps after issue
+sample window            ``clk_ch``    5         reader B window and reader A delay, from issue to ACS
 ``branch_metric``        ``clk_ch``    3         ``bma`` for the 16 branches, registered before ACS
 ``interpolator`` (4)     ``clk_ch``    3         taps and sum (1), gain (1), square and products (1)
 ``acs``                  ``clk_ch``    1         select, ``bmb`` by additions, compare, new metrics
@@ -220,8 +226,10 @@ sample window            ``clk_ch``    5         reader B window and reader A de
 ``engine_control``       ``clk_d4``    n/a       part start and end, warm-up, tail, configuration and status
 =======================  ============  ========  ==========================================================
 
-From the issue of pair ``k`` to its LLR pair in the output packer the latency
-is ``DEPTH + 8`` steps, 24 at the default depth.
+The register exchange runs one step behind ACS, and the output stage reads
+the history of the step before it. The latency from the issue of pair ``k`` to
+its LLR pair in the output packer, and the number of tail steps, are given in
+the run records of the engine RTL.
 
 5.2 Survivor registers
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -274,8 +282,9 @@ Clock       Source               Period    Uncertainty   Relation
 ``pclk``    port, north edge     10000 ps  300 ps        asynchronous, APB
 ==========  ===================  ========  ============  ==========================================
 
-Setup uncertainty is 3% of the period, and hold uncertainty is 8 ps on every
-clock. Paths among ``clk_ch``, ``clk_d2`` and ``clk_d4`` are timed as
+The setup uncertainty in the table is 3% of the period, rounded, and the
+constraints use the exact figure. Hold uncertainty is 8 ps on every clock.
+Paths among ``clk_ch``, ``clk_d2`` and ``clk_d4`` are timed as
 single-cycle paths at the faster clock. No multicycle path is used.
 
 6.2 Dividers
@@ -295,7 +304,7 @@ clock gate each. The enable register sits on the free ``clk_ch`` and changes
 only in the ``clk_ch`` cycle that begins with a common rising edge of ``clk_d2``
 and ``clk_d4``. A change made after edge ``n`` reaches the gated ``clk_ch`` at
 edge ``n+1``, ``clk_d2`` at ``n+2`` and ``clk_d4`` at ``n+4``. The three branches
-therefore stop after the same edge and restart as if no time had passed. The
+therefore stop after the same edge and restart in the same phase relation. The
 gated ``clk_ch`` branch keeps its own copy of the divider phase, which pauses
 with the gates. The gates are open while ``ch_reset`` is asserted, and their
 test enable is ``test_mode``.
@@ -318,8 +327,12 @@ skew within one clock across the hierarchy                  100 ps
 macro clock pins against the top flops that drive them      60 ps to 100 ps early
 ==========================================================  =====================
 
-The totals leave 20 ps of the 595 ps and 714 ps targets for the top's own
-variation. The 60 ps of the ``clk_ch`` to divided-clock skew in an engine
+Skew is measured over register pairs that exchange data, and divider
+flip-flops and clock gates count as part of the tree. A reset or enable reaches
+each clock branch through a register on that branch, so only those few paths
+cross from the free root to the leaves. Across the engine boundary the skew
+window is one-sided, in the direction that eases hold. The totals leave 20 ps
+of the 595 ps and 714 ps targets for the top's own variation. The 60 ps of the ``clk_ch`` to divided-clock skew in an engine
 leave 40 ps of the 100 ps target for the top.
 
 7 Reset
@@ -337,7 +350,7 @@ sequence below to its end, even if ``rst_n`` rises earlier.
 Phase      ``clk_ch`` cycles      Dividers        Action
 =========  =====================  ==============  ===========================================
 clear      8                      running         ``ch_reset`` asserted, ports cleared
-hold       4, and while low       held at 0       ``divider_hold`` asserted
+hold       at least 4             held at 0       ``divider_hold`` asserted while reset is low
 start      8                      running         ``ch_reset`` still asserted
 release    n/a                    running         ``ch_reset`` released on a common edge
 =========  =====================  ==============  ===========================================
@@ -347,7 +360,10 @@ In the clear phase the divided clocks still run, so ``ingest_ready`` and
 reach the top's divider and each engine through pipelines of equal depth, so
 all nine dividers start on the same ``clk_ch`` edge. The start phase gives every
 divided register two ``clk_d4`` edges in reset. The minimum length of ``rst_n``
-is 4 ``clk_ch`` cycles.
+is 4 ``clk_ch`` cycles. ``ingest_ready`` and ``llr_valid`` are 0 from the first
+``clk_d2`` and ``clk_d4`` edge that comes 8 ``clk_ch`` cycles or more after
+``rst_n`` falls. A second ``rst_n`` during the sequence restarts it at the clear
+phase. The phase outputs are 0 while the dividers are held.
 
 A channel reset alone clears ingest, the buffer banks, the scheduler, the
 engines, the LLR collection and the ``clk_d4`` half of the configuration
@@ -362,8 +378,12 @@ their values, and the configuration is sent to the ``clk_d4`` side again.
 two-flop synchronizer. Its minimum length is 4 ``pclk`` cycles. An APB reset
 alone returns the registers to their reset values and the handshake to idle,
 and then sends the reset values to the ``clk_d4`` side. A sector in progress
-keeps the configuration it started with. ``pready`` is low while the ``pclk``
-domain is in reset, so no access completes.
+keeps the configuration it started with. ``ingest_ready`` stays low from the
+APB reset until the reset values have arrived on the ``clk_d4`` side. ``pready``
+is low while the ``pclk`` domain is in reset, so no access completes, and an
+access pending when it rises completes normally. Both resets together give the
+outcome of each. A write during a channel reset completes, and the transfer
+after the reset carries it.
 
 7.3 Shift and return
 ^^^^^^^^^^^^^^^^^^^^
@@ -378,19 +398,26 @@ A sector arrives at the west port as a sequence of beats between
 ``ingest_start`` and ``ingest_end``. Each beat gives two pairs to each engine.
 The sector is sent in sets, and each set gives every engine the same number of
 pairs, ``SET_LENGTH`` (a multiple of 12 from 12 to 384). A sector's last set
-may be shorter. If a sector ends with a set that is not a multiple of 12 pairs,
-ingest pads it with zero pairs to the next multiple of 12 and sets the
-``length_error`` status bit. An engine carries its trellis and survivors from
-one set of its part to the next.
+may be shorter. If a sector's pairs per engine are not a multiple of 12, ingest
+pads each part with zero pairs to the next multiple of 12 and sets the
+``length_error`` status bit. The padding pairs are detected, and their LLRs are
+sent east like any others. An engine carries its trellis and survivors from one
+set of its part to the next. The pairs in a disabled engine's lane are
+discarded. A beat that moves outside a sector is discarded, and so is a sector
+while no engine is enabled. A sector whose parts are not longer than the
+warm-up gives no LLR beat.
 
-The configuration of a sector is taken when its ``ingest_start`` beat is
-accepted and travels with the sector. The engines, readers and LLR collection
+A sector uses the configuration held on the ``clk_d4`` side at the ``clk_d2``
+edge at which its ``ingest_start`` beat moves, and the configuration travels
+with the sector. The engines, readers and LLR collection
 use it when the sector reaches them. A sector starts in the engines only after
 the previous sector's last LLR beat has left every engine.
 
 The bar is four passes per sector at 1.6 Gb/s per track, 6.4 G pairs per
 second, which is 14.222 LLR pairs per ``clk_d2`` cycle at the east port,
-rounded up to 14.23. In steady state the array takes 16 pairs per ``clk_d2``
+rounded up to 14.23. The bar applies with all eight engines enabled and
+``llr_ready`` held at 1, over sectors of at least 16 sets of 384 pairs per
+engine. In steady state the array takes 16 pairs per ``clk_d2``
 cycle. The workload run of the testbench measures the figure from the first to
 the last LLR beat.
 
@@ -415,8 +442,10 @@ edge faces the spine. Channels between engines in a row are at most 12 um
 wide. In each engine column the spine holds that column's four macros side by
 side, in R0 and MY so that each macro's pin edge faces a logic channel, and the
 top logic for those two engines. ``ingest`` sits at the spine's west end and
-``llr_collect`` at its east end. For an outline of about 1.6 to 1 the spine is
-about 55 um tall and the die about 360 um by 225 um. The write bus runs on M7
+``llr_collect`` at its east end. Four engines of 77 um with three channels of
+12 um need 344 um, so the die is about 360 um wide. A macro is 33.6 um tall, so
+the spine is about 55 um tall with its logic rows, and two engines and the
+spine need about 209 um, so the die is about 225 um tall, 1.6 to 1. The write bus runs on M7
 over both engine rows, with its first stage along the north side of the spine
 and its second along the south side, each in a fenced region.
 
@@ -426,5 +455,16 @@ and its second along the south side, each in a fenced region.
 The top's grid runs on M7 to M9 over the engines and joins their M6 straps. It
 is fed at bump sites on M9, 50 um apart for each rail. Static IR drop is shared
 as 2% for the top and 1% for the engine, 3% per rail in all. Each SRAM macro
-counts 3 mW. SLVT cells are at most 28% of cells at each level. Hold buffers
+counts 3 mW. In the top's IR-drop run each engine's supply pins draw that
+engine's power, measured at SS under the sustained workload, and the run fails
+if an engine has no load. SLVT cells are at most 28% of cells at each level. Hold buffers
 are held under 10% of cell area at each level.
+
+10 Views
+--------
+
+The engine is handed to the top as an abstract LEF and one Liberty view for each
+mode and corner, each written in a session of its own from constraints without
+a driving cell on the clock port. The top is timed with the view that matches
+its mode and corner. The flat timing across the hierarchy runs both modes at SS
+and FF.

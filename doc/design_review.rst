@@ -1,0 +1,340 @@
+CEANOTHUS-DET design review
+===========================
+
+1 Review
+--------
+
+CEANOTHUS-DET is the eight-engine two-track detector of a TDMR read channel,
+built in ASAP7 for a 900 MHz channel clock. Its plan was reviewed before any
+design work by reviewers who had no part in it and who were given only the
+requirements and the plan. They worked concrete cases through the plan step by
+step, recomputed its area, timing, clock and power budgets, and reported only
+faults that they could show with a failing case. The plan was then fixed, and
+the fixes are written into the specification and the interface description. A
+second review of the plan, made in the same way, found five further faults.
+
+A finding is serious when the design as planned would lose or corrupt data,
+stop, miss a target of the requirements or fail sign-off. It is minor when the
+plan was incomplete or unclear, or when the fault costs effort or margin
+without breaking the function.
+
+A covering run is named in one of three ways. A run of the top-level
+testbench is named by its test plusarg (for example ``test=workload``). A
+script of the project is named by what it measures, and a check of the
+sign-off command by its name.
+
+2 Findings of the first review
+------------------------------
+
+The findings of the first review are listed below with their fixes and the
+runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The neighbours get no divided clock or phase, and the top's ``clk_d4``
+       phase depends on the ``clk_ch`` edge at which the reset is released. A
+       decoder whose ``clk_d4`` rises one ``clk_ch`` cycle after the top's
+       captures ``llr_data`` 1111 ps after launch, which is 1553 ps before it
+       is valid (4444 - 1780 - 1111 ps). An ingest source that launches one
+       ``clk_ch`` cycle late leaves 44 ps of setup (2222 - 1111 - 1000 -
+       67 ps).
+     - serious
+     - ``phase_west`` and ``phase_east`` are registered ``clk_ch`` pulses in
+       the cycle that ends with a common rising edge of ``clk_d2`` and
+       ``clk_d4``, with their own output budget (the interface, sections 2 and
+       3.3).
+     - Divider phase report, which includes both outputs. ``test=phase``
+       checks each pulse against the top's divided clocks.
+   * - DR-2
+     - With ``run`` low during reset every engine's three clock gates are
+       closed, so the engine's synchronous resets never see a clock edge.
+       Control state, ``llr_valid`` and the status outputs keep their power-up
+       values, which are unknown in a four-state simulation.
+     - serious
+     - The clock gates are open while ``ch_reset`` is asserted, and
+       ``ch_reset`` lasts two ``clk_d4`` periods after the dividers start (the
+       specification, sections 6.3 and 7.1).
+     - Four-state reset simulation with every engine idle and one disabled.
+       Sign-off ``gatesim`` from all ones.
+   * - DR-3
+     - A free-running divider never leaves the unknown state in a four-state
+       simulation. A divider held in reset stops ``clk_d2`` and ``clk_d4``, so
+       no divided register sees its reset and the nine dividers have no common
+       phase.
+     - serious
+     - ``divider_hold`` holds all nine dividers at 0 through pipelines of
+       equal depth, and ``ch_reset`` is released on a common edge two
+       ``clk_d4`` periods after they start (the specification, sections 6.2
+       and 7.1).
+     - Divider phase report with ``rst_n`` released in each of the four
+       ``clk_ch`` phases, and ``test=phase``.
+   * - DR-4
+     - The metric of a branch that leaves state q needs the interpolated
+       sample of the survivor that the ACS selects into q at the same clock
+       edge, so a metric registered before the ACS belongs to the wrong
+       survivor. Forming every candidate ahead would take 64 squarers, one for
+       each of the 16 branches and four possible survivors.
+     - serious
+     - Each survivor carries its sample, its square and its products with the
+       targets. The ACS cycle forms the reader B part of the metrics by
+       additions after the select (the specification, sections 4.3, 5.3 and
+       5.4).
+     - Bit-exact LLRs against the reference model in every testbench run.
+       Sign-off ``slack`` of the engine at SS.
+   * - DR-5
+     - With whole-bank hand-over, four sets of 384 pairs on eight engines
+       (12,288 pairs) take at least 995 ``clk_d2`` cycles. That is 12.35 pairs
+       per cycle against the bar of 14.23.
+     - serious
+     - The workload run streams sectors of at least 16 sets of 384 pairs per
+       engine and measures from the first to the last LLR beat (the
+       specification, section 8).
+     - ``test=workload``, whose figure ``llr_pairs_per_d2_cycle`` is held to
+       14.23 by a sign-off goal.
+   * - DR-6
+     - A clock gate that closes after a part's last pair keeps the last 15 to
+       20 cycles of results and ``llr_end`` inside the engine until the next
+       sector. A decoder that waits for ``llr_end`` then deadlocks.
+     - serious
+     - An engine is stopped only once it has drained with no segment waiting,
+       and the tail covers the engine's latency (the specification, section
+       4.7, and the interface, section 5.4).
+     - ``test=drain``, a sector end followed by an idle gap with every LLR
+       pair and ``llr_end`` checked.
+   * - DR-7
+     - The top drops ``run`` at ``clk_d4`` edge n, and the engine's gates
+       close from edge n+2 with ``llr_valid`` still 1. The top then takes the
+       same beat at every ``clk_d4`` edge of the stop. The sample stream
+       repeats or loses beats in the same way on ``clk_d2``.
+     - serious
+     - The engine exports ``running``, and the reader and the collection move
+       a beat only in cycles in which that engine's clocks run. The interface,
+       section 5, gives the edge numbers.
+     - ``test=backpressure`` with ``llr_ready`` low for 1 to 4 cycles from
+       each ``clk_ch`` phase and for 10,000 cycles, with beat counts and order
+       checked against the reference model.
+   * - DR-8
+     - A set of 382 pairs lasts 95.5 ``clk_d4`` periods of an engine, so the
+       engine either takes two phantom pairs or strands two. The error carries
+       into the rest of the part.
+     - serious
+     - Set and sector lengths are multiples of 12 pairs (two per beat, three
+       per word, four per LLR beat). A write of another set length gives
+       ``pslverr``, and a sector that ends off a multiple of 12 is padded and
+       flagged (the specification, section 8, and the interface, section 6).
+     - ``test=lengths`` with sets of 12 and 384 pairs and a sector that ends
+       on an odd beat. ``test=apb`` with a rejected write of 382.
+   * - DR-9
+     - In shift the dividers are held and the enable registers carry scan
+       data, so about half of the shift pulses are blocked at every engine's
+       clock gates.
+     - serious
+     - The test enable of every clock gate is ``test_mode``, and the
+       constraints leave ``scan_en`` and ``test_mode`` free (the
+       specification, section 6.3).
+     - Scan shift simulation through every chain with the engines idle and
+       one disabled.
+   * - DR-10
+     - A ``run`` register on the gated ``clk_d4`` cannot capture ``run``
+       rising again once the gates have closed, so the array stays stopped.
+     - serious
+     - ``run``, ``ch_reset`` and ``divider_hold`` are registered on the free
+       ``clk_ch`` and take effect on ``clk_d4`` boundaries (the specification,
+       section 6.3, and the interface, section 5.1).
+     - ``test=backpressure``, and ``test=enable`` with one engine disabled
+       and enabled again.
+   * - DR-11
+     - The 16 macros have about 1,216 switching inputs with 50 ps of hold to
+       fix at every corner. At three to seven buffers each that is 266 um2 to
+       620 um2, against about 195 um2 for 10% of the top's cell area.
+     - serious
+     - The macro clock pins take an earlier tap of the ``clk_d2`` tree, 60 ps
+       to 100 ps ahead of the flops that drive them (the specification,
+       section 6.4). The skew window across the engine boundary is one-sided
+       in the direction that eases hold.
+     - Hold-buffer area script at each level after the clock tree and after
+       routing.
+   * - DR-12
+     - A ``ch_reset`` register at the engine's clock root drives leaves that
+       are clocked 270 ps later on ``clk_ch`` and 390 ps later on the divided
+       clocks, so every reset load needs hold delay.
+     - serious
+     - A reset or enable reaches each clock branch through a register on that
+       branch. Skew is measured over register pairs that exchange data, with
+       divider flops and clock gates counted as part of the tree.
+     - Skew script over exchanging register pairs after the clock tree.
+       Sign-off ``slack`` for hold at FF.
+   * - DR-13
+     - The kit's behavioural model of the register file has one clock and one
+       address and ORs new data into the old word, which does not match its
+       LEF. A bank written a second time would read back the OR of two sets.
+     - minor
+     - ``buffer_ram`` carries the project's own two-port model, and the write
+       mask is not used.
+     - Sign-off ``macros``, in which LEF, Liberty and model agree on pins.
+       ``test=workload``, in which every bank is written at least eight times.
+   * - DR-14
+     - 6.4 G pairs per second over 450 MHz is 14.222 pairs per ``clk_d2``
+       cycle, which has no exact decimal bar.
+     - minor
+     - None to the design. The bar is rounded up to 14.23, so a run that
+       meets it meets the requirement (the specification, section 8).
+     - ``test=workload`` and its sign-off goal.
+   * - DR-15
+     - An APB reset during a configuration handshake can look like a new
+       request to the ``clk_d4`` half. A set length changed in the middle of a
+       set can skip the end compare.
+     - minor
+     - Configuration takes effect only at a sector start, and both halves of
+       the handshake see the APB reset. DR-23 and DR-24 refine this fix.
+     - ``test=resets`` with ``presetn`` alone in mid-sector. ``test=config``
+       with a length write in mid-sector.
+   * - DR-16
+     - The plan did not say what a disabled engine's east lane carries, nor
+       whether the bar holds with fewer engines. Seven engines take only 14
+       pairs per ``clk_d2`` cycle, which is below 14.23.
+     - minor
+     - A disabled engine's lane carries zeros, and the throughput bar applies
+       with all eight engines enabled (the interface, section 3.2).
+     - ``test=enable`` checks the zero lane. ``test=workload`` runs with all
+       eight engines.
+   * - DR-17
+     - Exceptions written between ``pclk`` and ``clk_d4`` match nothing in
+       shift, where those registers run on the test clock. The shift-mode
+       crossings are then left without an exception, and the flow fails on a
+       constraint that matches nothing.
+     - minor
+     - The exceptions are written on the synchronizer cells, so they hold in
+       both modes. A shift-mode crossing that remains gets its own entry with
+       a written reason.
+     - Sign-off ``exceptions``, ``constrained`` and ``crossings`` in both
+       modes.
+   * - DR-18
+     - After shift the dividers and every register hold scan data, so
+       functional operation would start from an unknown divider phase.
+     - minor
+     - A channel reset and an APB reset are required before functional
+       operation (the specification, section 7.3).
+     - ``test=reset_min`` from a random start state. Sign-off ``gatesim``
+       from three random starts and from all ones.
+   * - DR-19
+     - The insertion split filled the 595 ps and 714 ps targets with no
+       margin for the top's own variation. The engine's timing model also
+       counts the clock port's driving cell (about 25 ps in ASAP7) into every
+       arc, so the top's run and a flat run disagree.
+     - minor
+     - The top's share is 280 ps, which leaves 20 ps of each target (575 ps
+       and 694 ps planned). The engine's views are written from constraints
+       without a driving cell on the clock port (the specification, section
+       6.4).
+     - Skew script over exchanging register pairs and flat timing script,
+       with insertion delay counted from the top's ``clk_ch`` port. Sign-off
+       ``corners`` on the engine's views.
+   * - DR-20
+     - Turning each macro by R90 to face its pins puts its M4 pins on a
+       horizontal edge behind blocked M1 to M3. Two upright macros stacked
+       need 67 um of a spine about 55 um tall.
+     - minor
+     - Each engine column holds its four macros side by side, upright in R0
+       and MY, with each pin edge facing a logic channel (the specification,
+       section 9.2).
+     - Sign-off ``macros`` and ``routing``, and the floorplan check in CI,
+       which holds macro orientation.
+
+3 Findings of the second review
+-------------------------------
+
+The findings of the second review are listed below in the same form. Their
+numbers continue those of the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - Every reset is synchronous, and ``divider_hold`` stopped ``clk_d2``
+       and ``clk_d4`` before the port registers were cleared. ``ingest_ready``
+       and ``llr_valid`` then stay 1 through a hold of at least four
+       ``clk_ch`` cycles while the neighbours' clocks run on. Each neighbour
+       counts a transfer at every one of its edges in the hold (at least two
+       ``clk_d2`` edges at the west port), and the beat offered at the first
+       edge after the restart is lost.
+     - serious
+     - The reset sequence opens with a clear phase of 8 ``clk_ch`` cycles in
+       which the divided clocks still run, so ``ingest_ready`` and
+       ``llr_valid`` fall within one edge of their clocks. The dividers are
+       held only after that (the specification, section 7.1, and the
+       interface, sections 3.1 and 3.2).
+     - ``test=resets`` with ``rst_n`` in mid-traffic and the neighbours' beat
+       counts checked. ``test=reset_min`` at the minimum length in each cycle
+       of a transfer. Four-state reset simulation.
+   * - DR-22
+     - The top's IR-drop run has no load for the eight engines, which hold
+       about 93% of the cells (208,000 of 223,000). The run would see only
+       the 48 mW of the 16 macros and the top's own cells, so the top's 2%
+       share would be judged at a small part of its real current.
+     - serious
+     - The top's IR-drop run loads each engine's supply pins with that
+       engine's power, measured at SS under the sustained workload. The run
+       fails if an engine has no load.
+     - Not built yet. The IR-drop script summed over the levels, and the
+       top's sign-off ``power`` and ``ir``.
+   * - DR-23
+     - Configuration took effect at a sector start from shadow registers.
+       While sector n is still in the engines, the start of sector n+1 loads
+       new values, so a set length changed from 384 to 192 pairs makes the
+       readers end the sets of sector n at the wrong word, and new targets
+       change its last LLRs.
+     - serious
+     - The configuration is taken when a sector's ``ingest_start`` beat is
+       accepted and travels with the sector. The engines, readers and
+       collection use it when the sector reaches them (the specification,
+       section 8, and the interface, section 7).
+     - ``test=config`` with configuration writes during a sector and between
+       two waiting sectors, checked against the reference model.
+   * - DR-24
+     - After a channel reset alone the ``clk_d4`` side returns to reset
+       values while the APB registers keep the written ones. After an APB
+       reset alone the opposite holds. A read then returns a configuration
+       that is not in use, and the next sector is detected with values that
+       no register shows.
+     - serious
+     - After either reset alone the complete configuration is sent to the
+       ``clk_d4`` side again, and ``ingest_ready`` stays low until it has
+       arrived. The result of each reset is specified (the specification,
+       sections 7.1 and 7.2, and the interface, sections 3.1 and 7).
+     - ``test=resets`` with each reset alone in mid-sector, followed by
+       register reads and a sector checked against the reference model.
+       ``test=reset_min`` with the resets alone and together.
+   * - DR-25
+     - One engine timing view per corner cannot serve both modes. In shift
+       the test mux bypasses the divider, so the engine's divided flops are
+       clocked earlier than in the functional view by the divider's
+       clock-to-output delay, and the top times its boundary paths in shift
+       with the wrong clock arrival.
+     - serious
+     - The engine gets one Liberty view for each mode and corner, and the top
+       reads the view that matches the mode and corner that it times. The
+       flat timing runs both modes at both corners.
+     - Not built yet. The flat timing script in both modes at SS and FF, and
+       the top's sign-off ``slack`` in shift.
+
+4 Status
+--------
+
+At this revision none of the covering runs has been made. Their results are
+recorded with the runs as they are made. The fixes of DR-22 and DR-25 belong
+to the power and hand-off flow, which is not yet built.
