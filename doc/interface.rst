@@ -219,8 +219,8 @@ Address    Name              Access  Reset           Fields
 0x000      ``CONTROL``       RW      0x0000_00FF     7:0 engine enables
 0x004      ``SET_LENGTH``    RW      0x0000_0180     8:0 pairs per engine in a set, a multiple of 12 from 12 to 384
 0x008      ``WARMUP``        RW      0x0000_0002     3:0 warm-up in units of 12 pairs
-0x00C      ``TARGET_A``      RW      0x000C_6318     23:0 ``ha0``, ``ha1``, ``ga0``, ``ga1`` from bit 0
-0x010      ``TARGET_B``      RW      0x000C_6318     23:0 ``hb0``, ``hb1``, ``gb0``, ``gb1`` from bit 0
+0x00C      ``TARGET_A``      RW      0x0008_4210     23:0 ``ha0``, ``ha1``, ``ga0``, ``ga1`` from bit 0
+0x010      ``TARGET_B``      RW      0x0008_4210     23:0 ``hb0``, ``hb1``, ``gb0``, ``gb1`` from bit 0
 0x014      ``ADAPT``         RW      0x0011_4080     7:0 offset init, 15:8 gain init, 18:16 step offset, 22:20 step gain
 0x020      ``STATUS``        RO      0               0 busy, 1 configuration pending, 2 length error, 15:8 running
 0x024      ``SECTORS``       RO      0               15:0 sectors sent east, modulo 2^16
