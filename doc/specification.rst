@@ -191,7 +191,9 @@ processed as one trellis of ``N`` pairs. At step 0 every state has metric 0,
 bits 0, reliabilities 31, and the configured initial offset and gain. The first
 ``W = 12*warmup`` pairs of the part give no LLR. After the part's last pair the
 engine runs ``DEPTH-1`` tail steps in which every branch metric is zero, so
-that the last pairs reach position ``DEPTH-1``. A part therefore gives
+that the last pairs reach position ``DEPTH-1``. In a tail step the reader B
+samples are zero, and the interpolation and the offset and gain update go on
+as in any other step. Padding pairs (section 8) are ordinary pairs. A part therefore gives
 ``N - W`` LLR pairs, in step order. ``N`` and ``W`` are multiples of 12, so the
 LLR pairs fill whole beats. A part that is not longer than its warm-up gives no
 LLR pair.
