@@ -165,11 +165,14 @@ first beat until ``status_busy`` has fallen at the part's end.
 ^^^^^^^^^^^^^^^
 
 ``running`` is the output of the gate enable register on the engine's free
-``clk_ch``. It samples ``run`` (through one register) and changes only just
-after an edge ``n`` that is a rising edge of ``clk_d4``. It is 1 while
-``ch_reset`` is asserted. The engine's ``clk_d4`` branch ticks at an edge ``t``
-exactly when ``running`` is 1 just before ``t``, and its ``clk_d2`` branch
-alike for ``clk_d2`` edges.
+``clk_ch``. It samples ``run`` through one register and changes only just after
+the ``clk_ch`` edge that precedes a common rising edge of ``clk_d2`` and
+``clk_d4``. It rises within three ``clk_ch`` cycles of ``ch_reset`` and stays 1
+until the engine's divided-branch resets have been released. Each branch of the
+engine ticks at one of its edges ``t`` exactly when ``running`` is 1 just before
+``t``, so a ``clk_d2`` or ``clk_d4`` register of the top that samples
+``running`` at ``t`` sees whether the engine ticks at ``t``. A change of ``run``
+made by the top at a ``clk_d4`` edge ``t`` takes effect at ``t+4``.
 
 5.2 Sample stream
 ^^^^^^^^^^^^^^^^^

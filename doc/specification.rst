@@ -217,7 +217,7 @@ latencies in steps.
 Unit                     Clock         Latency   Function
 =======================  ============  ========  ==========================================================
 ``engine_clocks``        ``clk_ch``    n/a       dividers, test muxes, clock gates, reset and enable registers
-``sample_input``         ``clk_d2``    n/a       registers a two-pair beat and issues one pair per ``clk_ch``
+``sample_input``         both          n/a       registers a two-pair beat and issues one pair per ``clk_ch``
 sample window            ``clk_ch``    5         reader B window and reader A delay, from issue to ACS
 ``branch_metric``        ``clk_ch``    3         ``bma`` for the 16 branches, registered before ACS
 ``interpolator`` (4)     ``clk_ch``    3         taps and sum (1), gain (1), square and products (1)
@@ -303,13 +303,20 @@ and each engine hold one divider. In the shift mode a clock mux selects
 
 Each engine gates its ``clk_ch``, ``clk_d2`` and ``clk_d4`` branches with one
 clock gate each. The enable register sits on the free ``clk_ch`` and changes
-only in the ``clk_ch`` cycle that begins with a common rising edge of ``clk_d2``
-and ``clk_d4``. A change made after edge ``n`` reaches the gated ``clk_ch`` at
-edge ``n+1``, ``clk_d2`` at ``n+2`` and ``clk_d4`` at ``n+4``. The three branches
-therefore stop after the same edge and restart in the same phase relation. The
-gated ``clk_ch`` branch keeps its own copy of the divider phase, which pauses
-with the gates. The gates are open while ``ch_reset`` is asserted, and their
+only at the ``clk_ch`` edge that starts phase 3, the edge before a common rising
+edge of ``clk_d2`` and ``clk_d4``. A change made there reaches all three gated
+branches at that common edge, so the branches stop before the same edge and
+restart on a common edge in the same phase relation. The gated ``clk_ch`` branch
+keeps its own copy of the divider phase, which pauses with the gates. The gates
+are forced open within two ``clk_ch`` cycles after the registered ``ch_reset``
+rises, and stay open until the divided-branch resets have been released. Their
 test enable is ``test_mode``.
+
+No register on ``clk_ch`` that feeds a ``clk_d2`` or ``clk_d4`` register changes
+on an edge that raises the capturing clock. A divided clock rises after the
+``clk_ch`` registers in a simulation without delays, so this rule makes such a
+simulation agree with the silicon. The enable and every other ``clk_ch`` to
+divided-clock transfer in both levels follow it.
 
 6.4 Clock tree budget
 ^^^^^^^^^^^^^^^^^^^^^
@@ -365,7 +372,8 @@ divided register two ``clk_d4`` edges in reset. The minimum length of ``rst_n``
 is 4 ``clk_ch`` cycles. ``ingest_ready`` and ``llr_valid`` are 0 from the first
 ``clk_d2`` and ``clk_d4`` edge that comes 8 ``clk_ch`` cycles or more after
 ``rst_n`` falls. A second ``rst_n`` during the sequence restarts it at the clear
-phase. The phase outputs are 0 while the dividers are held.
+phase. Before the first hold nothing resets the dividers, so in a four-state
+simulation they and the gates are unknown until the hold sets them. The phase outputs are 0 while the dividers are held.
 
 A channel reset alone clears ingest, the buffer banks, the scheduler, the
 engines, the LLR collection and the ``clk_d4`` half of the configuration
