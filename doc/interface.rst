@@ -84,7 +84,9 @@ with its last moved beat, padded as in the specification, section 8.
 
 ``ingest_ready`` is 1 when no reset is in progress, the configuration
 transfer that follows a reset has completed, a buffer bank is free for writing
-and fewer than two sectors wait in the top. It is 0 from the first ``clk_d2``
+and fewer than two sectors wait in the top. A sector waits from its
+``ingest_start`` beat until it opens in the engines, so a second waiting sector
+stops ingest after its first beat. It is 0 from the first ``clk_d2``
 edge that comes 8 ``clk_ch`` cycles or more after ``rst_n`` falls, and stays 0
 until the reset sequence and the configuration transfer that follows it are
 complete. A beat that moves outside a sector is discarded.
@@ -240,7 +242,11 @@ Writing 1 to bit 0 of ``CLEAR`` clears the length error, and reads of
 ``SECTORS`` counts at the edge at which a beat with ``llr_end`` moves. A
 ``TRACK`` register shows the engine's ``status_offset`` and ``status_gain``.
 The RW registers are cleared by ``presetn`` only. ``STATUS``, ``SECTORS`` and
-the ``TRACK`` registers are cleared by either reset.
+the ``TRACK`` registers are cleared by either reset, and after an APB reset
+alone they read 0 until the first status transfer, a few ``pclk`` cycles
+later. ``STATUS`` bit 1 is 1 while a write, or the transfer after a channel
+reset, has not yet reached the ``clk_d4`` side. The lanes of disabled engines
+are written into their banks and never read.
 
 7 Requests that meet
 --------------------
