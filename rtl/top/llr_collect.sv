@@ -101,8 +101,9 @@ module llr_collect (
 
   assign beat_out = entry_q[read_pointer_q];
   assign llr_data = beat_out[383:0];
-  assign llr_start = beat_out[384];
-  assign llr_end = beat_out[385];
+  // Flags qualified by valid, because the buffer entries have no reset
+  assign llr_start = beat_out[384] & llr_valid;
+  assign llr_end = beat_out[385] & llr_valid;
 
   // Sectors sent
   always_ff @(posedge clk_d4) begin
