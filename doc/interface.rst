@@ -86,9 +86,9 @@ with its last moved beat, padded as in the specification, section 8.
 transfer that follows a reset has completed, a buffer bank is free for writing
 and fewer than two sectors wait in the top. A sector waits from its
 ``ingest_start`` beat until it opens in the engines, so a second waiting sector
-stops ingest after its first beat. It is 0 from the first ``clk_d2``
-edge that comes 8 ``clk_ch`` cycles or more after ``rst_n`` falls, and stays 0
-until the reset sequence and the configuration transfer that follows it are
+stops ingest after its first beat. Counting the first ``clk_ch``
+edge after ``rst_n`` falls as edge 1, it is 0 at every edge from edge 8, and
+stays 0 until the reset sequence and the configuration transfer that follows it are
 complete. A beat that moves outside a sector is discarded.
 
 3.2 East port
@@ -98,9 +98,8 @@ A beat moves at a rising edge of ``clk_d4`` at which ``llr_valid`` and
 ``llr_ready`` are both 1. ``llr_valid`` stays high and the beat stays unchanged
 until it moves. The LLR pairs of a sector leave in step order, four pairs of
 each engine in each beat. A disabled engine's lane is zero. ``llr_start`` marks
-a sector's first beat and ``llr_end`` its last. ``llr_valid`` is 0 from the
-first ``clk_d4`` edge that comes 8 ``clk_ch`` cycles or more after ``rst_n``
-falls. A channel reset ends a sector in progress at the east port without
+a sector's first beat and ``llr_end`` its last. Counting alike, ``llr_valid`` is
+0 at every edge from edge 10 until the reset sequence ends. A channel reset ends a sector in progress at the east port without
 ``llr_end``, and the next beat sent carries ``llr_start``.
 
 3.3 Phase outputs

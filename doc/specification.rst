@@ -369,9 +369,9 @@ In the clear phase the divided clocks still run, so ``ingest_ready`` and
 reach the top's divider and each engine through pipelines of equal depth, so
 all nine dividers start on the same ``clk_ch`` edge. The start phase gives every
 divided register two ``clk_d4`` edges in reset. The minimum length of ``rst_n``
-is 4 ``clk_ch`` cycles. ``ingest_ready`` and ``llr_valid`` are 0 from the first
-``clk_d2`` and ``clk_d4`` edge that comes 8 ``clk_ch`` cycles or more after
-``rst_n`` falls. A second ``rst_n`` during the sequence restarts it at the clear
+is 4 ``clk_ch`` cycles. Counting the first ``clk_ch`` rising edge after ``rst_n`` falls as edge 1,
+``ingest_ready`` is 0 at every edge from edge 8 and ``llr_valid`` from edge 10
+until the sequence ends. A second ``rst_n`` during the sequence restarts it at the clear
 phase. Before the first hold nothing resets the dividers, so in a four-state
 simulation they and the gates are unknown until the hold sets them. The phase outputs are 0 while the dividers are held.
 
@@ -419,7 +419,9 @@ warm-up gives no LLR beat.
 
 A sector uses the configuration held on the ``clk_d4`` side at the ``clk_d2``
 edge at which its ``ingest_start`` beat moves, and the configuration travels
-with the sector. The engines, readers and LLR collection
+with the sector. A sector whose ``ingest_start`` beat moves after ``STATUS``
+bit 1 reads 0, following a write or an APB reset, therefore uses the new
+values. The engines, readers and LLR collection
 use it when the sector reaches them. A sector starts in the engines only after
 the previous sector's last LLR beat has left every engine.
 
@@ -427,7 +429,10 @@ The bar is four passes per sector at 1.6 Gb/s per track, 6.4 G pairs per
 second, which is 14.222 LLR pairs per ``clk_d2`` cycle at the east port,
 rounded up to 14.23. The bar applies with all eight engines enabled and
 ``llr_ready`` held at 1, over sectors of at least 16 sets of 384 pairs per
-engine. In steady state the array takes 16 pairs per ``clk_d2``
+engine. The figure is the number of LLR pairs divided by the ``clk_d2``
+cycles from the edge at which the first beat moves to the edge at which the
+last one moves, plus two, so that the last beat's own ``clk_d4`` period counts.
+In steady state the array takes 16 pairs per ``clk_d2``
 cycle. The workload run of the testbench measures the figure from the first to
 the last LLR beat.
 

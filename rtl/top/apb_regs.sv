@@ -164,8 +164,8 @@ module apb_regs (
       control_q <= 8'hFF;
       set_length_q <= 9'd384;
       warmup_q <= 4'd2;
-      target_a_q <= 24'h0C6318;
-      target_b_q <= 24'h0C6318;
+      target_a_q <= 24'h084210;
+      target_b_q <= 24'h084210;
       offset_init_q <= 8'h80;
       gain_init_q <= 8'h40;
       step_offset_q <= 3'd1;
