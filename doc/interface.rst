@@ -148,7 +148,7 @@ Port                              Dir  Width  Clock         Function
 ``llr_start``                     out  1      clk_d4        first beat of a part
 ``llr_end``                       out  1      clk_d4        last beat of a part
 ``status_busy``                   out  1      clk_d4        a part is in progress, see section 5.4
-``status_offset``                 out  8      clk_d4        ``tau`` of the state with the smallest metric
+``status_offset``                 out  8      clk_d4        ``tau`` of the smallest-metric state at the last beat
 ``status_gain``                   out  8      clk_d4        ``gain`` of that state
 ``test_mode``                     in   1      static        selects ``clk_ch`` for the divided clocks, opens the gates
 ``scan_en``                       in   1      static        scan enable

@@ -219,19 +219,22 @@ Unit                     Clock         Latency   Function
 ``engine_clocks``        ``clk_ch``    n/a       dividers, test muxes, clock gates, reset and enable registers
 ``sample_input``         both          n/a       registers a two-pair beat and issues one pair per ``clk_ch``
 sample window            ``clk_ch``    5         reader B window and reader A delay, from issue to ACS
-``branch_metric``        ``clk_ch``    3         ``bma`` for the 16 branches, registered before ACS
+``branch_metric``        ``clk_ch``    5         reader A delay and ``bma`` for the 16 branches, with the window
 ``interpolator`` (4)     ``clk_ch``    3         taps and sum (1), gain (1), square and products (1)
 ``acs``                  ``clk_ch``    1         select, ``bmb`` by additions, compare, new metrics
 ``survivor_update``      ``clk_ch``    1         offset and gain of each survivor from its selected branch
-``sova``                 ``clk_ch``    DEPTH+1   register exchange one step behind ACS
+``sova``                 ``clk_ch``    DEPTH     register exchange one step behind ACS
 ``llr_output``           ``clk_ch``    2         best state, LLR pair, four pairs to a ``clk_d4`` beat
 ``engine_control``       ``clk_d4``    n/a       part start and end, warm-up, tail, configuration and status
 =======================  ============  ========  ==========================================================
 
 The register exchange runs one step behind ACS, and the output stage reads
-the history of the step before it. The latency from the issue of pair ``k`` to
-its LLR pair in the output packer, and the number of tail steps, are given in
-the run records of the engine RTL.
+the history of the step before it. From the issue of pair ``k`` to its LLR pair
+in the output packer the latency is ``DEPTH + 8`` steps, counting the issue
+step, and the sample input issues ``DEPTH + 7`` tail steps, so the last pair
+reaches the packer at the last tail step. A complete beat reaches ``llr_data``
+3 to 6 ``clk_ch`` cycles later. The initial history affects no LLR, so it is not
+reset.
 
 5.2 Survivor registers
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -1,0 +1,103 @@
+// ---------------------------------------------------------------------------
+// interpolator.sv : reader B interpolation and scaling of one survivor
+// ---------------------------------------------------------------------------
+
+module interpolator
+  import engine_pkg::*;
+  import interp_coeff_pkg::*;
+#(
+  parameter int TAPS = 4
+) (
+  input  logic                          clk,
+  input  logic                          step,
+  input  sample_t [TAPS-1:0]            window,
+  input  logic [7:0]                    offset,
+  input  logic [STATES-1:0]             select,
+  input  interpolated_t [STATES-1:0]    interpolated_all,
+  input  logic [STATES-1:0][7:0]        gain_all,
+  input  scaled_t [STATES-1:0]          scaled_all,
+  input  target_t [3:0]                 target_b,
+  output interpolated_t                 interpolated_next,
+  output scaled_t                       scaled_next,
+  output scaled_t                       scaled,
+  output square_t                       square,
+  output product_t [3:0]                products
+);
+
+  interpolated_t interpolated;
+  logic [7:0]    carried_gain;
+  interpolated_t interpolated_selected;
+  logic [7:0]    gain_selected;
+  scaled_t       scaled_selected;
+
+  // Taps and sum
+  always_comb begin
+    logic signed [7:0] coefficient;
+    logic signed [15:0] sum;
+    logic signed [15:0] shifted;
+    sum = '0;
+    for (int j = 0; j < TAPS; j++) begin
+      coefficient = interp_coeff(TAPS, offset[7:4], j);
+      sum = sum + 16'(coefficient * window[j]);
+    end
+    shifted = sum >>> 6;
+    if (shifted < -16'sd128) begin
+      interpolated_next = -8'sd128;
+    end else if (shifted > 16'sd127) begin
+      interpolated_next = 8'sd127;
+    end else begin
+      interpolated_next = 8'(shifted);
+    end
+  end
+
+  // Gain
+  always_comb begin
+    logic signed [16:0] product;
+    logic signed [16:0] shifted;
+    product = $signed({1'b0, carried_gain}) * 17'(interpolated);
+    shifted = product >>> 6;
+    if (shifted < -17'sd64) begin
+      scaled_next = -7'sd64;
+    end else if (shifted > 17'sd63) begin
+      scaled_next = 7'sd63;
+    end else begin
+      scaled_next = 7'(shifted);
+    end
+  end
+
+  // Square and products
+  always_comb begin
+    logic [12:0] square_full;
+    logic signed [12:0] product;
+    square_full = 13'(scaled * scaled);
+    square = square_full[12:4];
+    for (int n = 0; n < 4; n++) begin
+      product = 13'(scaled * target_b[n]);
+      products[n] = 10'(product >>> 3);
+    end
+  end
+
+  // Survivor select
+  always_comb begin
+    interpolated_selected = '0;
+    gain_selected = '0;
+    scaled_selected = '0;
+    for (int q = 0; q < STATES; q++) begin
+      if (select[q]) begin
+        interpolated_selected |= interpolated_all[q];
+        gain_selected |= gain_all[q];
+        scaled_selected |= scaled_all[q];
+      end
+    end
+  end
+
+  // Stage registers
+  always_ff @(posedge clk) begin
+    if (step) begin
+      interpolated <= interpolated_selected;
+      carried_gain <= gain_selected;
+      scaled <= scaled_selected;
+    end
+  end
+
+endmodule
