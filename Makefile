@@ -7,7 +7,7 @@ BUILD       := build
 THREADS     ?= 8
 PYTHON      ?= python3
 
-.PHONY: all test ci cases model-test bench bench-engine bench-top early signoff views clean
+.PHONY: all test test-ci cases model-test bench bench-engine bench-top early signoff views clean
 
 all: test
 
@@ -36,3 +36,7 @@ include scripts/reset/reset.mk
 
 clean:
 	rm -rf $(BUILD)/det_engine $(BUILD)/ceanothus_det $(BUILD)/signoff
+
+# Landing checks, as CI runs them
+test-ci:
+	tests/run_checks.sh

@@ -1,0 +1,38 @@
+# ---------------------------------------------------------------------------
+# det_engine_shift.sdc : engine sign-off constraints, scan shift mode
+# ---------------------------------------------------------------------------
+
+set engine_sdc_dir [file dirname [file normalize [info script]]]
+
+# ============================================================================
+#  Test clock : 100 MHz on clk_ch
+# ============================================================================
+create_clock -name clk_ch -period 10000 [get_ports clk_ch]
+set_clock_uncertainty -setup 300 [get_clocks clk_ch]
+set_clock_uncertainty -hold  8   [get_clocks clk_ch]
+
+# ============================================================================
+#  Mode
+# ============================================================================
+# Shift mode: the test muxes put clk_ch on the divided branches, the dividers
+# reach no clock pin, and test_mode opens every clock gate.
+set_case_analysis 1 [get_ports test_mode]
+
+# Shift mode: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+source $engine_sdc_dir/det_engine_electrical.sdc
+
+# ============================================================================
+#  Port budgets
+# ============================================================================
+source /opt/signoff/sdc.tcl
+
+# The tester drives and strobes every port 3000 ps from the test clock edge,
+# the scan budget of the specification, so no port is left unconstrained.
+set test_outside 3000
+set test_arrival [at_mean_arrival clk_ch]
+set_input_delay  {*}$test_arrival -max $test_outside [all_inputs -no_clocks]
+set_input_delay  {*}$test_arrival -min 0             [all_inputs -no_clocks]
+set_output_delay {*}$test_arrival -max $test_outside [all_outputs]
+set_output_delay {*}$test_arrival -min 0             [all_outputs]

@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------------------
+# config.mk : ORFS synthesis settings for the top level
+# ---------------------------------------------------------------------------
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+# ============================================================================
+#  Design
+# ============================================================================
+export DESIGN_NAME          = ceanothus_det
+export PLATFORM             = asap7
+
+TOP_MODULES                := $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+TOP_WRAPPERS               := $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv))
+ENGINE_PACKAGES            := $(sort $(wildcard $(PROJECT_ROOT)/rtl/engine/*_pkg.sv))
+ENGINE_MODULES             := $(filter-out $(ENGINE_PACKAGES),$(sort $(wildcard $(PROJECT_ROOT)/rtl/engine/*.sv)))
+export SYNTH_HDL_FRONTEND   = slang
+
+# ============================================================================
+#  Engine and macros
+# ============================================================================
+# The engine is a black box. Before its views exist its RTL gives the ports;
+# afterwards its slow Liberty view stands in, and the RTL is left out. The
+# floorplan reads the engine's LEF itself.
+export ENGINE_LIB_SLOW     ?= $(firstword $(wildcard $(PROJECT_ROOT)/views/det_engine_func_ss.lib \
+                                                 $(PROJECT_ROOT)/build/det_engine/det_engine_func_ss.lib))
+
+ifneq ($(wildcard $(ENGINE_LIB_SLOW)),)
+export VERILOG_FILES       ?= $(TOP_WRAPPERS) $(TOP_MODULES)
+export ADDITIONAL_LIBS      = $(ENGINE_LIB_SLOW)
+else
+export VERILOG_FILES       ?= $(ENGINE_PACKAGES) $(ENGINE_MODULES) $(TOP_WRAPPERS) $(TOP_MODULES)
+export SYNTH_BLACKBOXES     = det_engine
+endif
+
+# The register-file macro has a typical view only.
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS     += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# ============================================================================
+#  Constraints
+# ============================================================================
+# The flow SDC sources signoff's helpers, so ORFS cannot read the period from it.
+export SDC_FILE             = $(PROJECT_ROOT)/constraints/ceanothus_det.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# ============================================================================
+#  Libraries
+# ============================================================================
+# Synthesis maps at the slow corner; the platform's default is the fast one.
+export CORNER               = WC
+
+# LVT first gives the flops and the clock trunk to the engines; no SLVT.
+export ASAP7_USE_VT         = LVT RVT
+
+# DONT_USE_CELLS is set on make's command line, where it also bars DFFHQx4
+# and DFFLQx4: they have no scan twin, and the platform overwrites the list.
+
+# ============================================================================
+#  Synthesis
+# ============================================================================
+export SYNTH_HIERARCHICAL   = 0

@@ -1,0 +1,38 @@
+# ---------------------------------------------------------------------------
+# ceanothus_det.toml : sign-off configuration of the top level
+# ---------------------------------------------------------------------------
+include = "signoff/ceanothus_det.limits.toml"
+design = "designs/ceanothus_det.json"
+patience = 4
+
+[files]
+synth = "build/ceanothus_det/1_synth.v"
+odb = "build/ceanothus_det/6_final.odb"
+gds = "build/ceanothus_det/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ceanothus_det_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ceanothus_det_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "det_engine"
+lef = "views/det_engine.lef"
+gds = "build/det_engine/6_final.gds"
+lib = { slow = "views/det_engine_func_ss.lib", fast = "views/det_engine_func_ff.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops and chains are inserted after synthesis by the project's own scan stage"

@@ -1,0 +1,68 @@
+# ---------------------------------------------------------------------------
+# det_engine.toml : sign-off configuration of the engine partition
+# ---------------------------------------------------------------------------
+include = "signoff/det_engine.limits.toml"
+design = "designs/det_engine.json"
+
+[files]
+synth = "build/det_engine/1_synth.v"
+odb = "build/det_engine/6_final.odb"
+gds = "build/det_engine/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/det_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/det_engine_shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis by the project's own scan stage"
+
+# Engine port budgets, from the specification's split of each window: 60% to the top
+[[timing.port]]
+name = ["ch_reset", "divider_hold", "run", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = ["running", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = "sample_*"
+modes = ["func"]
+input_ns = [0.0, 1.333]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 2.666]
+
+[[timing.port]]
+name = ["llr_*", "status_*"]
+modes = ["func"]
+output_ns = [0.0, 2.666]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
