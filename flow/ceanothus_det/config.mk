@@ -40,7 +40,8 @@ export ADDITIONAL_LIBS     += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # ============================================================================
 #  Constraints
 # ============================================================================
-# The flow SDC sources signoff's helpers, so ORFS cannot read the period from it.
+# The flow SDC sources signoff's arrival procedures, so ORFS cannot read the
+# period from it.
 export SDC_FILE             = $(PROJECT_ROOT)/constraints/ceanothus_det.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 

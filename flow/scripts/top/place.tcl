@@ -47,8 +47,13 @@ global_placement -density $top_place_density -timing_driven -routability_driven 
 # ============================================================================
 #  Repair and legalization
 # ============================================================================
+# Repair runs again on the legal placement, whose nets are longer. Both runs
+# keep a 10% slew margin, which the broadcast nets to all eight engines need.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
