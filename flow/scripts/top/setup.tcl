@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# setup.tcl : top session setup, views at the slow corner
+# setup.tcl : top tool setup, views at the slow corner
 # ---------------------------------------------------------------------------
 
 source $::env(TOP_SETTINGS)
