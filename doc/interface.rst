@@ -66,7 +66,8 @@ Ports                             Budget                                        
 ``write_bus_*``                   830 ps input and output delay on ``clk_wr``         requirement
 APB                               4500 ps input and output delay on ``pclk``          requirement
 ``phase_west``, ``phase_east``    due 555 ps before the capturing ``clk_ch`` edge     half a period
-``scan_*``, ``scan_en``           3000 ps input and output delay at 100 MHz           30% of the test clock
+every port in shift               3000 ps input and output delay at 100 MHz           30% of the test clock
+test and scan ports in func       333 ps input and output delay on ``clk_ch``         30% of a period
 ================================  ==================================================  =================
 
 3 Transfers

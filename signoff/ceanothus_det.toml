@@ -36,3 +36,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops and chains are inserted after synthesis by the project's own scan stage"
+
+# Port budgets of the interface document for the ports the requirements leave open
+[[timing.port]]
+name = ["phase_west", "phase_east"]
+modes = ["func"]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
