@@ -546,8 +546,14 @@ module ceanothus_det_tb;
       if (cycle >= low_cycles && (release_position < 0 || position == 2'(release_position))) begin
         rst_n = 1'b1;
       end
+      // llr_valid may still be 1 at edge 9, so the beat moving there is checked
       if (cycle == 8) begin
-        u_east.flush();
+        fork
+          begin
+            @(negedge clk_ch);
+            u_east.flush();
+          end
+        join_none
       end
     end
   endtask

@@ -104,21 +104,27 @@ module input_buffer (
   end
 
   // The address wraps to 0 after the last word of a full bank, which also
-  // marks the end of the set.
+  // marks the end of the set. The channel reset clears the address as well,
+  // because it can stop the reader inside a set and the next set's first read
+  // is issued from this register.
+  always_ff @(posedge clk_d2) begin
+    if (reset_d2) begin
+      read_address_q <= 7'd0;
+    end else if (read_word & (state_q == READ_IDLE)) begin
+      read_address_q <= 7'd1;
+    end else if (read_word) begin
+      read_address_q <= (read_address_q == last_address_q) ? 7'd0 : read_address_q + 7'd1;
+    end
+  end
+
   always_ff @(posedge clk_d2) begin
     if (read_word & (state_q == READ_IDLE)) begin
-      read_address_q <= 7'd1;
       last_address_q <= {set_quads, 2'b11};
       bank_q <= set_bank;
       first_q <= set_first;
       last_q <= set_last;
-    end else begin
-      if (read_word) begin
-        read_address_q <= (read_address_q == last_address_q) ? 7'd0 : read_address_q + 7'd1;
-      end
-      if ((state_q == FORM_FIRST) & advance) begin
-        first_q <= 1'b0;
-      end
+    end else if ((state_q == FORM_FIRST) & advance) begin
+      first_q <= 1'b0;
     end
   end
 
