@@ -347,6 +347,42 @@ window is one-sided, in the direction that eases hold. The totals leave 20 ps
 of the 595 ps and 714 ps targets for the top's own variation. The 60 ps of the ``clk_ch`` to divided-clock skew in an engine
 leave 40 ps of the 100 ps target for the top.
 
+6.5 Engine port budgets
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The engine is hardened with its own port budgets, which count from the mean
+clock arrival at its registers, as the top's do. Every transfer across the
+engine edge has a window of one period of the faster of its two clocks. The
+top's path from its register to the engine pin crosses the spine and a
+channel, while the engine registers every port beside its pin, so the top
+takes 60% of the window as the engine's input or output delay and the engine
+keeps 40%, which also holds its setup uncertainty. Minimum delays are 0 ps,
+so each side keeps its own hold margin. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output loads 10 fF. The budgets are listed
+below.
+
+==============================  ==========  =======  =============  ============
+Ports                           Clock       Window   Outside delay  Engine share
+==============================  ==========  =======  =============  ============
+``ch_reset``, ``divider_hold``  ``clk_ch``  1111 ps  667 ps         444 ps
+``run``                         ``clk_d4``  1111 ps  667 ps         444 ps
+``running``                     ``clk_ch``  1111 ps  667 ps         444 ps
+``sample_*``                    ``clk_d2``  2222 ps  1333 ps        889 ps
+``cfg_*``                       ``clk_d4``  4444 ps  2666 ps        1778 ps
+``llr_*``, ``status_*``         ``clk_d4``  4444 ps  2666 ps        1778 ps
+``scan_in``, ``scan_out``       ``clk_ch``  1111 ps  667 ps         444 ps
+``scan_en``, ``test_mode``      ``clk_ch``  1111 ps  0 ps           1111 ps
+==============================  ==========  =======  =============  ============
+
+``run`` leaves a ``clk_d4`` register in the top and is taken on the free
+``clk_ch`` at the next ``clk_ch`` edge, so its window is one ``clk_ch``
+period. ``running`` is taken by the top's ``clk_d2`` and ``clk_d4`` registers
+one ``clk_ch`` period after it is launched. The scan port budget applies in the
+functional mode, where the chains are timed on ``clk_ch``. ``scan_en`` and
+``test_mode`` change only between tests, so their trees may take a whole
+``clk_ch`` cycle. In the shift mode every port has 3000 ps of input and output
+delay against the 100 MHz test clock.
+
 7 Reset
 -------
 

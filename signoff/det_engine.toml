@@ -5,7 +5,7 @@ include = "signoff/det_engine.limits.toml"
 design = "designs/det_engine.json"
 
 [files]
-synth = "build/det_engine/1_synth.v"
+synth = "build/det_engine/synth.v"
 odb = "build/det_engine/6_final.odb"
 gds = "build/det_engine/6_final.gds"
 

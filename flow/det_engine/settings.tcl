@@ -43,3 +43,4 @@ set engine_strap_pitch     5.4
 #  Placement
 # ============================================================================
 set engine_place_density 0.72
+set engine_max_fanout    24

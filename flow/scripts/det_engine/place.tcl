@@ -17,6 +17,11 @@ source $engine_platform_dir/setRC.tcl
 set_routing_layers -signal $engine_min_layer-$engine_max_layer -clock $engine_min_clock_layer-$engine_max_layer
 set_dont_use $engine_dont_use
 
+# Without a fanout limit, repair strings the scan enable's 2,000 loads on a
+# chain of 15 buffers. The limit, which the sign-off constraints do not set,
+# makes it build a tree.
+set_max_fanout $engine_max_fanout [current_design]
+
 # ============================================================================
 #  Global placement
 # ============================================================================
