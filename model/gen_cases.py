@@ -175,6 +175,16 @@ def case_list():
     weak_late = ChannelSettings(noise_a=2.0, noise_b=2.0, offset_start=1.05, gain_start=0.3, prior_noise=1.0)
     limit_writes = [("WARMUP", 1), ("ADAPT", 0x0077_F0F0)]
 
+    # Corners case: odd and negative values in every target field, no warm-up, phase 1 start, large steps.
+    cornered = ChannelSettings(noise_a=3.0, noise_b=3.0, offset_start=0.1, offset_swing=0.05, offset_period=40.0,
+                               gain_start=1.2, gain_swing=0.2, gain_period=50.0, prior_mean=-1.0, prior_noise=3.0)
+    corner_writes = [
+        ("WARMUP", 0),
+        ("TARGET_A", target_word((-13, 7, 5, -3))),
+        ("TARGET_B", target_word((15, -9, 3, -1))),
+        ("ADAPT", 0x0065_C818),
+    ]
+
     return [
         Case("workload", 11, [], [16 * 384], drifting),
         Case("short", 12, [], [48, 96, 36], short),
@@ -182,6 +192,7 @@ def case_list():
         Case("odd_end", 14, [], [30], short),
         Case("sets12", 15, [("SET_LENGTH", 12)], [48], short),
         Case("limits", 16, limit_writes, [48], weak_late),
+        Case("corners", 17, corner_writes, [36, 24], cornered),
     ]
 
 

@@ -887,6 +887,17 @@ module ceanothus_det_tb;
     check_idle_status(1'b1);
     u_apb.write(ADDRESS_CLEAR, 32'h1);
     check_idle_status(1'b0);
+
+    // offset and gain at their limits, then odd and negative targets with no warm-up
+    configure("limits");
+    matched_before = u_east.beats_matched;
+    run_case_counted("limits");
+    require(u_east.beats_matched - matched_before == queued_output_beats, "offset and gain limits matched");
+    configure("corners");
+    matched_before = u_east.beats_matched;
+    run_case_counted("corners");
+    require(u_east.beats_matched - matched_before == queued_output_beats,
+            "odd and negative targets with no warm-up matched");
   endtask
 
   // a sector end followed by idle: every LLR and llr_end must arrive
