@@ -7,6 +7,7 @@ module acs
 (
   input  logic                                  clk,
   input  logic                                  step,
+  input  logic                                  hold,
   input  logic                                  start,
   input  logic                                  tail,
   input  branch_t [STATES-1:0][STATES-1:0]      branch,
@@ -28,17 +29,13 @@ module acs
   carry_t [STATES-1:0]                  carry_sum;
   carry_t [STATES-1:0]                  carry_difference;
 
-  carry_t [STATES-1:0][STATES-1:0]      constant_next;
+  metric_t [STATES-1:0][STATES-1:0]     candidate;
   metric_t [STATES-1:0][STATES-1:0]     total_next;
+  metric_t [STATES-1:0]                 square_next;
+  metric_t [STATES-1:0]                 postcursor_next;
+  metric_t [STATES-1:0]                 cross_postcursor_next;
   carry_t [STATES-1:0]                  sum_next;
   carry_t [STATES-1:0]                  difference_next;
-  metric_t [STATES-1:0][STATES-1:0]     candidate;
-  reliability_t [STATES-1:0][STATES-1:0][STATES-1:0] gap_over;
-  metric_t [STATES-1:0]                 metric_selected;
-  metric_t [STATES-1:0]                 total_selected;
-  carry_t [STATES-1:0]                  sum_selected;
-  carry_t [STATES-1:0]                  difference_selected;
-  scaled_t [STATES-1:0]                 scaled_selected;
 
   function automatic metric_t extend(input carry_t value);
     extend = {{5{value[10]}}, value};
@@ -48,156 +45,146 @@ module acs
     saturate = (value[15:7] != '0) ? RELIABILITY_MAX : value[6:2];
   endfunction
 
-  // Candidates
-  always_comb begin
-    for (int s = 0; s < STATES; s++) begin
-      for (int q = 0; q < STATES; q++) begin
-        if (s == 0) begin
-          candidate[s][q] = total[q] + metric_t'(branch[q][s]) + extend(carry_sum[q]);
-        end else if (s == 1) begin
-          candidate[s][q] = total[q] + metric_t'(branch[q][s]) - extend(carry_difference[q]);
-        end else if (s == 2) begin
-          candidate[s][q] = total[q] + metric_t'(branch[q][s]) + extend(carry_difference[q]);
-        end else begin
-          candidate[s][q] = total[q] + metric_t'(branch[q][s]) - extend(carry_sum[q]);
-        end
-      end
+  // Saturated quarter of the negated value
+  // Only a value within 127 below zero leaves the saturation, so the
+  // negation is needed on the low seven bits alone.
+  function automatic reliability_t saturate_negated(input metric_t value);
+    logic [6:0] low_negated;
+    low_negated = -value[6:0];
+    if (value == '0) begin
+      saturate_negated = '0;
+    end else if ((value[15:7] == '1) && (value[6:0] != '0)) begin
+      saturate_negated = low_negated[6:2];
+    end else begin
+      saturate_negated = RELIABILITY_MAX;
     end
-  end
-
-  // Compare and select
-  always_comb begin
-    metric_t [STATES-1:0][STATES-1:0] distance;
-    logic lower_10;
-    logic lower_20;
-    logic lower_30;
-    logic lower_21;
-    logic lower_31;
-    logic lower_32;
-    for (int s = 0; s < STATES; s++) begin
-      for (int j = 0; j < STATES; j++) begin
-        for (int i = 0; i < STATES; i++) begin
-          distance[j][i] = '0;
-        end
-      end
-      for (int j = 1; j < STATES; j++) begin
-        for (int i = 0; i < j; i++) begin
-          distance[j][i] = candidate[s][j] - candidate[s][i];
-        end
-      end
-      lower_10 = distance[1][0][15];
-      lower_20 = distance[2][0][15];
-      lower_30 = distance[3][0][15];
-      lower_21 = distance[2][1][15];
-      lower_31 = distance[3][1][15];
-      lower_32 = distance[3][2][15];
-      select[s][0] = ~lower_10 & ~lower_20 & ~lower_30;
-      select[s][1] = lower_10 & ~lower_21 & ~lower_31;
-      select[s][2] = lower_20 & lower_21 & ~lower_32;
-      select[s][3] = lower_30 & lower_31 & lower_32;
-
-      // Candidate q against a winner p
-      for (int q = 0; q < STATES; q++) begin
-        for (int p = 0; p < STATES; p++) begin
-          if (q > p) begin
-            gap_over[s][q][p] = saturate(distance[q][p]);
-          end else if (q < p) begin
-            gap_over[s][q][p] = saturate(-distance[p][q]);
-          end else begin
-            gap_over[s][q][p] = '0;
-          end
-        end
-      end
-    end
-  end
-
-  // Gaps to the winner, zero for the winner itself
-  always_comb begin
-    for (int s = 0; s < STATES; s++) begin
-      for (int q = 0; q < STATES; q++) begin
-        gap[s][q] = '0;
-        for (int p = 0; p < STATES; p++) begin
-          if (select[s][p]) begin
-            gap[s][q] |= gap_over[s][q][p];
-          end
-        end
-      end
-    end
-  end
+  endfunction
 
   // Fold of the next step's reader B terms
   // A tail step has no branch metric, so its terms are zero.
-  always_comb begin
+  for (genvar q = 0; q < STATES; q++) begin : g_fold
     product_t cursor;
-    product_t postcursor;
     product_t cross_cursor;
-    product_t cross_postcursor;
-    for (int q = 0; q < STATES; q++) begin
-      cursor = products[q][CURSOR];
-      postcursor = products[q][POSTCURSOR];
-      cross_cursor = products[q][CROSS_CURSOR];
-      cross_postcursor = products[q][CROSS_POSTCURSOR];
-      sum_next[q] = tail ? '0 : 11'(cursor) + 11'(cross_cursor);
-      difference_next[q] = tail ? '0 : 11'(cursor) - 11'(cross_cursor);
-      for (int s = 0; s < STATES; s++) begin
-        constant_next[s][q] = 11'($signed({2'b00, square[q]}));
-        if (track_bit(s, 1)) begin
-          constant_next[s][q] = constant_next[s][q] - 11'(postcursor);
-        end else begin
-          constant_next[s][q] = constant_next[s][q] + 11'(postcursor);
-        end
-        if (track_bit(s, 0)) begin
-          constant_next[s][q] = constant_next[s][q] - 11'(cross_postcursor);
-        end else begin
-          constant_next[s][q] = constant_next[s][q] + 11'(cross_postcursor);
-        end
-        if (tail) begin
-          constant_next[s][q] = '0;
+
+    assign cursor = tail ? '0 : products[q][CURSOR];
+    assign cross_cursor = tail ? '0 : products[q][CROSS_CURSOR];
+    assign sum_next[q] = 11'(cursor) + 11'(cross_cursor);
+    assign difference_next[q] = 11'(cursor) - 11'(cross_cursor);
+    assign square_next[q] = tail ? '0 : 16'(square[q]);
+    assign postcursor_next[q] = tail ? '0 : 16'(products[q][POSTCURSOR]);
+    assign cross_postcursor_next[q] = tail ? '0 : 16'(products[q][CROSS_POSTCURSOR]);
+  end
+
+  for (genvar s = 0; s < STATES; s++) begin : g_state
+    logic [STATES-1:0][STATES-1:0]    lower;
+    metric_t [STATES-1:0][STATES-1:0] distance;
+    metric_t                          metric_selected;
+    metric_t                          total_selected;
+    carry_t                           sum_selected;
+    carry_t                           difference_selected;
+    scaled_t                          scaled_selected;
+
+    // Candidates
+    // The cursor terms enter with the sign of the destination's bits.
+    for (genvar q = 0; q < STATES; q++) begin : g_candidate
+      metric_t start_or_candidate;
+
+      if (s == 0) begin : g_plus_sum
+        assign candidate[s][q] = total[q] + metric_t'(branch[q][s]) + extend(carry_sum[q]);
+      end else if (s == 1) begin : g_minus_difference
+        assign candidate[s][q] = total[q] + metric_t'(branch[q][s]) - extend(carry_difference[q]);
+      end else if (s == 2) begin : g_plus_difference
+        assign candidate[s][q] = total[q] + metric_t'(branch[q][s]) + extend(carry_difference[q]);
+      end else begin : g_minus_sum
+        assign candidate[s][q] = total[q] + metric_t'(branch[q][s]) - extend(carry_sum[q]);
+      end
+
+      // Next metric plus the next constant
+      // Every state starts a part with metric zero, and the postcursor
+      // terms of the next step enter with the sign of this state's bits.
+      assign start_or_candidate = start ? '0 : candidate[s][q];
+
+      if (s == 0) begin : g_plus_plus
+        assign total_next[s][q] = start_or_candidate + square_next[q] + postcursor_next[q]
+                                + cross_postcursor_next[q];
+      end else if (s == 1) begin : g_minus_plus
+        assign total_next[s][q] = start_or_candidate + square_next[q] - postcursor_next[q]
+                                + cross_postcursor_next[q];
+      end else if (s == 2) begin : g_plus_minus
+        assign total_next[s][q] = start_or_candidate + square_next[q] + postcursor_next[q]
+                                - cross_postcursor_next[q];
+      end else begin : g_minus_minus
+        assign total_next[s][q] = start_or_candidate + square_next[q] - postcursor_next[q]
+                                - cross_postcursor_next[q];
+      end
+    end
+
+    // Compare
+    // Every pair is subtracted in parallel, and the sign of each difference
+    // gives its order.
+    for (genvar j = 0; j < STATES; j++) begin : g_pair
+      for (genvar i = 0; i < STATES; i++) begin : g_against
+        if (i < j) begin : g_ordered
+          assign distance[j][i] = candidate[s][j] - candidate[s][i];
+          assign lower[j][i] = distance[j][i][15] & ~hold;
+        end else begin : g_unused
+          assign distance[j][i] = '0;
+          assign lower[j][i] = 1'b0;
         end
       end
     end
-  end
 
-  // Next metric plus the next constant, for every branch
-  // Every state starts a part with metric zero.
-  always_comb begin
-    for (int s = 0; s < STATES; s++) begin
+    // One-hot select, ties to the lowest index
+    // Before ACS step 0 of a part every state takes state 0. All survivors
+    // then carry the same initial values, and the select stays one-hot even
+    // when the metrics after a reset order no two candidates consistently.
+    assign select[s][0] = ~lower[1][0] & ~lower[2][0] & ~lower[3][0];
+    assign select[s][1] = lower[1][0] & ~lower[2][1] & ~lower[3][1];
+    assign select[s][2] = lower[2][0] & lower[2][1] & ~lower[3][2];
+    assign select[s][3] = lower[3][0] & lower[3][1] & lower[3][2];
+
+    // Gaps to the winner, zero for the winner itself
+    for (genvar q = 0; q < STATES; q++) begin : g_gap
+      reliability_t [STATES-1:0] gap_over;
+
+      for (genvar p = 0; p < STATES; p++) begin : g_winner
+        if (q > p) begin : g_above
+          assign gap_over[p] = saturate(distance[q][p]) & {5{select[s][p]}};
+        end else if (q < p) begin : g_below
+          assign gap_over[p] = saturate_negated(distance[p][q]) & {5{select[s][p]}};
+        end else begin : g_same
+          assign gap_over[p] = '0;
+        end
+      end
+
+      assign gap[s][q] = gap_over[0] | gap_over[1] | gap_over[2] | gap_over[3];
+    end
+
+    // Survivor select
+    always_comb begin
+      metric_selected = '0;
+      total_selected = '0;
+      sum_selected = '0;
+      difference_selected = '0;
+      scaled_selected = '0;
       for (int q = 0; q < STATES; q++) begin
-        total_next[s][q] = (start ? '0 : candidate[s][q]) + extend(constant_next[s][q]);
+        metric_selected |= candidate[s][q] & {16{select[s][q]}};
+        total_selected |= total_next[s][q] & {16{select[s][q]}};
+        sum_selected |= sum_next[q] & {11{select[s][q]}};
+        difference_selected |= difference_next[q] & {11{select[s][q]}};
+        scaled_selected |= scaled_next[q] & {7{select[s][q]}};
       end
     end
-  end
 
-  // Survivor select
-  always_comb begin
-    for (int s = 0; s < STATES; s++) begin
-      metric_selected[s] = '0;
-      total_selected[s] = '0;
-      sum_selected[s] = '0;
-      difference_selected[s] = '0;
-      scaled_selected[s] = '0;
-      for (int q = 0; q < STATES; q++) begin
-        if (select[s][q]) begin
-          metric_selected[s] |= candidate[s][q];
-          total_selected[s] |= total_next[s][q];
-          sum_selected[s] |= sum_next[q];
-          difference_selected[s] |= difference_next[q];
-          scaled_selected[s] |= scaled_next[q];
-        end
+    // State registers
+    always_ff @(posedge clk) begin
+      if (step) begin
+        metric[s] <= start ? '0 : metric_selected;
+        total[s] <= total_selected;
+        carry_sum[s] <= sum_selected;
+        carry_difference[s] <= difference_selected;
+        scaled[s] <= scaled_selected;
       end
-    end
-  end
-
-  // State registers
-  always_ff @(posedge clk) begin
-    if (step) begin
-      for (int s = 0; s < STATES; s++) begin
-        metric[s] <= start ? '0 : metric_selected[s];
-      end
-      total <= total_selected;
-      carry_sum <= sum_selected;
-      carry_difference <= difference_selected;
-      scaled <= scaled_selected;
     end
   end
 

@@ -69,6 +69,7 @@ module det_engine
   target_t [3:0]                       target_b;
   noiseless_t [1:0][STATES-1:0]        noiseless_a;
   noiseless_t [1:0][STATES-1:0]        noiseless_b;
+  noiseless_square_t [1:0][STATES-1:0] square_b;
   logic [7:0]                          offset_initial;
   logic [7:0]                          gain_initial;
   logic [2:0]                          step_offset;
@@ -166,6 +167,7 @@ module det_engine
     .target_b        (target_b),
     .noiseless_a     (noiseless_a),
     .noiseless_b     (noiseless_b),
+    .square_b        (square_b),
     .offset_initial  (offset_initial),
     .gain_initial    (gain_initial),
     .step_offset     (step_offset),
@@ -188,11 +190,11 @@ module det_engine
     end
   end
 
-  always_comb begin
-    int age;
-    for (int j = 0; j < TAPS; j++) begin
-      age = WINDOW_AGE - j;
-      window[j] = (age == 0) ? sample_t'(pair_data[11:6]) : window_history[age];
+  for (genvar j = 0; j < TAPS; j++) begin : g_tap
+    if (j == WINDOW_AGE) begin : g_issued
+      assign window[j] = sample_t'(pair_data[11:6]);
+    end else begin : g_history
+      assign window[j] = window_history[WINDOW_AGE-j];
     end
   end
 
@@ -221,7 +223,7 @@ module det_engine
     .prior_b     (prior_t'(pair_data[19:16])),
     .tail        (tail),
     .noiseless_a (noiseless_a),
-    .noiseless_b (noiseless_b),
+    .square_b    (square_b),
     .metric      (branch)
   );
 
@@ -251,6 +253,7 @@ module det_engine
   acs u_acs (
     .clk         (clk_ch_gated),
     .step        (step),
+    .hold        (|first_delay[START_DELAY:1]),
     .start       (first_delay[START_DELAY]),
     .tail        (tail_delay[START_DELAY]),
     .branch      (branch),

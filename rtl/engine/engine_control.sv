@@ -28,6 +28,7 @@ module engine_control
   output target_t [3:0]           target_b,
   output noiseless_t [1:0][STATES-1:0] noiseless_a,
   output noiseless_t [1:0][STATES-1:0] noiseless_b,
+  output noiseless_square_t [1:0][STATES-1:0] square_b,
   output logic [7:0]              offset_initial,
   output logic [7:0]              gain_initial,
   output logic [2:0]              step_offset,
@@ -62,13 +63,21 @@ module engine_control
   end
 
   // Noiseless samples of the branches from states 0 and 1
-  // They are registered like the configuration, so that no path from a
-  // configuration register to the branch metrics holds a square of a sum.
-  always_ff @(posedge clk_d4) begin
-    for (int q = 0; q < 2; q++) begin
-      for (int s = 0; s < STATES; s++) begin
+  // They and the reader B squares are registered like the configuration, so
+  // that no path from a configuration register to the branch metrics holds
+  // a square of a sum.
+  for (genvar q = 0; q < 2; q++) begin : g_source
+    for (genvar s = 0; s < STATES; s++) begin : g_destination
+      noiseless_t  noiseless_b_next;
+      logic [15:0] square_b_next;
+
+      assign noiseless_b_next = noiseless(target_b, q, s, 1);
+      assign square_b_next = magnitude_square(magnitude_of(10'(noiseless_b_next)));
+
+      always_ff @(posedge clk_d4) begin
         noiseless_a[q][s] <= noiseless(target_a, q, s, 0);
-        noiseless_b[q][s] <= noiseless(target_b, q, s, 1);
+        noiseless_b[q][s] <= noiseless_b_next;
+        square_b[q][s] <= square_b_next[14:4];
       end
     end
   end
@@ -110,10 +119,8 @@ module engine_control
     offset_best = '0;
     gain_best = '0;
     for (int s = 0; s < STATES; s++) begin
-      if (best_now[s]) begin
-        offset_best |= offset[s];
-        gain_best |= gain[s];
-      end
+      offset_best |= offset[s] & {8{best_now[s]}};
+      gain_best |= gain[s] & {8{best_now[s]}};
     end
   end
 

@@ -12,6 +12,7 @@ package engine_pkg;
   typedef logic signed [5:0]  target_t;
   typedef logic signed [3:0]  prior_t;
   typedef logic signed [8:0]  noiseless_t;
+  typedef logic [10:0]        noiseless_square_t;
   typedef logic [11:0]        branch_t;
   typedef logic signed [7:0]  interpolated_t;
   typedef logic signed [6:0]  scaled_t;
@@ -51,11 +52,23 @@ package engine_pkg;
               + signed_target(targets[CROSS_POSTCURSOR], track_bit(q, 1 - track));
   endfunction
 
-  // Noiseless sample of any branch from the half table of q = 0 and 1
-  // Inverting every bit of a branch negates its noiseless sample.
-  function automatic noiseless_t noiseless_entry(input noiseless_t [1:0][STATES-1:0] half, input int q,
-                                                 input int s);
-    noiseless_entry = (q < 2) ? half[q][s] : -half[3-q][3-s];
+  // Square of an 8-bit magnitude
+  // Each cross product is added once at twice its weight, so the adder tree
+  // takes 36 partial products where a multiplier takes 64.
+  function automatic logic [15:0] magnitude_square(input logic [7:0] magnitude);
+    logic [15:0] row;
+    magnitude_square = '0;
+    for (int i = 0; i < 8; i++) begin
+      row = (16'(magnitude) >> (i + 1)) & {16{magnitude[i]}};
+      magnitude_square = magnitude_square + (16'(magnitude[i]) << (2 * i)) + (row << (2 * i + 2));
+    end
+  endfunction
+
+  // Magnitude of a two's complement value, at most 8 bits wide
+  function automatic logic [7:0] magnitude_of(input logic signed [9:0] value);
+    logic signed [9:0] positive;
+    positive = value[9] ? -value : value;
+    magnitude_of = positive[7:0];
   endfunction
 
   // Modulo metric order

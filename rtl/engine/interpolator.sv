@@ -24,21 +24,55 @@ module interpolator
   output product_t [3:0]                products
 );
 
-  interpolated_t interpolated;
-  logic [7:0]    carried_gain;
-  interpolated_t interpolated_selected;
-  logic [7:0]    gain_selected;
-  scaled_t       scaled_selected;
+  interpolated_t         interpolated;
+  logic [7:0]            carried_gain;
+  interpolated_t         interpolated_selected;
+  logic [7:0]            gain_selected;
+  scaled_t               scaled_selected;
+  logic [15:0]           square_full;
+  logic [TAPS-1:0][15:0] tap_product;
 
-  // Taps and sum
+  // Signed width of the coefficients of one tap over all phases
+  function automatic int coefficient_width(input int index);
+    int low;
+    int high;
+    int value;
+    low = 0;
+    high = 0;
+    for (int phase = 0; phase < 16; phase++) begin
+      value = int'(interp_coeff(TAPS, 4'(phase), index));
+      low = (value < low) ? value : low;
+      high = (value > high) ? value : high;
+    end
+    coefficient_width = 1;
+    for (int width = 8; width >= 1; width--) begin
+      if ((low >= -(1 << (width - 1))) && (high < (1 << (width - 1)))) begin
+        coefficient_width = width;
+      end
+    end
+  endfunction
+
+  // Taps
+  // Each coefficient is only as wide as its tap's range, because the outer
+  // taps of the table are small.
+  for (genvar j = 0; j < TAPS; j++) begin : g_tap
+    localparam int WIDTH = coefficient_width(j);
+
+    logic signed [WIDTH-1:0]  coefficient;
+    logic signed [WIDTH+5:0]  product;
+
+    assign coefficient = WIDTH'(interp_coeff(TAPS, offset[7:4], j));
+    assign product = coefficient * window[j];
+    assign tap_product[j] = 16'(product);
+  end
+
+  // Sum
   always_comb begin
-    logic signed [7:0] coefficient;
     logic signed [15:0] sum;
     logic signed [15:0] shifted;
     sum = '0;
     for (int j = 0; j < TAPS; j++) begin
-      coefficient = interp_coeff(TAPS, offset[7:4], j);
-      sum = sum + 16'(coefficient * window[j]);
+      sum = sum + tap_product[j];
     end
     shifted = sum >>> 6;
     if (shifted < -16'sd128) begin
@@ -66,15 +100,14 @@ module interpolator
   end
 
   // Square and products
-  always_comb begin
-    logic [12:0] square_full;
+  assign square_full = magnitude_square(magnitude_of(10'(scaled)));
+  assign square = square_full[12:4];
+
+  for (genvar n = 0; n < 4; n++) begin : g_product
     logic signed [12:0] product;
-    square_full = 13'(scaled * scaled);
-    square = square_full[12:4];
-    for (int n = 0; n < 4; n++) begin
-      product = 13'(scaled * target_b[n]);
-      products[n] = 10'(product >>> 3);
-    end
+
+    assign product = scaled * target_b[n];
+    assign products[n] = 10'(product >>> 3);
   end
 
   // Survivor select

@@ -71,18 +71,27 @@ module llr_output
   end
 
   // LLR pair of the best state
-  always_comb begin
-    logic signed [5:0] llr;
-    llr_pair_next = '0;
-    for (int track = 0; track < TRACKS; track++) begin
-      llr = '0;
-      for (int s = 0; s < STATES; s++) begin
-        if (best[s]) begin
-          llr |= oldest_bit[s][track] ? 6'(oldest_reliability[s][track]) : -6'(oldest_reliability[s][track]);
-        end
-      end
-      llr_pair_next[6*track +: 6] = llr;
+  for (genvar track = 0; track < TRACKS; track++) begin : g_track
+    logic [STATES-1:0]         state_bit;
+    reliability_t [STATES-1:0] state_reliability;
+    logic                      best_bit;
+    reliability_t              best_reliability;
+
+    for (genvar s = 0; s < STATES; s++) begin : g_state
+      assign state_bit[s] = oldest_bit[s][track];
+      assign state_reliability[s] = oldest_reliability[s][track];
     end
+
+    always_comb begin
+      best_bit = 1'b0;
+      best_reliability = '0;
+      for (int s = 0; s < STATES; s++) begin
+        best_bit |= state_bit[s] & best[s];
+        best_reliability |= state_reliability[s] & {5{best[s]}};
+      end
+    end
+
+    assign llr_pair_next[6*track +: 6] = best_bit ? 6'(best_reliability) : -6'(best_reliability);
   end
 
   always_ff @(posedge clk_ch) begin

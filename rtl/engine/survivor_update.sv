@@ -26,10 +26,6 @@ module survivor_update
   logic [STATES-1:0][7:0]               gain_moved;
   direction_t [STATES-1:0][STATES-1:0]  offset_direction_next;
   direction_t [STATES-1:0][STATES-1:0]  gain_direction_next;
-  logic [STATES-1:0][7:0]               offset_selected;
-  logic [STATES-1:0][7:0]               gain_selected;
-  direction_t [STATES-1:0]              offset_direction_selected;
-  direction_t [STATES-1:0]              gain_direction_selected;
 
   function automatic logic [7:0] moved(input logic [7:0] value, input direction_t direction,
                                        input logic [2:0] size);
@@ -61,59 +57,68 @@ module survivor_update
   endfunction
 
   // Pending update of each survivor
-  always_comb begin
-    for (int q = 0; q < STATES; q++) begin
-      offset_moved[q] = moved(offset[q], offset_direction[q], step_offset);
-      gain_moved[q] = moved(gain[q], gain_direction[q], step_gain);
-    end
+  for (genvar q = 0; q < STATES; q++) begin : g_pending
+    assign offset_moved[q] = moved(offset[q], offset_direction[q], step_offset);
+    assign gain_moved[q] = moved(gain[q], gain_direction[q], step_gain);
   end
 
   // Update direction of each branch
   // The offset moves against the error only where track B changes, and the
   // gain against the error times the sign of the noiseless sample.
-  always_comb begin
-    direction_t error_sign;
-    direction_t transition;
-    noiseless_t noiseless_branch;
-    for (int q = 0; q < STATES; q++) begin
-      for (int s = 0; s < STATES; s++) begin
-        noiseless_branch = noiseless_entry(noiseless_b, q, s);
-        error_sign = sign_of(10'(scaled[q]) - 10'(noiseless_branch));
-        transition = 2'(int'(track_bit(s, 1)) - int'(track_bit(q, 1)));
-        offset_direction_next[q][s] = -(error_sign * transition);
-        gain_direction_next[q][s] = -(error_sign * sign_of(10'(noiseless_branch)));
+  for (genvar q = 0; q < STATES; q++) begin : g_source
+    for (genvar s = 0; s < STATES; s++) begin : g_destination
+      localparam direction_t TRANSITION = 2'(int'(track_bit(s, 1)) - int'(track_bit(q, 1)));
+
+      noiseless_t noiseless_branch;
+      direction_t error_sign;
+
+      if (q < 2) begin : g_table
+        assign noiseless_branch = noiseless_b[q][s];
+      end else begin : g_inverse
+        assign noiseless_branch = -noiseless_b[3-q][3-s];
       end
+
+      assign error_sign = sign_of(10'(scaled[q]) - 10'(noiseless_branch));
+      assign offset_direction_next[q][s] = -(error_sign * TRANSITION);
+      assign gain_direction_next[q][s] = -(error_sign * sign_of(10'(noiseless_branch)));
     end
   end
 
-  // Survivor select
-  always_comb begin
-    for (int s = 0; s < STATES; s++) begin
-      offset_selected[s] = '0;
-      gain_selected[s] = '0;
-      offset_direction_selected[s] = '0;
-      gain_direction_selected[s] = '0;
-      for (int q = 0; q < STATES; q++) begin
-        if (select[s][q]) begin
-          offset_selected[s] |= offset_moved[q];
-          gain_selected[s] |= gain_moved[q];
-          offset_direction_selected[s] |= offset_direction_next[q][s];
-          gain_direction_selected[s] |= gain_direction_next[q][s];
-        end
-      end
-    end
-  end
-
-  // Survivor registers
+  // Survivor select and registers
   // The initial values stay loaded until the first update of the part is due.
-  always_ff @(posedge clk) begin
-    if (step) begin
-      for (int s = 0; s < STATES; s++) begin
-        offset[s] <= initial_load ? offset_initial : offset_selected[s];
-        gain[s] <= initial_load ? gain_initial : gain_selected[s];
+  for (genvar s = 0; s < STATES; s++) begin : g_state
+    direction_t [STATES-1:0] offset_direction_into;
+    direction_t [STATES-1:0] gain_direction_into;
+    logic [7:0]              offset_selected;
+    logic [7:0]              gain_selected;
+    direction_t              offset_direction_selected;
+    direction_t              gain_direction_selected;
+
+    for (genvar q = 0; q < STATES; q++) begin : g_source
+      assign offset_direction_into[q] = offset_direction_next[q][s];
+      assign gain_direction_into[q] = gain_direction_next[q][s];
+    end
+
+    always_comb begin
+      offset_selected = '0;
+      gain_selected = '0;
+      offset_direction_selected = '0;
+      gain_direction_selected = '0;
+      for (int q = 0; q < STATES; q++) begin
+        offset_selected |= offset_moved[q] & {8{select[s][q]}};
+        gain_selected |= gain_moved[q] & {8{select[s][q]}};
+        offset_direction_selected |= offset_direction_into[q] & {2{select[s][q]}};
+        gain_direction_selected |= gain_direction_into[q] & {2{select[s][q]}};
       end
-      offset_direction <= offset_direction_selected;
-      gain_direction <= gain_direction_selected;
+    end
+
+    always_ff @(posedge clk) begin
+      if (step) begin
+        offset[s] <= initial_load ? offset_initial : offset_selected;
+        gain[s] <= initial_load ? gain_initial : gain_selected;
+        offset_direction[s] <= offset_direction_selected;
+        gain_direction[s] <= gain_direction_selected;
+      end
     end
   end
 
