@@ -107,7 +107,7 @@ runs that cover them.
      - An engine is stopped only once it has drained with no segment waiting,
        and the tail covers the engine's latency (the specification, section
        4.7, and the interface, section 5.4).
-     - ``test=drain``, a sector end followed by an idle gap with every LLR
+     - ``test=sector_idle``, a sector end followed by an idle gap with every LLR
        pair and ``llr_end`` checked.
    * - DR-7
      - The top drops ``run`` at ``clk_d4`` edge n, and the engine's gates
@@ -130,7 +130,7 @@ runs that cover them.
        per word, four per LLR beat). A write of another set length gives
        ``pslverr``, and a sector that ends off a multiple of 12 is padded and
        flagged (the specification, section 8, and the interface, section 6).
-     - ``test=lengths`` with sets of 12 and 384 pairs and a sector that ends
+     - ``test=sets_lengths`` with sets of 12 and 384 pairs and a sector that ends
        on an odd beat. ``test=apb`` with a rejected write of 382.
    * - DR-9
      - In shift the dividers are held and the enable registers carry scan
@@ -149,7 +149,7 @@ runs that cover them.
      - ``run``, ``ch_reset`` and ``divider_hold`` are registered on the free
        ``clk_ch`` and take effect on ``clk_d4`` boundaries (the specification,
        section 6.3, and the interface, section 5.1).
-     - ``test=backpressure``, and ``test=enable`` with one engine disabled
+     - ``test=backpressure``, and ``test=disable_enable`` with one engine disabled
        and enabled again.
    * - DR-11
      - The 16 macros have about 1,216 switching inputs with 50 ps of hold to
@@ -195,7 +195,7 @@ runs that cover them.
      - minor
      - Configuration takes effect only at a sector start, and both halves of
        the handshake see the APB reset. DR-23 and DR-24 refine this fix.
-     - ``test=resets`` with ``presetn`` alone in mid-sector. ``test=config``
+     - ``test=reset_alone`` with ``presetn`` alone in mid-sector. ``test=config_change``
        with a length write in mid-sector.
    * - DR-16
      - The plan did not say what a disabled engine's east lane carries, nor
@@ -204,7 +204,7 @@ runs that cover them.
      - minor
      - A disabled engine's lane carries zeros, and the throughput bar applies
        with all eight engines enabled (the interface, section 3.2).
-     - ``test=enable`` checks the zero lane. ``test=workload`` runs with all
+     - ``test=disable_enable`` checks the zero lane. ``test=workload`` runs with all
        eight engines.
    * - DR-17
      - Exceptions written between ``pclk`` and ``clk_d4`` match nothing in
@@ -223,7 +223,7 @@ runs that cover them.
      - minor
      - A channel reset and an APB reset are required before functional
        operation (the specification, section 7.3).
-     - ``test=reset_min`` from a random start state. Sign-off ``gatesim``
+     - ``test=reset_minimum`` from a random start state. Sign-off ``gatesim``
        from three random starts and from all ones.
    * - DR-19
      - The insertion split filled the 595 ps and 714 ps targets with no
@@ -278,8 +278,8 @@ numbers continue those of the first review.
        ``llr_valid`` fall within one edge of their clocks. The dividers are
        held only after that (the specification, section 7.1, and the
        interface, sections 3.1 and 3.2).
-     - ``test=resets`` with ``rst_n`` in mid-traffic and the neighbours' beat
-       counts checked. ``test=reset_min`` at the minimum length in each cycle
+     - ``test=reset_alone`` with ``rst_n`` in mid-traffic and the neighbours' beat
+       counts checked. ``test=reset_minimum`` at the minimum length in each cycle
        of a transfer. Four-state reset simulation.
    * - DR-22
      - The top's IR-drop run has no load for the eight engines, which hold
@@ -303,7 +303,7 @@ numbers continue those of the first review.
        accepted and travels with the sector. The engines, readers and
        collection use it when the sector reaches them (the specification,
        section 8, and the interface, section 7).
-     - ``test=config`` with configuration writes during a sector and between
+     - ``test=config_change`` with configuration writes during a sector and between
        two waiting sectors, checked against the reference model.
    * - DR-24
      - After a channel reset alone the ``clk_d4`` side returns to reset
@@ -316,9 +316,9 @@ numbers continue those of the first review.
        ``clk_d4`` side again, and ``ingest_ready`` stays low until it has
        arrived. The result of each reset is specified (the specification,
        sections 7.1 and 7.2, and the interface, sections 3.1 and 7).
-     - ``test=resets`` with each reset alone in mid-sector, followed by
+     - ``test=reset_alone`` with each reset alone in mid-sector, followed by
        register reads and a sector checked against the reference model.
-       ``test=reset_min`` with the resets alone and together.
+       ``test=reset_minimum`` with the resets alone and together.
    * - DR-25
      - One engine timing view per corner cannot serve both modes. In shift
        the test mux bypasses the divider, so the engine's divided flops are
@@ -332,9 +332,79 @@ numbers continue those of the first review.
      - Not built yet. The flat timing script in both modes at SS and FF, and
        the top's sign-off ``slack`` in shift.
 
-4 Status
+4 Findings during the work
+--------------------------
+
+The faults found after the plan was fixed, by runs and by reading the
+results, are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - The engine synthesizes to about 49,000 cells (48,938 in the flow's
+       synthesis), against the 26,000 of the plan, because the soft output
+       (about 14,500) and the ACS (about 13,000) alone exceed the plan. At
+       58% its side is about 100 um, so four engines and three channels need
+       about 440 um and the plan's die of 360 um by 225 um cannot hold them.
+     - serious
+     - The planned engine size is corrected to 50,000 cells, and the top's
+       outline follows from the engine's LEF at 1.6 to 1, about 480 um by
+       300 um. ``TAPS`` stays 4, because 3 taps save only about 700 cells
+       (1.4%) and the offset loop then fails the model's tracking test (the
+       offset runs to 0 instead of to the reader's timing).
+     - Engine synthesis counts in the run records, the floorplan check, and
+       the model's self-test.
+   * - DR-27
+     - In a simulation without delays a divided clock rises a few delta
+       cycles after ``clk_ch``, so a ``clk_d2`` or ``clk_d4`` register takes the
+       new value of a ``clk_ch`` register that changes on the same edge, where
+       the silicon takes the old one. The gate enable as first planned
+       changed right after a common edge and made the branches drift apart in
+       simulation.
+     - serious
+     - No ``clk_ch`` register that feeds a divided-clock register changes on
+       an edge that raises that clock, the gate enable included (the
+       specification, section 6.3, and the interface, section 5.1).
+     - Unit benches of the engine clocks, every run of the top testbench,
+       and the gate-level runs of sign-off.
+   * - DR-28
+     - A channel reset during an LLR hold stopped the reader in the middle
+       of a set. Its address register had no reset, so the next set began at
+       the stale address and three pairs of every part came from the wrong
+       word, which changed LLRs in four lanes.
+     - serious
+     - The reader's address resets with the reader.
+     - ``test=reset_minimum``.
+   * - DR-29
+     - In the steps before a part's first ACS step the metrics are not yet
+       reset. With three candidates ordered in a cycle no state was selected,
+       and the survivors' in-flight values became 0. A four-state simulation
+       showed it on the first part after reset.
+     - serious
+     - Every state selects state 0 in those steps, so every survivor holds
+       the part's initial values whatever the metrics hold.
+     - Four-state reset simulation and the engine's unit bench in Icarus.
+   * - DR-30
+     - ``llr_start`` and ``llr_end`` were read from skid-buffer entries without
+       a reset, so they were unknown after reset until the first beat.
+     - minor
+     - Both flags are qualified by ``llr_valid``.
+     - Four-state reset simulation.
+
+5 Status
 --------
 
-At this revision none of the covering runs has been made. Their results are
-recorded with the runs as they are made. The fixes of DR-22 and DR-25 belong
-to the power and hand-off flow, which is not yet built.
+The top testbench passes all twelve runs, the four-state reset simulation
+passes and the divider phase report passes, each on the revisions named in
+the run records. The covering scripts of the clock tree, the IR drop, the
+scan shift and the flat timing are not built yet, so the findings that they
+cover (DR-9, DR-11, DR-12, DR-19, DR-20, DR-22 and DR-25) are still open. The
+fixes of DR-22 and DR-25 belong to the power and hand-off flow, which is not
+yet built.

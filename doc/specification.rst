@@ -27,13 +27,17 @@ The channel clock ``clk_ch`` runs at 900 MHz.
 2 Levels and sizes
 ------------------
 
-The two levels are listed below. Cell counts are planned figures. The measured
-counts are in the run records.
+The two levels are listed below. Cell counts are planned figures, and the
+measured counts are in the run records. The engine was first planned at 26,000
+cells. Its synthesis gives about 49,000, because the soft output and the ACS
+alone take about 27,000, so the plan is corrected to 50,000. ``TAPS`` stays 4,
+since 3 taps save only about 1.4% of the engine and lose the offset loop's
+tracking in the reference model's test.
 
 =========  =================  ====================================  ==============  ================
 Level      Module             Instances                             Planned cells   Routing layers
 =========  =================  ====================================  ==============  ================
-engine     ``det_engine``     ``u_engine_0`` to ``u_engine_7``      26,000          M1 to M6
+engine     ``det_engine``     ``u_engine_0`` to ``u_engine_7``      50,000          M1 to M6
 top        ``ceanothus_det``  1                                     15,000          M1 to M7
 =========  =================  ====================================  ==============  ================
 
@@ -241,7 +245,10 @@ reset.
 
 Every register of the interpolate-update loop is held once for each state and
 travels with its survivor. At the end of each ACS step, state ``s`` loads the
-next stage of the survivor that it selected. Stage values that do not depend on
+next stage of the survivor that it selected. In the steps before a part's first
+ACS step every state selects state 0, so each survivor register holds the
+part's initial values whatever the metrics hold after a reset. The reader B
+squares ``floor(yb(q,s)^2/16)`` are registered with the configuration. Stage values that do not depend on
 the survivor, such as the reader B window and ``bma``, are held once.
 
 5.3 ACS cycle
@@ -482,8 +489,9 @@ the last LLR beat.
 ^^^^^^^^^^
 
 The engine is square. Its side follows from the synthesized cell area at 58%
-starting utilization. For the planned 26,000 cells at about 0.13 um2 each the
-side is about 77 um. All pins lie on the edge that faces the spine, with
+starting utilization. For the first plan of 26,000 cells at about 0.13 um2 each
+the side was about 77 um. The synthesized area of about 5,700 um2 gives a core
+of about 99 um and a die of about 100 um. All pins lie on the edge that faces the spine, with
 ``clk_ch`` at its middle. Signals route on M1 to M6, and the supply reaches the
 engine's M6 straps, which are its power pins.
 
@@ -496,10 +504,13 @@ edge faces the spine. Channels between engines in a row are at most 12 um
 wide. In each engine column the spine holds that column's four macros side by
 side, in R0 and MY so that each macro's pin edge faces a logic channel, and the
 top logic for those two engines. ``ingest`` sits at the spine's west end and
-``llr_collect`` at its east end. Four engines of 77 um with three channels of
-12 um need 344 um, so the die is about 360 um wide. A macro is 33.6 um tall, so
-the spine is about 55 um tall with its logic rows, and two engines and the
-spine need about 209 um, so the die is about 225 um tall, 1.6 to 1. The write bus runs on M7
+``llr_collect`` at its east end. The top's floorplan derives the outline from
+the engine's LEF. Four engines of 100 um with three channels of at most 12 um
+need about 436 um, so the die is about 470 um wide with its end margins. At 1.6
+to 1 it is then about 295 um tall, which leaves a spine of about 70 um between
+the two rows for the 33.6 um macros and the top's logic rows. For the first
+plan's 77 um engine the same derivation gave 360 um by 225 um and a 55 um
+spine. The write bus runs on M7
 over both engine rows, with its first stage along the north side of the spine
 and its second along the south side, each in a fenced region.
 
