@@ -13,11 +13,10 @@ TOP_SETTINGS  := $(CURDIR)/flow/ceanothus_det/settings.tcl
 TOP_FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
 TOP_THREADS   := 8
 
-# Engine views, from the hand-off folder or else the engine's build. Each can
-# be pointed elsewhere on the command line, for instance at an abstract of the
-# planned size.
-TOP_ENGINE_LEF      ?= $(firstword $(wildcard $(CURDIR)/views/det_engine.lef $(CURDIR)/build/det_engine/det_engine.lef))
-TOP_ENGINE_LIB_SLOW ?= $(firstword $(wildcard $(CURDIR)/views/det_engine_func_ss.lib $(CURDIR)/build/det_engine/det_engine_func_ss.lib))
+# Engine views from the engine's view stage. Each can be pointed elsewhere on
+# the command line, for instance at an abstract of the planned size.
+TOP_ENGINE_LEF      ?= $(CURDIR)/build/det_engine/views/det_engine.lef
+TOP_ENGINE_LIB_SLOW ?= $(CURDIR)/build/det_engine/views/det_engine_func_ss.lib
 
 TOP_ENV := env TOP_SETTINGS=$(TOP_SETTINGS) TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
            TOP_ENGINE_LEF=$(TOP_ENGINE_LEF) TOP_ENGINE_LIB_SLOW=$(TOP_ENGINE_LIB_SLOW)
@@ -31,7 +30,7 @@ TOP_PYTHON   := $(or $(PYTHON_EXE),python3)
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv rtl/lib/*.sv rtl/engine/*.sv))
 TOP_CONSTRAINTS := constraints/ceanothus_det.sdc /opt/signoff/sdc.tcl
 TOP_COMMON := $(TOP_SETTINGS) $(TOP_SCRIPTS)/setup.tcl
-TOP_VIEWS := $(wildcard $(TOP_ENGINE_LEF)) $(TOP_ENGINE_LIB_SLOW)
+TOP_VIEWS := $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB_SLOW)
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
 # line. DFFHQx4 and DFFLQx4 have no scan twin.

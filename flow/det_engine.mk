@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# det_engine.mk : engine partition stages from synthesis to placement
+# det_engine.mk : engine partition stages, views and picture
 # ---------------------------------------------------------------------------
 
 # ============================================================================
@@ -33,6 +33,17 @@ ENGINE_CONSTRAINTS := constraints/det_engine.sdc constraints/det_engine_clocks.s
                       /opt/signoff/sdc.tcl
 ENGINE_COMMON := $(ENGINE_SETTINGS) $(ENGINE_SCRIPTS)/setup.tcl
 
+# Views are written from the latest database, the placed one until the
+# engine is routed. Each view is a session of its own.
+ENGINE_VIEW_SOURCE      ?= place
+ENGINE_VIEW_DB          := $(ENGINE_BUILD)/$(ENGINE_VIEW_SOURCE).odb
+ENGINE_VIEWS            := $(ENGINE_BUILD)/views
+ENGINE_VIEW_NAMES       := func_ss func_ff shift_ss shift_ff
+ENGINE_VIEW_CONSTRAINTS := constraints/det_engine_func.sdc constraints/det_engine_shift.sdc \
+                           constraints/det_engine_clocks.sdc constraints/det_engine_electrical.sdc \
+                           constraints/det_engine_ports.sdc /opt/signoff/sdc.tcl
+ENGINE_PYTHON           := $(or $(PYTHON_EXE),python3)
+
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
 # line. DFFHQx4 and DFFLQx4 have no scan twin.
 ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
@@ -64,6 +75,8 @@ $(eval $(call engine_stamp,floorplan,$(ENGINE_BUILD)/synth.v $(ENGINE_COMMON) $(
 $(eval $(call engine_stamp,scan,$(ENGINE_STAMPS)/floorplan $(ENGINE_COMMON) $(ENGINE_SCRIPTS)/scan.tcl))
 $(eval $(call engine_stamp,pdn,$(ENGINE_STAMPS)/scan $(ENGINE_COMMON) $(ENGINE_SCRIPTS)/pdn.tcl))
 $(eval $(call engine_stamp,place,$(ENGINE_STAMPS)/pdn $(ENGINE_COMMON) $(ENGINE_CONSTRAINTS) $(ENGINE_SCRIPTS)/place.tcl $(ENGINE_SCRIPTS)/scan_stitch.tcl $(ENGINE_SCRIPTS)/timing_report.tcl))
+$(eval $(call engine_stamp,views,$(ENGINE_VIEW_DB) $(ENGINE_SETTINGS) $(ENGINE_VIEW_CONSTRAINTS) $(ENGINE_SCRIPTS)/views.tcl,$(ENGINE_VIEW_SOURCE)))
+$(eval $(call engine_stamp,image,$(ENGINE_BUILD)/place.odb $(ENGINE_SCRIPTS)/image.tcl $(ENGINE_SCRIPTS)/image.py))
 
 # ============================================================================
 #  Stages
@@ -91,15 +104,35 @@ $(ENGINE_BUILD)/place.odb: $(ENGINE_STAMPS)/place | $(ENGINE_BUILD)/pdn.odb
 	$(call ENGINE_RUN,place,$(ENGINE_ENV) $(ENGINE_OPENROAD) $(ENGINE_SCRIPTS)/place.tcl)
 	$(call ENGINE_RUN,place_timing,$(ENGINE_ENV) ENGINE_STAGE=place $(ENGINE_OPENROAD) $(ENGINE_SCRIPTS)/timing_report.tcl)
 
+# Abstract and timing views, each in a session of its own
+$(ENGINE_VIEWS)/det_engine.lef: $(ENGINE_STAMPS)/views
+	@mkdir -p $(ENGINE_VIEWS) $(ENGINE_LOGS)
+	$(call ENGINE_RUN,views_lef,$(ENGINE_ENV) ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_VIEW=lef ENGINE_VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) $(ENGINE_OPENROAD) $(ENGINE_SCRIPTS)/views.tcl)
+
+$(ENGINE_VIEWS)/det_engine_%.lib: $(ENGINE_STAMPS)/views
+	@mkdir -p $(ENGINE_VIEWS) $(ENGINE_LOGS)
+	$(call ENGINE_RUN,views_$*,$(ENGINE_ENV) ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_VIEW=$* ENGINE_VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) $(ENGINE_OPENROAD) $(ENGINE_SCRIPTS)/views.tcl)
+
+ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/det_engine.lef $(foreach view,$(ENGINE_VIEW_NAMES),$(ENGINE_VIEWS)/det_engine_$(view).lib)
+
+# Picture of the placed engine
+$(ENGINE_VIEWS)/det_engine_place.png: $(ENGINE_STAMPS)/image
+	@mkdir -p $(ENGINE_VIEWS) $(ENGINE_LOGS)
+	$(call ENGINE_RUN,image_def,$(ENGINE_ENV) ENGINE_VIEWS=$(ENGINE_VIEWS) $(ENGINE_OPENROAD) $(ENGINE_SCRIPTS)/image.tcl)
+	$(call ENGINE_RUN,image,$(ENGINE_ENV) ENGINE_VIEWS=$(ENGINE_VIEWS) $(ENGINE_PYTHON) $(ENGINE_SCRIPTS)/image.py)
+
 # ============================================================================
 #  Targets
 # ============================================================================
 .PHONY: det_engine_synth det_engine_floorplan det_engine_scan det_engine_pdn det_engine_place det_engine_check
+.PHONY: det_engine_views det_engine_image
 det_engine_synth:     $(ENGINE_BUILD)/synth.v
 det_engine_floorplan: $(ENGINE_BUILD)/floorplan.odb
 det_engine_scan:      $(ENGINE_BUILD)/scan.odb
 det_engine_pdn:       $(ENGINE_BUILD)/pdn.odb
 det_engine_place:     $(ENGINE_BUILD)/place.odb
+det_engine_views:     $(ENGINE_VIEW_FILES)
+det_engine_image:     $(ENGINE_VIEWS)/det_engine_place.png
 
 # Floorplan and scan targets on the placed engine
 det_engine_check: $(ENGINE_BUILD)/place.odb

@@ -26,9 +26,9 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "det_engine"
-lef = "views/det_engine.lef"
+lef = "build/det_engine/views/det_engine.lef"
 gds = "build/det_engine/6_final.gds"
-lib = { slow = "views/det_engine_func_ss.lib", fast = "views/det_engine_func_ff.lib" }
+lib = { slow = "build/det_engine/views/det_engine_func_ss.lib", fast = "build/det_engine/views/det_engine_func_ff.lib" }
 
 # Scan
 [[inserted]]

@@ -22,8 +22,7 @@ export SYNTH_HDL_FRONTEND   = slang
 # The engine is a black box. Before its views exist its RTL gives the ports;
 # afterwards its slow Liberty view stands in, and the RTL is left out. The
 # floorplan reads the engine's LEF itself.
-export ENGINE_LIB_SLOW     ?= $(firstword $(wildcard $(PROJECT_ROOT)/views/det_engine_func_ss.lib \
-                                                 $(PROJECT_ROOT)/build/det_engine/det_engine_func_ss.lib))
+export ENGINE_LIB_SLOW     ?= $(wildcard $(PROJECT_ROOT)/build/det_engine/views/det_engine_func_ss.lib)
 
 ifneq ($(wildcard $(ENGINE_LIB_SLOW)),)
 export VERILOG_FILES       ?= $(TOP_WRAPPERS) $(TOP_MODULES)

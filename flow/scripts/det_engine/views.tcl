@@ -1,0 +1,144 @@
+# ---------------------------------------------------------------------------
+# views.tcl : engine abstract or one timing view per session
+# ---------------------------------------------------------------------------
+
+source $::env(ENGINE_SETTINGS)
+set_thread_count $engine_threads
+set view $::env(ENGINE_VIEW)
+set stage $::env(ENGINE_VIEW_SOURCE)
+set folder $::env(ENGINE_VIEWS)
+
+# ============================================================================
+#  Technology and cells
+# ============================================================================
+read_lef $engine_platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $engine_thresholds {
+  read_lef $engine_platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+read_db $::env(ENGINE_BUILD)/$stage.odb
+set block [ord::get_db_block]
+
+# ============================================================================
+#  Abstract
+# ============================================================================
+if {$view eq "lef"} {
+  # Signal pins on the spine edge, supply pins on the M6 straps
+  set die [$block getDieArea]
+  foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$supply && $layer ne $engine_supply_layer} {
+          error "views: supply pin [$bterm getName] on $layer, not $engine_supply_layer"
+        }
+        if {!$supply && [$box yMin] != [$die yMin]} {
+          error "views: pin [$bterm getName] is not on the spine edge"
+        }
+      }
+    }
+    if {![llength [$bterm getBPins]]} { error "views: port [$bterm getName] has no pin" }
+  }
+
+  # The engine owns its routing layers over its whole area. Before routing
+  # some of them hold no shape yet, so each gets an obstruction, and the
+  # abstract blocks every layer up to the top of the engine's routing.
+  set tech [ord::get_db_tech]
+  set top_routing [[$tech findLayer $engine_max_layer] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < 1 || $level > $top_routing} continue
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $folder/det_engine.lef
+  exit
+}
+
+# ============================================================================
+#  Liberty of one corner
+# ============================================================================
+# Only this view's corner is loaded. With two corners in the session the
+# model takes the slow corner's clock-to-output for the fast view too.
+lassign [split $view _] mode corner
+set corner_tag [string toupper $corner]
+suppress_message STA 1212
+foreach vt $engine_thresholds {
+  set tag [dict get {L LVT R RVT SL SLVT} $vt]
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $engine_platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner_tag}_nldm_${date}.lib.gz
+  }
+  read_liberty $engine_platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner_tag}_nldm_220123.lib
+}
+
+# ============================================================================
+#  Constraints and parasitics
+# ============================================================================
+# The mode file leaves the driving cell off clk_ch, whose delay the model
+# would otherwise add to every arc. Clocks are propagated once a tree exists.
+# Parasitics come first: a port load set before them stays in the estimated
+# nets, and the model then counts the 10 fF of the constraints twice.
+source $engine_platform_dir/setRC.tcl
+estimate_parasitics -placement
+set ::engine_views 1
+set ::clock_tree_built [expr {$stage ni {floorplan scan pdn place_global place}}]
+read_sdc [file dirname $::env(ENGINE_SDC)]/det_engine_$mode.sdc
+
+# OpenSTA passes no clock edge through an ICG cell whose SE input is held at
+# 1, which would leave every gated register of the shift mode out of the
+# model. test_mode is therefore left free for the model, and the clock muxes
+# still give the divided branches clk_ch, since the shift mode defines no
+# divided clock.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
+
+# write_timing_model makes a check or output arc only towards a port on
+# which the capturing or launching clock is defined. clk_d2 and clk_d4 are
+# defined on the test mux outputs inside the engine, so their ports would get
+# no arc. Each is therefore also defined on clk_ch, whose edges align with
+# its own, and stopped there so that only the mux outputs drive registers.
+# The arcs then measure from the clk_ch pin, with the dividers' delay in them.
+foreach {name divisor} {clk_d2 2 clk_d4 4} {
+  set clock [get_clocks -quiet $name]
+  if {![llength $clock]} continue
+  set sources [get_property $clock sources]
+  create_generated_clock -name $name -source [get_ports clk_ch] -master_clock clk_ch \
+    -divide_by $divisor -add [concat $sources [get_ports clk_ch]]
+  set_sense -type clock -stop_propagation -clocks $clock [get_ports clk_ch]
+}
+
+write_timing_model -library_name det_engine_$view -cell_name det_engine $folder/det_engine_$view.lib
+
+# ============================================================================
+#  Arc check
+# ============================================================================
+# Every port has arcs to clk_ch, except the clock itself and the test
+# controls, which the modes hold constant.
+set arcs [dict create]
+set library [open $folder/det_engine_$view.lib]
+while {[gets $library line] >= 0} {
+  if {[regexp {^\s*pin\("([^"\[]+)} $line -> port]} continue
+  if {[regexp {related_pin : "(\w+)"} $line -> related]} continue
+  if {[regexp {timing_type : (\w+)} $line -> type] && $related eq "clk_ch"} {
+    dict lappend arcs $port $type
+  }
+}
+close $library
+
+set missing {}
+foreach port [get_ports -filter "direction == input || direction == output" *] {
+  set name [get_name $port]
+  regsub {\[.*} $name {} name
+  if {$name in {clk_ch test_mode scan_en}} continue
+  set types [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
+  set needed [dict get {input {setup_rising hold_rising} output rising_edge} [get_property $port direction]]
+  foreach type $needed {
+    if {$type ni $types} { lappend missing "$name $type" }
+  }
+}
+set missing [lsort -unique $missing]
+if {[llength $missing]} {
+  error "views: det_engine_$view.lib lacks arcs to clk_ch:\n[join $missing \n]"
+}
+puts "det_engine_$view.lib: arcs to clk_ch on [dict size $arcs] ports"
