@@ -45,6 +45,7 @@ class Case:
     writes: list
     sectors: list
     channel: ChannelSettings
+    loud_end: bool = False
 
 
 def target_word(values):
@@ -128,8 +129,14 @@ def case_parts(case):
 
     sectors = []
     for sector, pair_count in enumerate(case.sectors):
-        sectors.append([simulate_part(pair_count, channel, (case.seed, sector, engine)).pairs
-                        for engine in range(ENGINES)])
+        parts = [simulate_part(pair_count, channel, (case.seed, sector, engine)).pairs for engine in range(ENGINES)]
+
+        # full-scale reader B samples at the part's end reach into the tail's interpolation
+        if case.loud_end:
+            for engine, pairs in enumerate(parts):
+                sample_a, _, prior_a, prior_b = pairs[-1]
+                pairs[-1] = (sample_a, 31 if engine % 2 == 0 else -32, prior_a, prior_b)
+        sectors.append(parts)
     return config, enables, sectors
 
 
@@ -185,6 +192,10 @@ def case_list():
         ("ADAPT", 0x0065_C818),
     ]
 
+    # Sweep case: the offset climbs through the interpolator phases with the largest step.
+    sweeping = ChannelSettings(noise_a=2.0, noise_b=2.0, offset_start=0.95, prior_noise=1.0)
+    sweep_writes = [("WARMUP", 0), ("ADAPT", 0x0037_4048)]
+
     return [
         Case("workload", 11, [], [16 * 384], drifting),
         Case("short", 12, [], [48, 96, 36], short),
@@ -193,6 +204,7 @@ def case_list():
         Case("sets12", 15, [("SET_LENGTH", 12)], [48], short),
         Case("limits", 16, limit_writes, [48], weak_late),
         Case("corners", 17, corner_writes, [36, 24], cornered),
+        Case("sweep", 18, sweep_writes, [96], sweeping, loud_end=True),
     ]
 
 

@@ -664,6 +664,19 @@ module ceanothus_det_tb;
             "written configuration still used after rst_n alone");
     check_case_registers();
 
+    // channel reset with both banks full behind a long LLR hold
+    u_east.low_cycles_left = 4000;
+    queue_case("config", 0, 0);
+    repeat (1500) @(posedge clk_ch);
+    require(u_west.pending() > 0 && u_east.pending() > 0, "rst_n asserted with sets waiting in the banks");
+    channel_reset(24);
+    u_east.low_cycles_left = 0;
+    wait_channel_ready(4000);
+    matched_before = u_east.beats_matched;
+    run_case("config");
+    require(u_east.beats_matched - matched_before == queued_output_beats,
+            "no set left in the banks by a channel reset reached the engines");
+
     // APB reset during a sector; the sector keeps its configuration
     matched_before = u_east.beats_matched;
     queue_case("config", 0, 0);
@@ -898,6 +911,12 @@ module ceanothus_det_tb;
     run_case_counted("corners");
     require(u_east.beats_matched - matched_before == queued_output_beats,
             "odd and negative targets with no warm-up matched");
+
+    // offset swept across the interpolator phases, full-scale samples at the part's end
+    configure("sweep");
+    matched_before = u_east.beats_matched;
+    run_case_counted("sweep");
+    require(u_east.beats_matched - matched_before == queued_output_beats, "phase sweep matched");
   endtask
 
   // a sector end followed by idle: every LLR and llr_end must arrive
