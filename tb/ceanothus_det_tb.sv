@@ -665,8 +665,10 @@ module ceanothus_det_tb;
     check_case_registers();
 
     // channel reset with both banks full behind a long LLR hold
+    // the short case's longest sector outlasts what the engines, the skid
+    // buffer and both banks can take, and the reset discards it
     u_east.low_cycles_left = 4000;
-    queue_case("config", 0, 0);
+    queue_case("short", 1, 1);
     repeat (1500) @(posedge clk_ch);
     require(u_west.pending() > 0 && u_east.pending() > 0, "rst_n asserted with sets waiting in the banks");
     channel_reset(24);
