@@ -38,7 +38,7 @@ ENGINE_COMMON := $(ENGINE_SETTINGS) $(ENGINE_SCRIPTS)/setup.tcl
 ENGINE_VIEW_SOURCE      ?= place
 ENGINE_VIEW_DB          := $(ENGINE_BUILD)/$(ENGINE_VIEW_SOURCE).odb
 ENGINE_VIEWS            := $(ENGINE_BUILD)/views
-ENGINE_VIEW_NAMES       := func_ss func_ff shift_ss shift_ff
+ENGINE_VIEW_NAMES       := func_ss func_ff func_tt shift_ss shift_ff
 ENGINE_VIEW_CONSTRAINTS := constraints/det_engine_func.sdc constraints/det_engine_shift.sdc \
                            constraints/det_engine_clocks.sdc constraints/det_engine_electrical.sdc \
                            constraints/det_engine_ports.sdc /opt/signoff/sdc.tcl

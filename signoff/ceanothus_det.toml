@@ -28,7 +28,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "det_engine"
 lef = "build/det_engine/views/det_engine.lef"
 gds = "build/det_engine/6_final.gds"
-lib = { slow = "build/det_engine/views/det_engine_func_ss.lib", fast = "build/det_engine/views/det_engine_func_ff.lib" }
+lib = { slow = "build/det_engine/views/det_engine_func_ss.lib", typical = "build/det_engine/views/det_engine_func_tt.lib", fast = "build/det_engine/views/det_engine_func_ff.lib" }
 
 # Scan
 [[inserted]]

@@ -42,8 +42,8 @@ mkdir -p build/ci
 step model make --no-print-directory model-test
 
 # Function at both levels
-signoff_step bench_engine signoff/det_engine.toml --only lock,design,bench
-signoff_step bench_top signoff/ceanothus_det.toml --only lock,design,bench
+signoff_step bench_engine signoff/det_engine.toml --only lock,design,bench,mutants
+signoff_step bench_top signoff/ceanothus_det.toml --only lock,design,bench,mutants
 
 # Engine flow through global placement
 step engine_place make --no-print-directory det_engine_place
@@ -53,6 +53,7 @@ step engine_floorplan make --no-print-directory det_engine_check
 
 # Constraints of both levels before routing
 signoff_step early_engine signoff/det_engine.toml --early build/det_engine/place.odb
+step engine_views make --no-print-directory det_engine_views
 step top_synth make --no-print-directory ceanothus_det_synth
 signoff_step early_top signoff/ceanothus_det.toml --early build/ceanothus_det/1_synth.v
 
