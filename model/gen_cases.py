@@ -194,7 +194,8 @@ def case_list():
 
     # Sweep case: the offset climbs through the interpolator phases with the largest step.
     sweeping = ChannelSettings(noise_a=2.0, noise_b=2.0, offset_start=0.95, prior_noise=1.0)
-    sweep_writes = [("WARMUP", 0), ("ADAPT", 0x0037_4048)]
+    # Its reader B targets cancel on some branches (12 - 4 - 6 - 2 = 0), where the gain must hold.
+    sweep_writes = [("WARMUP", 0), ("TARGET_B", target_word((12, 4, 6, 2))), ("ADAPT", 0x0037_4048)]
 
     return [
         Case("workload", 11, [], [16 * 384], drifting),
