@@ -1,0 +1,156 @@
+CEANOTHUS-DET runs
+==================
+
+1 Run table
+-----------
+
+Every run that reached a stage is listed below, newest last. Timing is at SS,
+0.63 V, 100 C with 5% OCV and the specification's uncertainty, with ideal clocks
+and placement parasitics, before the clock tree. Area is standard-cell area.
+Overflow and DRC counts come with routing, which no run has reached yet.
+
+====  ==========  ==============================  ===========  =========  ==========  ========  ========  =====  ==========
+Run   Level       RTL                             Stage        WNS (ps)   TNS (ns)    Hold      Overflow  DRC    Area (um2)
+====  ==========  ==============================  ===========  =========  ==========  ========  ========  =====  ==========
+1     engine      first datapath, before 7240d9d  placement    -285.2     -155.8      n/a       n/a       n/a    7437
+2     engine      7240d9d                         placement    -105.0     -13.1       n/a       n/a       n/a    7003
+3     engine      working copy after 7240d9d      placement    -128.0     -38.1       n/a       n/a       n/a    6404
+4     top         9c2c9b5, interim engine views   placement    0.0        0.0         +11.5     n/a       n/a    see 3.2
+5     engine      7dc4e01                         placement    -98.1      -36.4       n/a       n/a       n/a    6045
+6     top         7dc4e01, engine views of run 5  placement    0.0        0.0         +27.0     n/a       n/a    see 3.3
+====  ==========  ==============================  ===========  =========  ==========  ========  ========  =====  ==========
+
+The bench runs are listed below.
+
+====  ========================  ===========  ===========================================
+Run   Commit                    Result       Figure
+====  ========================  ===========  ===========================================
+B1    9c2c9b5 and 7240d9d       11 of 12     ``llr_pairs_per_d2_cycle`` 15.845
+B2    2a14b4d                   12 of 12     ``llr_pairs_per_d2_cycle`` 15.845
+B3    7dc4e01                   12 of 12     mutants 27 of 30 and 17 of 20 caught
+====  ========================  ===========  ===========================================
+
+2 Engine placement
+------------------
+
+2.1 Run 1, configuration and loop paths
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first placed engine missed ``clk_ch`` by 285 ps with 1,200 failing
+endpoints. The report grouped the misses by unit::
+
+    u_control   u_branch_metric   -285.2   162
+    u_control   u_acs             -248.3    35
+    u_acs       u_acs             -242.0   189
+    u_acs       g_state[2].u_interpolator  -237.3  23
+
+The worst path started at a ``clk_d4`` configuration register and formed the
+noiseless samples and their squares in the same ``clk_ch`` cycle as the branch
+metric. The ACS loop summed four operands in ripple adders. The noiseless
+tables were then registered on ``clk_d4``, and each state's metric was stored
+already added to its survivor's next constant, so that every candidate is a
+three-operand sum.
+
+2.2 Run 2, after the fix
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+With both changes the worst ``clk_ch`` slack rose from -285 ps to -105 ps and
+the failing endpoints fell from 1,200 to 486. A new miss of -104 ps appeared on
+``clk_d4``, where repair had chained the ``scan_en`` tree 15 buffers deep. The
+flow now sets a fanout limit of 24, which keeps that tree at 7 levels.
+
+============================  ========  ========
+Figure                        Run 1     Run 2
+============================  ========  ========
+``clk_ch`` WNS (ps)           -285.2    -105.0
+``clk_ch`` TNS (ns)           -155.8    -13.1
+failing endpoints             1,200     486
+cells after placement         66,942    61,031
+============================  ========  ========
+
+Run 3 placed a working copy of the RTL in the middle of the next timing round
+and is kept only as a record. Its worst path was the ACS recursion itself
+(-128 ps), followed by the configuration path into the candidate sums (-119 ps)
+and the ACS select into the survivor update, the soft output and the
+interpolators (-114 to -119 ps).
+
+2.3 Run 5, engine timing round
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The reader B squares moved into the configuration registers, the branch metric
+squares magnitudes, and the soft output decodes its difference patterns once per
+position. Synthesis fell from 57,197 to 48,676 cells. The worst slack at
+placement improved to -98.1 ps, which still misses the 5% bar of about -55 ps.
+The misses now sit on the ACS select and its fanout::
+
+    g_state[2].u_interpolator   u_acs                      -98.1   21
+    u_acs                       u_survivor_update          -97.5   80
+    u_acs                       u_acs                      -97.3  223
+    u_acs                       g_state[0].u_interpolator  -94.3   23
+    u_acs                       u_sova                     -92.1   94
+
+The same RTL placed in a scratch copy of the flow gave -68.9 ps, so placement
+alone moves this figure by about 30 ps. The products of the survivor's sample
+with the targets still fan a target bit out to 16 multipliers in the stage
+before ACS, and the select drives about 85 register bits in each state.
+
+============================  ========  ========
+Figure                        Run 2     Run 5
+============================  ========  ========
+``clk_ch`` WNS (ps)           -105.0    -98.1
+failing endpoints             486       580
+synthesized cells             57,197    48,676
+SLVT share at placement       21.8%     23.8%
+============================  ========  ========
+
+3 Top level
+-----------
+
+3.1 Bench
+^^^^^^^^^
+
+Run B1 of the top testbench failed ``test=reset_minimum``. After a channel reset
+during an LLR hold, the next sector differed in four lanes from the model::
+
+    BENCH ERROR 1889000: LLR beat 24 data differs: lane 2 got ce8271e8f194 want ce8272e8e194 ...
+    BENCH ERROR 2939000: LLR beat 42 moved with no beat expected (lost order, repeat or stale beat)
+
+The reader's address register had no reset, so a reset that stopped the reader
+in the middle of a set made the next set start at the stale address, and the
+first three pairs of every part came from the wrong word. The address now
+resets with the reader. The second message came from the bench, which dropped
+its expectations one edge before the specification lets ``llr_valid`` fall, and
+now checks the beat that may still move at edge 9. Run B2 passed all twelve.
+
+3.2 Placement on interim engine views
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run 4 placed the top on an engine abstract and timing model written from the
+engine's placed database in a scratch folder, since the engine's own views are
+not built yet. The die is 479.7 um by 299.7 um (1.60 to 1) for an engine of
+107.7 um, the spine 69.7 um tall and the channels 11.1 um. The top held 21,214
+cells after placement. The timing model had arcs only for the ``clk_ch`` ports,
+so the ports on the engine's divided clocks were not timed, and the strict
+placement stage, which fails on unconstrained endpoints, stopped. Its figures
+are not a result.
+
+3.3 Run 6, placement on the engine's own views
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The engine's timing model first had arcs only for the ports on ``clk_ch``,
+because the model writer makes an arc only towards a port on which the
+launching or capturing clock is defined, and the divided clocks are defined on
+the engine's clock mux outputs. The view session now also defines each divided
+clock on the ``clk_ch`` port and stops it there, so every signal port has its
+arc against ``clk_ch``. The top then placed with no unconstrained endpoint::
+
+    wns max 0.00
+    tns max 0.00
+    worst slack max 70.29
+    worst slack min 26.97
+
+The die is 458.7 um by 286.7 um (1.60 to 1), the spine 67.5 um tall and the
+channels between engines 11.3 um. A Liberty check can only name one
+``clk_ch`` cycle, so the ``clk_d2`` and ``clk_d4`` ports of the engine are timed
+against one ``clk_ch`` period at the top, which is pessimistic. The flat timing
+across the hierarchy, which is not built yet, must time their real windows.
