@@ -28,6 +28,8 @@ Run   Commit                    Result       Figure
 B1    9c2c9b5 and 7240d9d       11 of 12     ``llr_pairs_per_d2_cycle`` 15.845
 B2    2a14b4d                   12 of 12     ``llr_pairs_per_d2_cycle`` 15.845
 B3    7dc4e01                   12 of 12     mutants 27 of 30 and 17 of 20 caught
+B4    81610ff                   12 of 12     top draw: 27 of 30 and 17 of 20 caught
+B5    3bec4fe                   12 of 12     engine draw: 22 of 30 caught, control passed
 ====  ========================  ===========  ===========================================
 
 2 Engine placement
@@ -103,6 +105,29 @@ synthesized cells             57,197    48,676
 SLVT share at placement       21.8%     23.8%
 ============================  ========  ========
 
+2.4 Synthesis trials after run 5
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two changes were tried against run 5 in synthesis, both bit exact in the
+engine's unit bench and both withdrawn. Moving the square and the four products
+into the gain stage cleared the interpolator to ACS path but made the gain stage
+the worst path, and the speed script mapped the recursion worse as well.
+Registering the error magnitudes one step earlier in the branch metric on top of
+that was worse again. The figures are worst slack after synthesis, without
+wires.
+
+=====================================  =========  ==============  ==========
+RTL                                    Cells      ``clk_ch`` WNS  ACS loop
+=====================================  =========  ==============  ==========
+run 5 (7dc4e01)                        48,676     0 ps            +83.9 ps
+products in the gain stage             48,127     -49.8 ps        -27.7 ps
+and error magnitudes one step earlier  47,489     -69.4 ps        -38.2 ps
+=====================================  =========  ==============  ==========
+
+The next attempt is to shorten the gain multiply itself, for example with
+target multiples registered with the configuration, since the targets change
+only between parts.
+
 3 Top level
 -----------
 
@@ -154,3 +179,17 @@ channels between engines 11.3 um. A Liberty check can only name one
 ``clk_ch`` cycle, so the ``clk_d2`` and ``clk_d4`` ports of the engine are timed
 against one ``clk_ch`` period at the top, which is pessimistic. The flat timing
 across the hierarchy, which is not built yet, must time their real windows.
+
+3.4 Mutants
+^^^^^^^^^^^
+
+The first mutant run of the top caught 25 of 30 over all modules. Its survivors
+sat in states that no case reached: an odd value in a target field of an
+enabled engine, interpolator phase 1, a full bank at a channel reset. The
+corners and sweep cases and a reset with both banks full were added, and run
+B4 caught 27 of 30 and 17 of 20 in control logic, which passes. The engine's
+own draw (run B5) catches 22 of 30, below the 26 that the check needs. Its
+survivors are listed in the pending file with their places. Two of them are
+coefficient rows of 3 and 5 taps that ``TAPS`` 4 never reads, which the proof
+did not settle, and the others need expected values of the ``TRACK`` registers
+and a reliability case at the saturation of the difference.

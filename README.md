@@ -11,9 +11,11 @@ is hardened once and placed eight times in the top (`ceanothus_det`).
 
 ![Top level after placement](runs/images/ceanothus_det_place.png)
 
-The design is **not signed off**. It is placed at both levels. Clock trees,
-routing, views and the whole sign-off run are still to come, and the RTL is not
-frozen.
+The design is **not signed off**. Both levels are synthesized at full size and
+placed on their own floorplans, and the engine still misses the timing bar at
+placement by about 43 ps. Clock trees, routing, GDS and the whole sign-off run
+are still to come, and the RTL is not frozen. Misses that stand open are listed
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -48,9 +50,10 @@ The test command is
     make test-ci
 
 which runs the reference model's self-test, `signoff run --only
-lock,design,bench` at both levels, the engine's flow through placement, the
-floorplan and scan check of the placed engine, and the early sign-off run at
-both levels. It prints one line per check and a closing `N passed, N failed`.
+lock,design,bench,mutants` at both levels, the engine's flow through placement
+and its views, the floorplan and scan check of the placed engine, the top's
+synthesis, and the early sign-off run at both levels. It takes about an hour on
+15 cores. It prints one line per check and a closing `N passed, N failed`.
 `.ci/run` installs what it needs and calls it.
 
 Other targets:
@@ -60,6 +63,7 @@ Other targets:
 | `make cases` | regenerates the coefficient package and the test cases from the model |
 | `make bench` | sign-off bench runs at both levels |
 | `make det_engine_place` | engine synthesis, floorplan, scan, power grid and placement |
+| `make det_engine_views` | engine abstract and one timing model per mode and corner |
 | `make ceanothus_det_place` | top synthesis, floorplan, power grid and placement |
 | `make reset-sim` | four-state reset simulation of the whole design in Icarus |
 | `make phase-report` | divider phase report for all nine dividers |
