@@ -191,5 +191,7 @@ B4 caught 27 of 30 and 17 of 20 in control logic, which passes. The engine's
 own draw (run B5) catches 22 of 30, below the 26 that the check needs. Its
 survivors are listed in the pending file with their places. Two of them are
 coefficient rows of 3 and 5 taps that ``TAPS`` 4 never reads, which the proof
-did not settle, and the others need expected values of the ``TRACK`` registers
-and a reliability case at the saturation of the difference.
+did not settle. Three sit in the gain direction of the branch from state 2 to
+state 1, which the sweep case with cancelling targets did not reach, and the
+others need expected values of the ``TRACK`` registers and a reliability case
+at the saturation of the difference.
