@@ -406,6 +406,20 @@ results, are listed below in the same form.
        its own pin.
      - Divider phase report for both outputs, top testbench ``test=phase``,
        and the top's synthesized netlist.
+   * - DR-32
+     - The reader B targets left the configuration registers on ``clk_d4``
+       and fanned out to the products of all four survivors, which feed the
+       ACS sums on the gated ``clk_ch`` branch. The path crossed from the
+       divided branch to the gated branch, with no common clock path beyond
+       the root, and missed setup by 5.8 ps at SS on the routed engine
+       (run 8, the engine's sign-off).
+     - serious
+     - Each survivor takes a copy of the targets on its own clock. The
+       ``cfg_*`` ports hold from two ``clk_d4`` edges before a part's first
+       beat (interface, section 4), so the copy holds the running part's
+       targets from the edge that takes the part's first scaled value.
+     - The engine's sign-off bench through the top testbench, and the
+       engine's sign-off timing.
 
 5 Status
 --------

@@ -31,6 +31,7 @@ module interpolator
   scaled_t               scaled_selected;
   logic [15:0]           square_full;
   logic [TAPS-1:0][15:0] tap_product;
+  target_t [3:0]         target_q;
 
   // Signed width of the coefficients of one tap over all phases
   function automatic int coefficient_width(input int index);
@@ -103,10 +104,22 @@ module interpolator
   assign square_full = magnitude_square(magnitude_of(10'(scaled)));
   assign square = square_full[12:4];
 
+  // The reader B targets come from the configuration registers on clk_d4,
+  // which reach every survivor's products. Each survivor takes its own copy
+  // on its clock, so that the products start from a register of the same
+  // branch beside them. The cfg ports hold from two clk_d4 edges before a
+  // part's first beat until status_busy falls (interface, section 4), so
+  // target_b holds from one edge before it. The copy takes target_b on every
+  // edge of the survivor's clock, and so at latest on the edge that takes the
+  // part's first scaled value: every product uses the running part's targets.
+  always_ff @(posedge clk) begin
+    target_q <= target_b;
+  end
+
   for (genvar n = 0; n < 4; n++) begin : g_product
     logic signed [12:0] product;
 
-    assign product = scaled * target_b[n];
+    assign product = scaled * target_q[n];
     assign products[n] = 10'(product >>> 3);
   end
 
