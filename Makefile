@@ -43,17 +43,28 @@ final-images: det_engine_final ceanothus_det_final
 # Whole sign-off from a clean checkout: each level to GDS, the command at each
 # level, then the project's own scripts. Each step is a make of its own, so
 # that views and databases are read after the step before has written them.
-# 'make -k signoff' carries on past a level that fails.
+# The engine's sign-off and the top's build only share the engine's views,
+# so 'make -j2 signoff' runs them side by side. 'make -k signoff' carries on
+# past a level that fails. SIGNOFF_ARGS pins the command's cores, and adds
+# --record once the figures have moved.
+SIGNOFF_ARGS ?= -j 8
+
+.PHONY: signoff-engine-build signoff-top-build
+
 signoff: signoff-engine signoff-top signoff-scripts
 
-signoff-engine:
+signoff-engine-build:
 	$(MAKE) --no-print-directory det_engine_final
 	$(MAKE) --no-print-directory det_engine_views ENGINE_VIEW_SOURCE=6_final
-	signoff run signoff/det_engine.toml
 
-signoff-top: signoff-engine
+signoff-engine: signoff-engine-build
+	signoff run signoff/det_engine.toml $(SIGNOFF_ARGS)
+
+signoff-top-build: signoff-engine-build
 	$(MAKE) --no-print-directory ceanothus_det_final
-	signoff run signoff/ceanothus_det.toml
+
+signoff-top: signoff-engine signoff-top-build
+	signoff run signoff/ceanothus_det.toml $(SIGNOFF_ARGS)
 
 signoff-scripts: signoff-top
 	$(MAKE) --no-print-directory -k scan-sim scan-sim-top reset-sim phase-report measure

@@ -85,7 +85,7 @@ CENSUS_RECORDS = {
 TIMING_RECORDS = {
     "session": 3, "input": 4, "source": 2, "engines": 2, "generated": 2, "unannotated_pin": 1,
     "unannotated": 1, "unloaded_drivers": 1, "partial_pin": 1, "partially_annotated": 1, "unclocked_pin": 1, "unclocked": 1, "slack": 6,
-    "port_arrival": 2, "divider_flops": 1, "root_registers": 1, "latency": 8, "pairs": 10, "end": 0,
+    "input_slack": 6, "output_slack": 6, "port_arrival": 2, "divider_flops": 1, "root_registers": 1, "latency": 8, "pairs": 10, "end": 0,
 }
 
 
@@ -285,6 +285,13 @@ def judge_slack(arguments):
                 worst = number(worst, path)
                 judgement.row(f"{mode} {corner} {check} {clock}, {failing} of {endpoints} failing, "
                               f"TNS {number(total, path) / 1000:.3f} ns", f"WNS {worst:.1f} ps", ">= 0 ps", worst >= 0)
+            # Port paths are timed against budgets that count from every
+            # register of the flat design, not the top's, so they are shown
+            # and not judged (each level's sign-off judges them).
+            for record, side in (("input_slack", "from inputs"), ("output_slack", "to outputs")):
+                for check, clock, worst, total, endpoints, failing in sorted(facts.get(record, [])):
+                    judgement.note(f"{mode} {corner} {check} {clock} {side}, not judged: "
+                                   f"WNS {number(worst, path):.1f} ps, {failing} of {endpoints} under 0")
             judgement.note(f"{mode} {corner} from {sources_of(facts)}")
         except FactsError as error:
             judgement.error(f"{mode} {corner}: {error}")

@@ -58,14 +58,15 @@ measure-broken:
 # ============================================================================
 #  Input stamps
 # ============================================================================
-# A stamp lists its inputs with their sizes and dates and is rewritten only
-# when that list changes, so a session reruns on new inputs or when a path
-# is pointed elsewhere.
+# A stamp lists the hashes of its input files and is rewritten only when
+# that list changes, so a session reruns on new content or when a path is
+# pointed elsewhere, and never on a date alone. A missing input leaves its
+# error in the stamp, and the session then fails on it.
 # $(1) stamp, $(2) inputs
 define measure_stamp
 $(MEASURE_BUILD)/stamps/$(1): measure_always
 	@mkdir -p $$(@D)
-	@{ ls -lLR --time-style=full-iso $(2) 2>&1; echo '$(2)'; } > $$@.new
+	@{ find -L $(2) -type f 2>&1 | LC_ALL=C sort | xargs -r sha256sum 2>&1; echo '$(2)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

@@ -117,8 +117,7 @@ read_parasitics
 # ============================================================================
 # In the flat design every engine divides clk_ch again behind its own test
 # mux. The engine copies join the top's clk_d2 and clk_d4 as further source
-# pins, since the reset sequence aligns all nine dividers on one edge. Port
-# budgets then count from the mean arrival over both levels' registers.
+# pins, since the reset sequence aligns all nine dividers on one edge.
 if {$scope eq "flat"} {
   rename create_generated_clock top_create_generated_clock
   proc create_generated_clock {args} {
@@ -199,12 +198,29 @@ emit unclocked $unclocked
 # ============================================================================
 #  Slack by capturing clock
 # ============================================================================
+# The flat scope judges the paths between registers. Its port budgets come
+# from the top's constraints, whose reference registers the constraint
+# procedures choose near the mean arrival over every register of the
+# session; in the flat design that mean takes in the engines' registers,
+# about 130 ps earlier than the top's own, so a port path's budget here is
+# not the one that the top's sign-off judges. Port paths are listed apart,
+# unjudged. Each level's sign-off judges them against its own budgets, and
+# the engines' ports through the engine's timing view at the top.
+if {$scope eq "flat"} {
+  set registers [all_registers -edge_triggered]
+  set path_scopes [list slack [list -from $registers -to $registers] \
+                        input_slack [list -from [all_inputs]] \
+                        output_slack [list -to [all_outputs]]]
+} else {
+  set path_scopes [list slack {}]
+}
 foreach {check side} {setup max hold min} {
+ foreach {record selection} $path_scopes {
   set worst [dict create]
   set total [dict create]
   set count [dict create]
   set failing [dict create]
-  foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 {*}$selection] {
     set clock [$path_end target_clk]
     set label [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
     set slack [$path_end slack]
@@ -218,10 +234,13 @@ foreach {check side} {setup max hold min} {
   }
   dict for {label slack} $worst {
     set negative [expr {[dict exists $total $label] ? [dict get $total $label] : 0.0}]
-    emit slack $check $label [ps $slack] [ps $negative] [dict get $count $label] [dict get $failing $label]
+    emit $record $check $label [ps $slack] [ps $negative] [dict get $count $label] [dict get $failing $label]
   }
-  report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -digits 1 \
-    > [file rootname $facts_file]_$check.rpt
+  if {$record eq "slack"} {
+    report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -digits 1 {*}$selection \
+      > [file rootname $facts_file]_$check.rpt
+  }
+ }
 }
 
 # ============================================================================

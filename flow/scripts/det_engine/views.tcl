@@ -115,6 +115,46 @@ if {$::clock_tree_built} {
 write_timing_model -library_name det_engine_$view -cell_name det_engine $folder/det_engine_$view.lib
 
 # ============================================================================
+#  Early clock-to-output
+# ============================================================================
+# The model's clock-to-output table is the latest path with the late
+# derate, and the top reads it for hold too. The top's constraints take the
+# early arrival as a fixed share of the table. Each output's earliest
+# arrival, with the early derate, must be at least that share of its latest.
+set top_constraints [file join [file dirname $::env(ENGINE_SDC)] ceanothus_det.sdc]
+set stream [open $top_constraints]
+set text [read $stream]
+close $stream
+if {![regexp -line {^set engine_view_early_derate ([0-9.]+)$} $text -> early_share]} {
+  error "views: $top_constraints sets no engine_view_early_derate"
+}
+sta::worst_slack_cmd max
+set lowest ""
+set measured 0
+foreach port [all_outputs] {
+  set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+  foreach transition {rise fall} {
+    set early [sta::vertex_worst_arrival_path_rf $vertex $transition min]
+    set late [sta::vertex_worst_arrival_path_rf $vertex $transition max]
+    if {$early eq "NULL" || $late eq "NULL"} continue
+    if {[$late arrival] <= 0} { error "views: [get_name $port] $transition has a late arrival of [$late arrival] s" }
+    set share [expr {[$early arrival] / [$late arrival]}]
+    incr measured
+    if {$lowest eq "" || $share < [lindex $lowest 0]} {
+      set lowest [list $share [get_name $port] $transition [$early arrival] [$late arrival]]
+    }
+  }
+}
+if {!$measured} { error "views: no output has a clocked arrival" }
+lassign $lowest share port transition early late
+puts [format "det_engine_%s.lib: early clock-to-output at least %.3f of late over %d arcs, lowest at %s %s (%.1f ps against %.1f ps)" \
+  $view $share $measured $port $transition [expr {$early * 1e12}] [expr {$late * 1e12}]]
+if {$share < $early_share} {
+  error [format "views: %s %s arrives early at %.3f of its late arrival, under the top's engine_view_early_derate %s" \
+    $port $transition $share $early_share]
+}
+
+# ============================================================================
 #  Arc check
 # ============================================================================
 # Every port has arcs to clk_ch, except the clock itself and the test
