@@ -58,7 +58,7 @@ set top_pin_depth        0.5
 set top_m7_width         0.544
 set top_m7_pitch         10.8
 set top_m8_width         1.6
-set top_m8_pitch         12.5
+set top_m8_pitch         4.5
 set top_m9_width         1.6
 set top_bump_pitch       50.0
 set top_bump_size        16.0
@@ -90,7 +90,13 @@ set top_bank_inset       2.0
 # its divided ones (311 ps on clk_d2, 295 ps on clk_d4), against budgets of
 # 295 ps and 414 ps. The top's registers are padded to meet the engines'.
 # The banks' clock pins lead the top's clk_d2 registers by 60 ps to 100 ps.
-set top_engine_pin_latency      280
+# The tree stage times the trees on placement parasitics. In run 10 these
+# read the engine pins 62 ps later than the extracted layout did (298 ps
+# against 236 ps mean at SS), so the trunk aims 60 ps above its budget of
+# 280 ps. They also read the banks' lead 32 ps shorter (73 ps against 104.7
+# ps), but the pads come in steps of about 25 ps, and a lead aimed lower
+# could fall under 60 ps.
+set top_engine_pin_latency      340
 set top_engine_pin_window       20
 set top_engine_ch_latency       296
 set top_engine_divided_latency  296

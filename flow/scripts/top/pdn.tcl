@@ -21,8 +21,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Rails and the M5 and M6 straps are the kit's stock strategy and stop at the
 # engines, whose own M6 straps are their supply pins. M7 to M9 run over the
-# whole die, M7 alternating every 5.4 um, M8 in pairs, and M9 alternating
-# every 25 um, so that each rail's bumps stand 50 um apart.
+# whole die, M7 alternating every 5.4 um, M8 in pairs every 4.5 um, and M9
+# alternating every 25 um, so that each rail's bumps stand 50 um apart. No
+# signal is routed above M7, and the dense M8 carries the banks' current
+# sideways to the M9 straps.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -48,14 +50,25 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ============================================================================
 #  Engines and banks
 # ============================================================================
-# The engines' M6 straps join the top's M7 straps, and the banks' M4 rails
-# join the top's M5 straps, which cross them.
+# The engines' M6 straps join the top's M7 straps.
 define_pdn_grid -name engines -macro -cells det_engine -voltage_domains CORE
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 
+# Each bank draws about 9 mA from its M4 rails at the sign-off corner. Its
+# own grid crosses the rails with M5 straps every 1.08 um and climbs by M6
+# and M7 straps every 2.7 um to the top's M8. With only the top's straps
+# over them, one M5 strap and the M7 straps every 10.8 um, the banks read a
+# drop of 3.5% in sign-off (run 10) against the top's 2% share.
 define_pdn_grid -name banks -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid banks -layer M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.5
+add_pdn_stripe -grid banks -layer M7 -width $top_m7_width -spacing [expr {1.35 - $top_m7_width}] \
+  -pitch 2.7 -offset 0.5
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8}
 
 pdngen
 
