@@ -261,7 +261,11 @@ changes, adds the registered reader A part, compares four candidates per state,
 selects, and loads the selected survivor's values into the state's registers.
 The square of ``z`` and its four products with the reader B targets are formed
 one step earlier, in the survivor's own stage, so no multiplier lies in the
-loop.
+loop. Each survivor's stage takes its own copy of the targets on its
+``clk_ch`` edges, so that the products start from a register of the same
+clock branch. The engine's configuration ports hold from two ``clk_d4`` edges before a
+part until it ends (interface description, section 4), so the copy always
+holds the running part's targets.
 
 5.4 Loop latency
 ^^^^^^^^^^^^^^^^
