@@ -50,7 +50,10 @@ global_route -start_incremental
 if {$corner eq "slow"} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+# A round may add hold buffers up to 4% of the cells. In the clean rebuild
+# the first fast round found 726 endpoints at -22.2 ps, against 424 in run
+# 10, and stopped at the 2% it had then (753 buffers, RSZ-0060).
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4
 
 # Long nets still over the slew limit get a buffer half way along, pushed
 # sideways out of any macro into the channel beside it, because their wires
