@@ -24,6 +24,7 @@ Run   Level       RTL                             Stage        WNS (ps)   TNS (n
 8     engine      c1342fb, engine RTL of run 5    final        -5.8       -0.007      +2.2      0         0      6199
 9     top         349b0b8, engine of run 8        final        +47.9      0.0         -40.8     0         0      3426
 10    top         4d14136, routed repair          final        +62.9      0.0         +6.4      0         0      3495
+11    engine      4dabecf (DR-32), clean clone    final        +4.5       0.0         +6.2      0         0      6193
 ====  ==========  ==============================  ===========  =========  ==========  ========  ========  =====  ==========
 
 The bench runs are listed below.
@@ -451,3 +452,50 @@ misses come from the engine's free-root registers, which sit about 234 ps
 ahead of the gated leaves. With ``make -j`` the measurements race on a shared
 input stamp and one session was left out, so the run above was made again
 without ``-j``.
+
+4.7 Run 11, clean rebuild of the engine with DR-32
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The engine's sign-off on run 8 missed setup by 5.8 ps at SS from the target
+registers on ``clk_d4`` through the survivors' products into the ACS sums on
+the gated ``clk_ch`` branch. The two branches share no clock path past the
+root, so the path took the whole OCV of both, and the target registers fanned
+out to all four survivors through a 24-load buffer. Each survivor now copies
+the targets on its own clock (DR-32, 4dabecf). The bench passed 15 of 15 at
+the engine and 17 of 17 at the top before the rebuild, with 15.845 LLR pairs
+per ``clk_d2`` cycle.
+
+Run 11 is the engine's part of ``make -j2 signoff`` in a clone of the
+repository with an empty build folder, started at 5b3d27a. The top's later
+commits that the clone took before the top's step change no input of the
+engine. At placement the new copies start the worst path (-2.1 ps, ideal
+clocks); after the tree and the routed repair the engine's sign-off passes::
+
+    SIGNOFF PASS det_engine: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The first whole run failed only because the pending row of the old setup miss
+found nothing under it; the row was removed and the second run passed.
+
+=====================  ===============  ===============
+Figure                 Run 8            Run 11
+=====================  ===============  ===============
+setup, func SS (ps)    -5.8             +4.5
+setup, func TT (ps)    +161.3           +168.0
+setup, func FF (ps)    +200.8           +203.4
+hold, func SS (ps)     +19.9            +21.3
+hold, func TT (ps)     +10.4            +12.4
+hold, func FF (ps)     +6.8             +6.2
+hold, shift (ps)       +2.2 (FF)        +6.2 (FF)
+cells                  52,684           52,317
+SLVT share             27.0%            25.5%
+hold buffers           924, 1.09%       571, 0.67%
+IR drop (VDD)          0.28%            0.26%
+DRC violations         0                0
+power                  13.6 mW          13.45 mW
+=====================  ===============  ===============
+
+The worst setup path now runs from ``u_acs.total[33]`` to
+``u_acs.carry_sum[10]``. The engine's view stage measured the earliest
+clock-to-output at each output against the view's table: at least 0.852 of
+it (``llr_data[44]`` at SS), above the 0.82 that the top's constraints take.
+

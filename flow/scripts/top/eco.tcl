@@ -150,7 +150,7 @@ if {!$::env(TOP_ECO_ROUTE)} {
 # detailed_route can stop with DRT-1231 on a pin without an access point,
 # on a net that the round did not touch (the clean rebuild's shift fast
 # round, on an SE pin beside new hold buffers). That net's wires are then
-# destroyed too and the round routes again, at most three times.
+# destroyed too and the round routes again, at most twice.
 # The error's Tcl message holds only its number, so the router's output is
 # copied to a file and the pin read from there.
 set attempts 0
@@ -160,12 +160,14 @@ while {[catch {tee -file $route_output {detailed_route -output_drc $top_build/re
   set stream [open $route_output]
   set output [read $stream]
   close $stream
-  if {$attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+  if {$attempts > 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
     error "eco: detailed_route failed: $message"
   }
-  set pin [string map {\\ {}} $pin]
+  # The database keeps the backslashes of escaped names, the error may not.
   set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
   if {$inst eq "NULL"} { error "eco: detailed_route failed on $pin, whose instance is not in the block" }
   set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: detailed_route failed on $pin, which has no net" }
