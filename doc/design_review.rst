@@ -455,6 +455,12 @@ DR-22    The top's sign-off ``ir`` ran with each engine as one load node, and
          banks is 3.43%, over its 2% share, and is in the pending list.
 DR-25    The engine has one view for each mode and corner, but the top's flow
          and sign-off read the functional views in both modes, so the finding
-         is still open. The flat timing script, which reads the netlists,
-         times both modes at SS and FF.
+         is still open. A view's clock-to-output table is the latest path,
+         which the top also read for hold; the top's constraints now take
+         the early arrival as 0.82 of it, and the engine's view stage checks
+         every output against that share in all five views (0.852 at worst
+         in run 11, functional SS; at the output lowest in both SS views,
+         ``llr_data[44]``, the shift view's late arrival is 391.5 ps against
+         the functional view's 395.1 ps). The flat timing script, which
+         reads the netlists, times both modes at SS and FF.
 =======  ===================================================================

@@ -20,8 +20,9 @@ listed with its figure in `signoff/pending`, and the run records are in
 `runs/runs.rst`.
 
 The RTL is frozen at commit e774592. A later RTL change needs a reason from a
-report, a review or a failing test. The engine's sign-off report already gives
-one, for the target path that misses setup.
+report, a review or a failing test. One change has been made since, on the
+reason of the engine's sign-off report of run 8: each survivor copies the
+reader B targets on its own clock (DR-32, commit 4dabecf).
 
 ## Targets and results
 
@@ -36,14 +37,14 @@ typical view only, so the top's figures around the banks are estimates.
 | Testbench, both levels | 12 runs, BENCH PASS | 12 of 12, and gate simulation 24 of 24 at both levels | bench at dbea62e |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage at f01e141 |
 | Mutants caught | 26 of 30, 14 of 20 in control | engine 27 and 16, top 27 and 18 | mutants at f01e141 |
-| Engine setup, func SS | 0 ps | -5.8 ps on 2 endpoints | run 8, sign-off |
-| Engine hold, worst mode and corner | 0 ps | +2.2 ps (shift FF) | run 8, sign-off |
+| Engine setup, func SS | 0 ps | +4.5 ps | run 11, sign-off |
+| Engine hold, worst mode and corner | 0 ps | +6.2 ps (func and shift FF) | run 11, sign-off |
 | Top setup, func SS | 0 ps | +62.9 ps | run 10, sign-off |
 | Top hold, worst mode and corner | 0 ps | +6.4 ps (func FF) | run 10, sign-off |
 | Flat timing across the hierarchy | 0 ps | setup -5.8 ps, hold -60.7 ps (shift SS) | `make measure` on runs 8 and 10 |
 | DRC violations | 0 | 0 at both levels | runs 8 and 10, sign-off |
-| Engine cells | 52,000 (size ratio on synthesized cells) | 48,676 synthesized, 52,684 final | run 8 |
-| Engine outline | square at 58% start | 100.7 um die, 98.6 um core, 58.1% | run 8, `make measure-outline` |
+| Engine cells | 52,000 (size ratio on synthesized cells) | 48,938 synthesized, 52,317 final | run 11 |
+| Engine outline | square at 58% start | 101.25 um die, 99.09 um core | run 11, sign-off figures |
 | Top outline | about 1.6 to 1, channels at most 12 um | 451.9 um by 282.4 um (1.60), channels 11.2 um | run 10, `make measure-outline` |
 | Top cells | 30,000 | 19,111 synthesized, 25,078 final | run 10 |
 | Insertion at engine flops from the top pin | 595 ps `clk_ch`, 714 ps divided | 544.1 ps and 555.0 ps | `make measure-insertion` on runs 8 and 10 |
@@ -53,9 +54,9 @@ typical view only, so the top's figures around the banks are estimates.
 | Hold-buffer area | under 10% of cell area | engine 1.09%, top 4.72% | `make measure-hold-buffers` on runs 8 and 10 |
 | SLVT share | at most 28% of cells | engine 27.0%, top 0% | `make measure-slvt` |
 | IR drop | 1% engine, 2% top, 3% summed | engine 0.28%, top 3.51% at the banks, summed at the engines 0.38% | run 10, sign-off and `make measure-ir-drop` |
-| Scan shift | every chain flushes | engine 8 of 8, top 37 of 37 | `make scan-sim`, `make scan-sim-top` |
-| Four-state reset simulation | no unknown control output | RESET PASS | `make reset-sim` at e774592 |
-| Divider phase report | nine dividers and both phase outputs | PHASE PASS in all four phases | `make phase-report` at e774592 |
+| Scan shift | every chain flushes | engine 8 of 8 (run 11), top 37 of 37 (run 10) | `make scan-sim`, `make scan-sim-top` |
+| Four-state reset simulation | no unknown control output | RESET PASS | `make reset-sim` in the clean clone at 17db18e |
+| Divider phase report | nine dividers and both phase outputs | PHASE PASS in all four phases | `make phase-report` in the clean clone at 17db18e |
 
 ## Building and testing
 
