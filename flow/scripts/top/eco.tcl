@@ -155,7 +155,8 @@ if {!$::env(TOP_ECO_ROUTE)} {
 # copied to a file and the pin read from there.
 set attempts 0
 set route_output $top_build/logs/${to}_detailed_route.txt
-while {[catch {tee -file $route_output {detailed_route -output_drc $top_build/reports/${to}_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+set route_command [list detailed_route -output_drc $top_build/reports/${to}_drc.rpt -droute_end_iter 64 -verbose 1]
+while {[catch {tee -file $route_output $route_command} message]} {
   incr attempts
   set stream [open $route_output]
   set output [read $stream]
