@@ -25,6 +25,7 @@ Run   Level       RTL                             Stage        WNS (ps)   TNS (n
 9     top         349b0b8, engine of run 8        final        +47.9      0.0         -40.8     0         0      3426
 10    top         4d14136, routed repair          final        +62.9      0.0         +6.4      0         0      3495
 11    engine      4dabecf (DR-32), clean clone    final        +4.5       0.0         +6.2      0         0      6193
+12    top         d9bf90c, engine of run 11       final        +60.7      0.0         -11.1     0         0      3517
 ====  ==========  ==============================  ===========  =========  ==========  ========  ========  =====  ==========
 
 The bench runs are listed below.
@@ -498,4 +499,59 @@ The worst setup path now runs from ``u_acs.total[33]`` to
 ``u_acs.carry_sum[10]``. The engine's view stage measured the earliest
 clock-to-output at each output against the view's table: at least 0.852 of
 it (``llr_data[44]`` at SS), above the 0.82 that the top's constraints take.
+
+4.8 Run 12, clean rebuild of the top
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run 12 is the top's part of ``make -j2 signoff`` in the same clone, on the
+engine views of run 11. It took five starts before the top reached GDS, each
+after a fix to the top's flow:
+
+* the first routed fast round found 726 hold endpoints at -22.2 ps (run 10:
+  424) and stopped at its cap of 2% with 753 buffers (RSZ-0060); the cap is
+  now 4% (b0c58ba);
+* the shift fast round's detailed route stopped on DRT-1231, an SE pin of
+  ``u_llr_collect.entry_q[1][353]`` without an access point, on a net that
+  the round had not touched. The round now reads the pin from the router's
+  output, destroys that net's wires and routes again; the second attempt
+  routed (4a0646c, d9bf90c).
+
+The top's constraints gave the engine instances a late derate of 1.00, which
+sign-off's ``sdc`` check refuses (CI at d9bf90c, ``early_top``). The line
+was removed at d619a71, after the layout was built, and the whole sign-off
+run below read the corrected constraints; the layout was not rebuilt with
+them. The run fails on four checks::
+
+    SIGNOFF FAIL ceanothus_det (not signed off): 24 passed; failed: ir, slack, clocks, electrical
+
+=========================  ===============  ===============
+Figure                     Run 10           Run 12
+=========================  ===============  ===============
+setup, func SS (ps)        +62.9            +60.7
+setup, func TT, FF (ps)    +235.1, +304.1   +213.4, +284.4
+setup, shift SS (ps)       +374.7           +353.5
+hold, func SS, TT (ps)     +9.4, +6.9       +10.0, +3.5
+hold, func FF (ps)         +6.4             -11.1 (1 endpoint)
+hold, shift SS, FF (ps)    +15.3, +8.0      +20.8, -11.1
+IR drop VDD, VSS           3.51%, 3.06%     1.43%, 2.08%
+clock slew, TT             pass             114.5 ps on 8 pins
+signal slew, SS            pass             45 pins, 0.407 ns worst
+levels                     open             pass
+DRC violations             0                0
+cells                      25,078           25,504
+power                      205.4 mW         203.9 mW
+=========================  ===============  ===============
+
+With the banks' own grid and the denser M8, the worst VDD drop is 1.43%, now
+at a clock buffer in the spine and no longer at a bank (3.51% in run 10);
+VSS misses by 0.08 points at ``clkbuf_1_1_1_clk_wr``. The slew misses lie at the SE pins
+of ``u_llr_collect``, whose net the DRT-1231 retry routed again after the
+round's repair; the clock slew miss is at the divider branch's reset
+registers. The trunk aimed at 340 ps on placement parasitics came out at
+301.8 ps mean after extraction with a spread of 41.7 ps, and the banks lead
+by 111.3 ps; both are in the pending list. The engine's own run passes, so
+``levels`` passes at the top. The top's scan shift simulation flushes all 37
+chains of run 12. Hold-buffer area is 5.91% of the top's cell area (2,849
+buffers), SLVT 0%, and the outline is 453.8 um by 283.5 um (1.60 to 1) with
+engine channels of 11.07 um and bank channels of 12.0 um.
 

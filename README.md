@@ -11,13 +11,18 @@ is hardened once and placed eight times in the top (`ceanothus_det`).
 
 ![Top level, final layout](runs/images/ceanothus_det_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no DRC
-violation, and the latest whole run of `signoff` in both modes ends in SIGNOFF
-OPEN at both levels. The engine misses setup by 5.8 ps on one path, and the
-top misses its IR drop share at the register-file banks and is open while the
-engine is. Every open miss is
-listed with its figure in `signoff/pending`, and the run records are in
-`runs/runs.rst`.
+The design is **not signed off**. The latest `make -j2 signoff`, from a clone
+with an empty build folder (runs 11 and 12), routed both levels to GDS with
+no DRC violation. The engine's whole run of `signoff` in both modes gives
+SIGNOFF PASS. The top's gives SIGNOFF FAIL on four checks, each now listed
+with its figure in `signoff/pending`: one hold endpoint at FF (-11.1 ps),
+the VSS drop (2.08% against 2%), the clock slew at eight divider-branch
+pins at TT, and the slew at 45 SE pins of `u_llr_collect`. The run records
+are in `runs/runs.rst`.
+
+The top's layout of run 12 was built with a late derate of 1.00 on the
+engine instances, which sign-off refuses; the line was removed before the
+whole run, and the layout has not been rebuilt since.
 
 The RTL is frozen at commit e774592. A later RTL change needs a reason from a
 report, a review or a failing test. One change has been made since, on the
@@ -27,8 +32,8 @@ reader B targets on its own clock (DR-32, commit 4dabecf).
 ## Targets and results
 
 The table below gives each target against the latest measured figure, with the
-run that made it. Runs 8 and 10 are the final databases of the engine and
-the top, built from commits c1342fb and 4d14136. The register-file macro has a
+run that made it. Runs 11 and 12 are the final databases of the engine and
+the top from the clean rebuild at commits 5b3d27a (engine) and d9bf90c (top). The register-file macro has a
 typical view only, so the top's figures around the banks are estimates.
 
 | Target | Limit | Measured | Run |
@@ -39,22 +44,22 @@ typical view only, so the top's figures around the banks are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | engine 27 and 16, top 27 and 18 | mutants at f01e141 |
 | Engine setup, func SS | 0 ps | +4.5 ps | run 11, sign-off |
 | Engine hold, worst mode and corner | 0 ps | +6.2 ps (func and shift FF) | run 11, sign-off |
-| Top setup, func SS | 0 ps | +62.9 ps | run 10, sign-off |
-| Top hold, worst mode and corner | 0 ps | +6.4 ps (func FF) | run 10, sign-off |
+| Top setup, func SS | 0 ps | +60.7 ps | run 12, sign-off |
+| Top hold, worst mode and corner | 0 ps | -11.1 ps on 1 endpoint (func and shift FF) | run 12, sign-off |
 | Flat timing across the hierarchy | 0 ps | setup -5.8 ps, hold -60.7 ps (shift SS) | `make measure` on runs 8 and 10 |
-| DRC violations | 0 | 0 at both levels | runs 8 and 10, sign-off |
+| DRC violations | 0 | 0 at both levels | runs 11 and 12, sign-off |
 | Engine cells | 52,000 (size ratio on synthesized cells) | 48,938 synthesized, 52,317 final | run 11 |
 | Engine outline | square at 58% start | 101.25 um die, 99.09 um core | run 11, sign-off figures |
-| Top outline | about 1.6 to 1, channels at most 12 um | 451.9 um by 282.4 um (1.60), channels 11.2 um | run 10, `make measure-outline` |
-| Top cells | 30,000 | 19,111 synthesized, 25,078 final | run 10 |
+| Top outline | about 1.6 to 1, channels at most 12 um | 453.8 um by 283.5 um (1.60), engine channels 11.07 um, bank channels 12.0 um | run 12, `make measure-outline` |
+| Top cells | 30,000 | 19,111 synthesized, 25,504 final | run 12 |
 | Insertion at engine flops from the top pin | 595 ps `clk_ch`, 714 ps divided | 544.1 ps and 555.0 ps | `make measure-insertion` on runs 8 and 10 |
 | Insertion, engine pin to `clk_ch` flops | 295 ps | 309.8 ps worst, 296.6 ps mean | run 8 |
 | Skew at exchanging registers | 80 ps in an engine, 100 ps across | 22.8 ps in the branches, 307.9 ps across at the free root | `make measure-skew` on runs 8 and 10 |
 | `clk_ch` against divided clocks | 60 ps in an engine, 100 ps across | 34.6 ps in the branches, about 400 ps at `run` and `running` | `make measure-divided-skew` on runs 8 and 10 |
-| Hold-buffer area | under 10% of cell area | engine 1.09%, top 4.72% | `make measure-hold-buffers` on runs 8 and 10 |
-| SLVT share | at most 28% of cells | engine 27.0%, top 0% | `make measure-slvt` |
-| IR drop | 1% engine, 2% top, 3% summed | engine 0.28%, top 3.51% at the banks, summed at the engines 0.38% | run 10, sign-off and `make measure-ir-drop` |
-| Scan shift | every chain flushes | engine 8 of 8 (run 11), top 37 of 37 (run 10) | `make scan-sim`, `make scan-sim-top` |
+| Hold-buffer area | under 10% of cell area | engine 0.67%, top 5.91% | `make measure-hold-buffers` on runs 11 and 12 |
+| SLVT share | at most 28% of cells | engine 25.5%, top 0% | `make measure-slvt` on runs 11 and 12 |
+| IR drop | 1% engine, 2% top, 3% summed | engine 0.26%; top VDD 1.43%, VSS 2.08% | runs 11 and 12, sign-off |
+| Scan shift | every chain flushes | engine 8 of 8, top 37 of 37 | `make scan-sim`, `make scan-sim-top` on runs 11 and 12 |
 | Four-state reset simulation | no unknown control output | RESET PASS | `make reset-sim` in the clean clone at 17db18e |
 | Divider phase report | nine dividers and both phase outputs | PHASE PASS in all four phases | `make phase-report` in the clean clone at 17db18e |
 
