@@ -46,16 +46,16 @@ typical view only, so the top's figures around the banks are estimates.
 | Engine hold, worst mode and corner | 0 ps | +6.2 ps (func and shift FF) | run 11, sign-off |
 | Top setup, func SS | 0 ps | +60.7 ps | run 12, sign-off |
 | Top hold, worst mode and corner | 0 ps | -11.1 ps on 1 endpoint (func and shift FF) | run 12, sign-off |
-| Flat timing across the hierarchy, between registers | 0 ps | hold -11.1 ps on 1 endpoint at FF (func and shift); func SS not yet measured | `make measure-flat-timing` on runs 11 and 12 |
+| Flat timing across the hierarchy, between registers | 0 ps | setup +4.5 ps; hold -11.1 ps on 1 top endpoint at FF (func and shift) | `make measure-flat-timing` on runs 11 and 12 |
 | DRC violations | 0 | 0 at both levels | runs 11 and 12, sign-off |
 | Engine cells | 52,000 (size ratio on synthesized cells) | 48,938 synthesized, 52,317 final | run 11 |
 | Engine outline | square at 58% start | 101.25 um die, 99.09 um core | run 11, sign-off figures |
 | Top outline | about 1.6 to 1, channels at most 12 um | 453.8 um by 283.5 um (1.60), engine channels 11.07 um, bank channels 12.0 um | run 12, `make measure-outline` |
 | Top cells | 30,000 | 19,111 synthesized, 25,504 final | run 12 |
-| Insertion at engine flops from the top pin | 595 ps `clk_ch`, 714 ps divided | 544.1 ps and 555.0 ps (runs 8 and 10; not yet measured on runs 11 and 12) | `make measure-insertion` |
+| Insertion at engine flops from the top pin | 595 ps `clk_ch`, 714 ps divided | 600.0 ps on `clk_ch` | `make measure-insertion` on runs 11 and 12 |
 | Insertion, engine pin to `clk_ch` flops | 295 ps | 309.8 ps worst, 296.6 ps mean | run 8 |
-| Skew at exchanging registers | 80 ps in an engine, 100 ps across | 22.8 ps in the branches, 307.9 ps across at the free root | `make measure-skew` on runs 8 and 10 |
-| `clk_ch` against divided clocks | 60 ps in an engine, 100 ps across | 34.6 ps in the branches, about 400 ps at `run` and `running` | `make measure-divided-skew` on runs 8 and 10 |
+| Skew at exchanging registers | 80 ps in an engine, 100 ps across | -229.1 ps at the engine free root, +320.4 ps and -120.7 ps across | `make measure-skew` on runs 11 and 12 |
+| `clk_ch` against divided clocks | 60 ps in an engine, 100 ps across | 31.5 ps in the branches, -239.8 ps at the free root, about 330 ps at `run` and `running` | `make measure-divided-skew` on runs 11 and 12 |
 | Hold-buffer area | under 10% of cell area | engine 0.67%, top 5.91% | `make measure-hold-buffers` on runs 11 and 12 |
 | SLVT share | at most 28% of cells | engine 25.5%, top 0% | `make measure-slvt` on runs 11 and 12 |
 | IR drop | 1% engine, 2% top, 3% summed | engine 0.26%; top VDD 1.43%, VSS 2.08% | runs 11 and 12, sign-off |
