@@ -82,3 +82,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_llr_pairs_per_d2_cycle"
 min = 14.23
+
+# outline at RTL freeze: 453.8 um by 283.5 um (1.60 to 1), engine channels under 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 128700

@@ -35,3 +35,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at RTL freeze: 101.25 um square die around a 99.09 um core at 58% start
+[[goal]]
+figure = "die_area_um2"
+max = 10260
