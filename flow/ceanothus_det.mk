@@ -19,10 +19,11 @@ TOP_ENGINE_LEF      ?= $(CURDIR)/build/det_engine/views/det_engine.lef
 TOP_ENGINE_LIB_SLOW ?= $(CURDIR)/build/det_engine/views/det_engine_func_ss.lib
 TOP_ENGINE_LIB_FAST ?= $(CURDIR)/build/det_engine/views/det_engine_func_ff.lib
 TOP_ENGINE_GDS      ?= $(CURDIR)/build/det_engine/6_final.gds
+TOP_ENGINE_CLOCK_REPORT ?= $(CURDIR)/build/det_engine/reports/6_final_func_ss.txt
 
 TOP_ENV := env TOP_SETTINGS=$(TOP_SETTINGS) TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
            TOP_ENGINE_LEF=$(TOP_ENGINE_LEF) TOP_ENGINE_LIB_SLOW=$(TOP_ENGINE_LIB_SLOW) \
-           TOP_ENGINE_LIB_FAST=$(TOP_ENGINE_LIB_FAST)
+           TOP_ENGINE_LIB_FAST=$(TOP_ENGINE_LIB_FAST) TOP_ENGINE_CLOCK_REPORT=$(TOP_ENGINE_CLOCK_REPORT)
 TOP_OPENROAD := openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 TOP_TIME      = /usr/bin/time -f "$(1) %e s" -a -o $(TOP_LOGS)/run_times.txt
 TOP_PYTHON   := $(or $(PYTHON_EXE),python3)
@@ -66,10 +67,10 @@ $(eval $(call top_stamp,floorplan,$(TOP_BUILD)/1_synth.v $(TOP_COMMON) $(TOP_SCR
 $(eval $(call top_stamp,scan,$(TOP_STAMPS)/floorplan $(TOP_COMMON) $(TOP_SCRIPTS)/scan.tcl))
 $(eval $(call top_stamp,pdn,$(TOP_STAMPS)/scan $(TOP_COMMON) $(TOP_SCRIPTS)/pdn.tcl))
 $(eval $(call top_stamp,place,$(TOP_STAMPS)/pdn $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl))
-$(eval $(call top_stamp,cts,$(TOP_STAMPS)/place $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_report.tcl $(TOP_SCRIPTS)/hold.tcl))
+$(eval $(call top_stamp,cts,$(TOP_STAMPS)/place $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_VIEWS) $(TOP_ENGINE_CLOCK_REPORT) $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_report.tcl $(TOP_SCRIPTS)/hold.tcl))
 $(eval $(call top_stamp,grt,$(TOP_STAMPS)/cts $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)/grt.tcl))
 $(eval $(call top_stamp,route,$(TOP_STAMPS)/grt $(TOP_COMMON) $(TOP_SCRIPTS)/route.tcl))
-$(eval $(call top_stamp,eco,$(TOP_STAMPS)/route $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/extract.tcl $(TOP_SCRIPTS)/eco.tcl))
+$(eval $(call top_stamp,eco,$(TOP_STAMPS)/route $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/extract.tcl $(TOP_SCRIPTS)/eco.tcl flow/scripts/common/detailed_route.tcl))
 $(eval $(call top_stamp,final,$(TOP_STAMPS)/eco $(TOP_COMMON) $(TOP_SCRIPTS)/final.tcl))
 $(eval $(call top_stamp,gds,$(TOP_STAMPS)/final $(TOP_ENGINE_LEF) $(TOP_ENGINE_GDS) $(TOP_SCRIPTS)/gds.py))
 $(eval $(call top_stamp,timing,$(TOP_STAMPS)/place $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)/timing.tcl))

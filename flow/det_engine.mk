@@ -93,7 +93,7 @@ $(eval $(call engine_stamp,place,$(ENGINE_STAMPS)/pdn $(ENGINE_COMMON) $(ENGINE_
 $(eval $(call engine_stamp,cts,$(ENGINE_STAMPS)/place $(ENGINE_CORNER_COMMON) $(ENGINE_MODE_CONSTRAINTS) $(ENGINE_SCRIPTS)/cts.tcl $(ENGINE_SCRIPTS)/hold.tcl $(ENGINE_SCRIPTS)/clock_latency.tcl))
 $(eval $(call engine_stamp,grt,$(ENGINE_STAMPS)/cts $(ENGINE_CORNER_COMMON) $(ENGINE_MODE_CONSTRAINTS) $(ENGINE_SCRIPTS)/grt.tcl $(ENGINE_SCRIPTS)/hold.tcl))
 $(eval $(call engine_stamp,route,$(ENGINE_STAMPS)/grt $(ENGINE_CORNER_COMMON) $(ENGINE_SCRIPTS)/route.tcl))
-$(eval $(call engine_stamp,eco,$(ENGINE_STAMPS)/route $(ENGINE_CORNER_COMMON) $(ENGINE_MODE_CONSTRAINTS) $(ENGINE_SCRIPTS)/eco.tcl))
+$(eval $(call engine_stamp,eco,$(ENGINE_STAMPS)/route $(ENGINE_CORNER_COMMON) $(ENGINE_MODE_CONSTRAINTS) $(ENGINE_SCRIPTS)/eco.tcl flow/scripts/common/detailed_route.tcl))
 $(eval $(call engine_stamp,final,$(ENGINE_STAMPS)/eco $(ENGINE_CORNER_COMMON) $(ENGINE_SCRIPTS)/final.tcl))
 $(eval $(call engine_stamp,gds,$(ENGINE_STAMPS)/final $(ENGINE_GDS_INPUTS)))
 $(foreach stage,cts grt route eco final,$(eval $(call engine_stamp,$(stage)_report,$(ENGINE_STAMPS)/$(stage) $(ENGINE_REPORT_INPUTS))))

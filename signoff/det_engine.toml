@@ -29,12 +29,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis by the project's own scan stage"
 
-# Free clk_ch root
+# Divider flops
 [[timing.offset]]
-name = ["u_clocks.ch_reset_q$_DFF_P_", "u_clocks.divider_hold_q$_DFF_P_", "u_clocks.run_q$_DFF_P_",
-        "u_clocks.running$_SDFFE_PP1P_", "u_clocks.div2$_DFF_P_", "u_clocks.div4$_DFF_P_",
-        "u_clocks.reset_divided$_DFFE_PN_", "u_clocks.reset_common$_DFFE_PP_"]
-reason = "The port, reset and enable registers and the dividers sit on the free clk_ch root, ahead of the three clock gates, as the specification's clock tree budget places them. They are clocked about 240 ps before the gated leaves, whose mean sets the port budgets, and they alone make up the free scan chain."
+name = ["u_clocks.div2$_DFF_P_", "u_clocks.div4$_DFF_P_"]
+reason = "The two divider flops make the divided clocks, so they sit on the free clk_ch root ahead of the gates and muxes as part of the tree, as the specification's clock tree budget places them. Every other register of the free root is clocked at the leaves' mean. The free scan chain passes through the divider flops, so the scan ports may meet them."
 
 # Engine port budgets, from the specification's split of each window: 60% to the top
 [[timing.port]]

@@ -40,18 +40,37 @@ proc rising_latency {pin side} {
   return $found
 }
 
+# Registers that make a generated clock: the divider flops, where the mode
+# defines the divided clocks
+proc divider_flops {} {
+  set registers [lmap cell [all_registers -edge_triggered -cells] { get_full_name $cell }]
+  set flops {}
+  foreach clock [all_clocks] {
+    if {![$clock is_generated]} continue
+    foreach source [$clock sources] {
+      foreach cell [get_fanin -to $source -flat -only_cells] {
+        if {[get_full_name $cell] in $registers} { lappend flops [get_full_name $cell] }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
 # {branch {{pin clock late_ps early_ps} ...}} over every register clock pin;
-# clock gates are part of the tree and left out
+# clock gates are part of the tree and left out, and the divider flops form
+# a branch of their own
 proc branch_latencies {} {
   sta::worst_slack_cmd max
+  set dividers [divider_flops]
   set branches [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     if {[string match ICG* [[[$pin instance] cell] name]]} continue
+    set branch [expr {[get_full_name [$pin instance]] in $dividers ? "dividers" : ""}]
     set late [rising_latency $pin max]
     set early [rising_latency $pin min]
     dict for {clock time} $late {
       if {![dict exists $early $clock]} continue
-      dict lappend branches [clock_branch $pin] \
+      dict lappend branches [expr {$branch ne "" ? $branch : [clock_branch $pin]}] \
         [list [get_full_name $pin] $clock [expr {$time * 1e12}] [expr {[dict get $early $clock] * 1e12}]]
     }
   }

@@ -70,6 +70,47 @@ estimate_parasitics -placement
 detailed_placement
 
 # ============================================================================
+#  Divider outputs
+# ============================================================================
+# Each divider flop reaches its mux through an inverter, and its output also
+# feeds the divider's next state, the edge kinds, the phase load and the scan
+# chain. These loads sit at the leaves' latency, 245 ps after the flop, and
+# hold repair on them once put its buffers ahead of the mux and moved clk_d2
+# by 300 ps. Every load but the clock path therefore moves behind a buffer of
+# its own, and the clock path's nets are kept from repair.
+foreach mux {u_clocks.u_mux_d2.u_mux u_clocks.u_mux_d4.u_mux} {
+  set path_pin [[$block findInst $mux] findITerm A1]
+  while {1} {
+    set net [$path_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "cts: [$net getName] on the divider path has no driver" }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && $iterm ne $path_pin} { lappend loads $iterm }
+    }
+    if {[llength $loads]} {
+      set data_net [odb::dbNet_create $block [$net getName]_data]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $data_net
+      }
+      set data_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] [$net getName]_data_buffer]
+      $data_buffer setLocation {*}[[$driver getInst] getLocation]
+      $data_buffer setPlacementStatus PLACED
+      [$data_buffer findITerm A] connect $net
+      [$data_buffer findITerm Y] connect $data_net
+    }
+    $net setDoNotTouch 1
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match SDF* $master]} break
+    if {![regexp {^(INV|BUF)} $master]} { error "cts: the divider path of $mux passes $master" }
+    set path_pin [[$driver getInst] findITerm A]
+  }
+}
+estimate_parasitics -placement
+detailed_placement
+
+# ============================================================================
 #  Branch balance
 # ============================================================================
 # The tree builder takes each gate as one sink of the root and does not see
@@ -143,6 +184,95 @@ foreach mux {u_clocks.u_mux_d2.u_mux u_clocks.u_mux_d4.u_mux} {
   }
   puts [format "clock balance: %s divider path %.1f ps, test input %.1f ps" $mux $divided $test]
 }
+detailed_placement
+
+# ============================================================================
+#  Free-root registers
+# ============================================================================
+# The port, reset and enable registers stay on the free clk_ch, but they
+# exchange data with the gated leaves and with the top, whose tree aims at
+# the leaves. They are therefore clocked at the leaves' mean, behind a chain
+# of SLVT buffers like those of the tree, so that the chain follows the tree
+# over the corners. Only the divider flops, the gates and the muxes, which
+# make the branch clocks, stay ahead of the leaves.
+set_case_analysis 0 [get_ports test_mode]
+set branches [branch_latencies]
+set leaf_times {}
+foreach branch {gated_ch gated_d2 gated_d4} {
+  foreach entry [dict get $branches $branch] { lappend leaf_times [lindex $entry 2] }
+}
+set leaf_mean [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}]
+
+if {![dict exists $branches dividers] || [llength [dict get $branches dividers]] != 2} {
+  error "cts: expected the two divider flops on a branch of their own"
+}
+set free_pins [lsort -unique [lmap entry [dict get $branches free_ch] { lindex $entry 0 }]]
+puts "clock balance: [llength $free_pins] free-root registers, leaf mean [format %.1f $leaf_mean] ps"
+
+proc free_mean {pins} {
+  sta::worst_slack_cmd max
+  set times [lmap pin $pins { expr {[dict get [rising_latency [get_pins $pin] max] clk_ch] * 1e12} }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# One buffer takes the free-root registers off their tree nets, and the
+# chain grows ahead of it, each link driving only the next.
+set free_buffer BUFx2_ASAP7_75t_SL
+set free_net [odb::dbNet_create $block clock_free_root]
+set xs {}
+set ys {}
+set left_nets {}
+foreach pin $free_pins {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [$iterm getAvgXY] ok x y
+  lappend xs $x
+  lappend ys $y
+  lappend left_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $free_net
+}
+
+# Tree buffers that drove only these registers now drive nothing.
+set removed 0
+set left_nets [lsort -unique $left_nets]
+while {[llength $left_nets]} {
+  set net [lindex $left_nets 0]
+  set left_nets [lrange $left_nets 1 end]
+  if {[llength [$net getBTerms]] || [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm getIoType }] OUTPUT]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set input [[[$driver getInst] findITerm A] getNet]
+  odb::dbInst_destroy [$driver getInst]
+  odb::dbNet_destroy $net
+  incr removed
+  lappend left_nets $input
+}
+puts "clock balance: $removed tree buffers left without loads removed"
+set free_x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+set free_y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+set root_net [[$block findBTerm clk_ch] getNet]
+set root_inst [odb::dbInst_create $block [$db findMaster $free_buffer] clock_delay_free_root]
+$root_inst setLocation $free_x $free_y
+$root_inst setPlacementStatus PLACED
+[$root_inst findITerm A] connect $root_net
+[$root_inst findITerm Y] connect $free_net
+estimate_parasitics -placement
+
+set links 0
+set mean [free_mean $free_pins]
+set step 15.0
+while {$leaf_mean - $mean >= 0.5 * $step} {
+  if {$links >= 40} { error [format "cts: free-root registers at %.1f ps after %d links" $mean $links] }
+  insert_buffer -load_pins [get_pins clock_delay_free_root/A] -buffer_cell $free_buffer -buffer_name clock_delay_free_link_$links \
+    -location [list [expr {double($free_x) / $micron}] [expr {double($free_y) / $micron}]]
+  incr links
+  estimate_parasitics -placement
+  set before $mean
+  set mean [free_mean $free_pins]
+  set step [expr {max(5.0, $mean - $before)}]
+}
+puts [format "clock balance: free-root registers at %.1f ps behind %d links, leaves at %.1f ps" $mean $links $leaf_mean]
+unset_case_analysis [get_ports test_mode]
 detailed_placement
 
 # ============================================================================

@@ -72,7 +72,8 @@ if {!$::env(ENGINE_ECO_ROUTE)} {
   write_db $build/$::env(ENGINE_ECO_TO).odb
   exit
 }
-detailed_route -output_drc $reports/$::env(ENGINE_ECO_TO)_drc.rpt -droute_end_iter 64 -verbose 1
+source [file join [file dirname [info script]] .. common detailed_route.tcl]
+route_with_retry $block $build/logs/$::env(ENGINE_ECO_TO)_detailed_route.txt $reports/$::env(ENGINE_ECO_TO)_drc.rpt
 check_antennas -report_file $reports/$::env(ENGINE_ECO_TO)_antennas.txt
 write_db $build/$::env(ENGINE_ECO_TO).odb
 

@@ -102,7 +102,8 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
 #  Insertion delay by branch
 # ============================================================================
 # Late latency of each register's rising clock edge from the clk_ch pin. The
-# free root holds the dividers, the port registers and the enable.
+# free root holds the port registers and the enable, and the divider flops
+# are listed apart.
 set branches [branch_latencies]
 puts $report ""
 puts $report [format "%-9s %-7s %9s %8s %8s %8s %8s" branch clock registers min_ps mean_ps max_ps spread_ps]

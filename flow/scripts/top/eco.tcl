@@ -243,37 +243,8 @@ if {!$::env(TOP_ECO_ROUTE)} {
   write_db $top_build/$to.odb
   exit
 }
-# detailed_route can stop with DRT-1231 on a pin without an access point,
-# on a net that the round did not touch (the clean rebuild's shift fast
-# round, on an SE pin beside new hold buffers). That net's wires are then
-# destroyed too and the round routes again, at most twice.
-# The error's Tcl message holds only its number, so the router's output is
-# copied to a file and the pin read from there.
-set attempts 0
-set route_output $top_build/logs/${to}_detailed_route.txt
-set route_command [list detailed_route -output_drc $top_build/reports/${to}_drc.rpt -droute_end_iter 64 -verbose 1]
-while {[catch {tee -file $route_output $route_command} message]} {
-  incr attempts
-  set stream [open $route_output]
-  set output [read $stream]
-  close $stream
-  if {$attempts > 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
-    error "eco: detailed_route failed: $message"
-  }
-  # The database keeps the backslashes of escaped names, the error may not.
-  set slash [string last / $pin]
-  set inst_name [string range $pin 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  if {$inst eq "NULL"} { error "eco: detailed_route failed on $pin, whose instance is not in the block" }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: detailed_route failed on $pin, which has no net" }
-  set net [$iterm getNet]
-  puts "eco: $pin has no access point, route [$net getName] again (attempt $attempts)"
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  global_route -end_incremental
-}
+source [file join [file dirname [info script]] .. common detailed_route.tcl]
+route_with_retry $block $top_build/logs/${to}_detailed_route.txt $top_build/reports/${to}_drc.rpt
 write_db $top_build/$to.odb
 
 define_process_corner -ext_model_index 0 X
