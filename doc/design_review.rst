@@ -421,7 +421,90 @@ results, are listed below in the same form.
      - The engine's sign-off bench through the top testbench, and the
        engine's sign-off timing.
 
-5 Status
+5 Findings of the review of the clock tree change
+-------------------------------------------------
+
+The engine's port, reset, run and enable registers were moved from the free
+``clk_ch`` root to the leaves' latency, behind a chain of delay buffers, and
+the top's registers were aimed at the engine's register latency. Because this
+changes the clock architecture, the requirements and the changed sections of
+the specification were given to one further reviewer, who worked reset
+release and divider start on all nine dividers, enable changes at the gates,
+scan shift through the test muxes and hold at FF across the boundary. The
+findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DR-33
+     - In the shift mode each mux passes its test input, which skips the
+       divider flop and its inverter, so every divided register would be
+       clocked about 70 ps early, and a chain step from it to a ``clk_ch``
+       register would miss hold by 51 ps at SS and 28 ps at FF.
+     - serious
+     - The tree stage at both levels already delays each test input until it
+       arrives with the divider path (engine: 115.8 ps against 127.5 ps on
+       ``clk_d4`` at SS in the clock tree of run 14), but the specification
+       did not say so. Section 6.4 now states it.
+     - Sign-off ``slack`` for hold in the shift mode at both levels, and the
+       flat timing script in the shift mode at SS and FF.
+   * - DR-34
+     - The insertion table gave 414 ps to the divided flops and 295 ps to the
+       ``clk_ch`` flops, which a tree built to it would hold 119 ps apart,
+       against the 60 ps row. With the late derate, a leaf mean of 285 ps
+       leaves little of the 595 ps target for the tree's spread.
+     - minor
+     - The divided leaves are balanced to the ``clk_ch`` leaves, so the 414 ps
+       row is a bound only, and the targets are judged at the latest flop with
+       the late derate. Section 6.4 says both.
+     - Insertion script, which reads the latest engine flop with the
+       constraints' derates.
+   * - DR-35
+     - Transfers cross the boundary in both directions on every clock. At FF
+       the top's registers can stand about 25 ps behind the engine's, so hold
+       out of the engine is nearly spent before the top's repair.
+     - minor
+     - The top repairs hold at FF on every engine output, and the skew script
+       holds every pair across the boundary within 100 ps either way at SS.
+       Section 6.4 says so.
+     - The top's sign-off ``slack`` for hold at FF, and the flat timing
+       script at FF in both modes.
+   * - DR-36
+     - The top's shift-mode sign-off reads the functional engine views, which
+       miss the early clock of a divided chain end in the shift mode.
+     - minor
+     - The test inputs are delayed to the divider path (DR-33), so a divided
+       chain end has the same latency in both modes. The README and section
+       10 say which views the top reads, and name the flat timing as the
+       check that covers the boundary in shift.
+     - Flat timing script in the shift mode at SS and FF.
+   * - DR-37
+     - Section 6.4 placed the ``clk_ch`` gate both on the free root and behind
+       the delay buffers that match the divider path.
+     - minor
+     - The gate is clocked behind those buffers, about 140 ps after the pin.
+       Section 6.4 states it once.
+     - Engine clock report of the tree stage.
+   * - DR-38
+     - The gates are forced open within two cycles of the registered
+       ``ch_reset``, which cannot always fall on the edge that starts phase 3,
+       so the branches may restart on different edges.
+     - minor
+     - No fault. The forced opening is taken only on an edge that raises no
+       divided clock, so a simulation without delays agrees with the gates,
+       and every branch restarts with its reset held while the gated branch
+       reloads its phase copy in each cycle of its reset. Section 6.3 now
+       says so. The RTL is unchanged.
+     - Four-state reset simulation, divider phase report, and the top
+       testbench's reset runs.
+
+6 Status
 --------
 
 The top testbench passes all twelve runs, gate simulation passes at both
@@ -453,14 +536,13 @@ DR-20    The sign-off checks ``macros`` and ``routing`` pass at the top.
 DR-22    The top's sign-off ``ir`` ran with each engine as one load node. The
          top's own drop is 1.22% on VDD and 1.47% on VSS, within its 2% share,
          and the drop summed over the levels is 1.358% and 1.315%.
-DR-25    The engine has one view for each mode and corner, but the top's flow
-         and sign-off read the functional views in both modes, so the finding
-         is still open. A view's clock-to-output table is the latest path,
-         which the top also read for hold; the top's constraints now take
-         the early arrival as 0.82 of it, and the engine's view stage checks
-         every output against that share in all five views (0.852 at worst
-         in run 11, functional SS; at the output lowest in both SS views,
-         ``llr_data[44]``, the shift view's late arrival is 391.5 ps against
-         the functional view's 395.1 ps). The flat timing script, which
-         reads the netlists, times both modes at SS and FF.
+DR-25    The engine has one view for each mode and corner, but the sign-off
+         command reads one Liberty view per corner for a hardened block, so
+         the top's flow and its sign-off in the shift mode time the engine
+         boundary with the functional engine views. The check that covers the
+         boundary in the shift mode is the flat timing script, which reads
+         both levels' netlists and SPEF and times both modes at SS and FF.
+         The top's constraints take the early clock-to-output as 0.82 of the
+         view's latest, and the engine's view stage checks every output
+         against that share in all five views it writes.
 =======  ===================================================================

@@ -322,9 +322,12 @@ edge of ``clk_d2`` and ``clk_d4``. A change made there reaches all three gated
 branches at that common edge, so the branches stop before the same edge and
 restart on a common edge in the same phase relation. The gated ``clk_ch`` branch
 keeps its own copy of the divider phase, which pauses with the gates. The gates
-are forced open within two ``clk_ch`` cycles after the registered ``ch_reset``
-rises, and stay open until the divided-branch resets have been released. Their
-test enable is ``test_mode``.
+are forced open, on an edge that raises no divided clock, within two
+``clk_ch`` cycles after the registered ``ch_reset`` rises, and stay open until
+the divided-branch resets have been released. The branches may then restart
+on different edges, but they restart with their resets held, and the gated
+branch reloads its phase copy in every cycle of its reset. Their test enable
+is ``test_mode``.
 
 No register on ``clk_ch`` that feeds a ``clk_d2`` or ``clk_d4`` register changes
 on an edge that raises the capturing clock. A divided clock rises after the
@@ -350,13 +353,61 @@ skew within one clock across the hierarchy                  100 ps
 macro clock pins against the top flops that drive them      60 ps to 100 ps early
 ==========================================================  =====================
 
-Skew is measured over register pairs that exchange data, and divider
-flip-flops and clock gates count as part of the tree. A reset or enable reaches
-each clock branch through a register on that branch, so only those few paths
-cross from the free root to the leaves. Across the engine boundary the skew
-window is one-sided, in the direction that eases hold. The totals leave 20 ps
-of the 595 ps and 714 ps targets for the top's own variation. The 60 ps of the ``clk_ch`` to divided-clock skew in an engine
-leave 40 ps of the 100 ps target for the top.
+Skew is measured over register pairs that exchange data. The divider
+flip-flops, the clock gates and the test muxes with their inverters make the
+branch clocks, so they count as part of the tree and stand ahead of the
+leaves. Every other register is a sink and is held to the skew targets. Across
+the engine boundary the skew window is one-sided, in the direction that eases
+hold. The totals leave 20 ps of the 595 ps and 714 ps targets for the top's own
+variation. The 60 ps of the ``clk_ch`` to divided-clock skew in an engine leave
+40 ps of the 100 ps target for the top.
+
+In each engine the port net drives the free root: the two divider flops, the
+test inputs of both muxes, the delay buffers ahead of the ``clk_ch`` gate and
+one chain of delay buffers for the free-root registers. The gated branches
+start at the gates. The divided clocks pass a divider flop, its inverter and
+the mux before their gates, about 140 ps at SS, so the ``clk_ch`` gate is
+clocked behind delay buffers that make up the same delay, and all three gates
+are clocked about 140 ps after the pin. In the shift mode each mux passes its
+test input, which skips the divider flop, so each test input is delayed behind
+buffers until it arrives with the divider path. The divided leaves then have
+the same latency in both modes, at both levels. The port, reset,
+run and enable registers (``ch_reset_q``, ``divider_hold_q``, ``run_q``,
+``reset_divided``, ``reset_common`` and the gate enable that drives
+``running``) must run while the gates are closed, so they stay on the free
+``clk_ch``. They hang from the end of the delay chain, which brings them to the
+mean arrival of the gated leaves. The chain is built of the tree's SLVT
+buffers, so that it follows the branches over the corners. At SS the free root
+reaches the chain about 45 ps after the pin and the leaves arrive at about
+290 ps, so the chain holds about 240 ps, 15 BUFx2 cells of about 16 ps each.
+At FF the chain ends about 18 ps before the leaves' mean, within the 30 ps
+allowed at the port registers.
+
+The registers of the free root then exchange data with the leaves and with the
+top at the leaves' latency. Only the divider flops lead, by about 225 ps, and
+the paths from them to registers at the leaves' latency need hold delay of
+that size. These are the edge kind that the two reset registers and the
+enable sample and the phase counter's load, five endpoints in all, and in the
+shift mode the free chain's step out of a divider flop. The enable
+reaches the three gates, which are clocked about 145 ps ahead of it, so it has
+about 960 ps of the ``clk_ch`` period before their gating check at SS.
+
+The top's trunk brings ``clk_ch`` to the eight engine pins. The top's
+registers that exchange data with an engine, on every clock, aim at the
+engine pin's mean arrival plus the engine's register latency behind its pin
+for that clock, as the routed engine's clock report gives it. The banks take
+their own tree from the ``clk_d2`` mux and lead the top's ``clk_d2``
+registers.
+
+The insertion targets are judged at the latest flop, with the late derate.
+The divided leaves are balanced to the ``clk_ch`` leaves, so the 414 ps row
+is a bound that the built tree stays well inside, and the 60 ps row holds.
+Transfers cross the engine boundary in both directions on every clock, so
+every pair across the boundary is held within 100 ps either way at SS, which
+meets the one-sided window whichever way a transfer runs. At FF the top's
+registers can stand behind the engine's, so the top's hold repair at FF covers
+every engine output, and the top's sign-off and the flat timing check hold at
+FF in both modes.
 
 6.5 Engine port budgets
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -534,6 +585,12 @@ are held under 10% of cell area at each level.
 
 The engine is handed to the top as an abstract LEF and one Liberty view for each
 mode and corner, each written in a session of its own from constraints without
-a driving cell on the clock port. The top is timed with the view that matches
-its mode and corner. The flat timing across the hierarchy runs both modes at SS
-and FF.
+a driving cell on the clock port. The top's flow and its sign-off read one view
+for each corner, the functional one, in both modes, because the sign-off
+command takes one Liberty view per corner for a hardened block. The top's
+shift-mode sign-off therefore times the engine boundary with the functional
+engine views. The check that covers the boundary in the shift mode is the flat
+timing across the hierarchy, which reads both levels' netlists and SPEF and
+times both modes at SS and FF. The top's constraints take the earliest
+clock-to-output of an engine output as 0.82 of the view's latest, and the
+engine's view stage checks that share against every view it writes.

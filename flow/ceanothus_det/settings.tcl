@@ -80,6 +80,8 @@ set top_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFL
 set top_trunk_buffer     BUFx12f_ASAP7_75t_L
 set top_tree_buffer      BUFx12f_ASAP7_75t_L
 set top_delay_buffer     BUFx2_ASAP7_75t_R
+# A delay buffer ahead of a tree buffer takes about 30 ps at SS.
+set top_pad_delay        30.0
 set top_trunk_step       75.0
 # Along each side of the spine the trunk runs 112 um from the centre to each
 # half and 56 um on to each leaf. The router took M4 for some of those runs
@@ -91,23 +93,22 @@ set top_trunk_inset      4.0
 set top_bank_inset       2.0
 
 # Insertion at SS from the clk_ch pin, in ps. The trunk's budget is 280 ps.
-# The engine's own insertion behind its pin is the mean at SS in the routed
-# engine's clock report, 296 ps to its gated clk_ch registers and 296 ps to
-# its divided ones (311 ps on clk_d2, 295 ps on clk_d4), against budgets of
-# 295 ps and 414 ps. The top's registers are padded to meet the engines'.
-# The banks' clock pins lead the top's clk_d2 registers by 60 ps to 100 ps.
+# The top's registers are padded to meet the engines' registers, which stand
+# their own insertion behind the pin, as the routed engine's clock report
+# gives it for each clock. The banks' clock pins lead the top's clk_d2
+# registers by 60 ps to 100 ps.
 # The tree stage times the trees on placement parasitics. These read the
 # engine pins later than the extracted layout did: 62 ps in run 10 (298 ps
 # against 236 ps), 49 ps in run 12 (351 ps against 301.8 ps). Most of that
 # was wire on the long runs, which now have buffers between, so the trunk
-# aims 20 ps above its budget of 280 ps and pads only below 290 ps.
+# aims 20 ps above its budget of 280 ps and pads only below 290 ps, and the
+# top's registers aim at the engine pins 20 ps earlier than estimated.
 # They read the banks' lead shorter than extraction did, by 32 ps in run 10
 # (73 ps against 104.7 ps) and 37 ps in run 12 (74.6 ps against 111.3 ps),
 # so the lead is aimed at 80 ps as extracted, 45 ps on placement parasitics.
 set top_engine_pin_latency      300
+set top_trunk_extraction        20
 set top_engine_pin_window       20
-set top_engine_ch_latency       296
-set top_engine_divided_latency  296
 set top_bank_lead               80
 set top_bank_lead_extraction    35
 set top_latency_tolerance       10

@@ -165,27 +165,28 @@ foreach iterm $engine_pins {
 # ============================================================================
 # The top's own clk_ch registers hang from the trunk at the spine's centre
 # behind a root buffer of their own. The divider and the test inputs of the
-# two clock muxes take the earliest tap, a root buffer at the pin. The
+# two clock muxes take the earliest tap, from the pin to a root buffer beside
+# them. The
 # divided trees are then padded after their muxes to meet the engines'
 # divided registers, and the banks, which have no pads, lead them.
 set mux_d2 [sta::sta_to_db_inst [get_cells -of_objects [get_pins {u_clock_reset?u_mux_d2?u_mux/Y}]]]
 set mux_d4 [sta::sta_to_db_inst [get_cells -of_objects [get_pins {u_clock_reset?u_mux_d4?u_mux/Y}]]]
 
-# The path from each divider flop to its mux, as the nets from the flop's
-# output to the mux input, and the cell on it that the flop drives
+# The path from each divider flop to its mux, as {pin net} from the mux
+# input back to the flop's output, and the flop
 proc divider_path {first} {
-  set net [$first getNet]
-  set nets [list $net]
+  set path {}
+  set pin $first
   while {1} {
+    set net [$pin getNet]
+    lappend path [list $pin $net]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { error "cts: net [$net getName] has no driver" }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} { return [list $inst $nets $first] }
+    if {[string match SDF* $master]} { return [list $inst $path] }
     if {![regexp {^(BUF|INV|HB)} $master]} { error "cts: [$net getName] is driven by $master, not a divider flop" }
-    set first [$inst findITerm A]
-    set net [$first getNet]
-    lappend nets $net
+    set pin [$inst findITerm A]
   }
 }
 
@@ -194,20 +195,33 @@ proc divider_path {first} {
 # moved clk_d4 by 200 ps. Every load but the clock path therefore moves
 # behind a buffer of its own, and the clock path's nets are set dont_touch.
 # The flop itself stays free, since a dont_touch flop stops the tree builder.
+# The path's cells are the smallest that synthesis gave, and the x1 mux took
+# 50 ps into its tap, so each is resized to a stronger cell. The banks gain
+# most, since they take no pads after the mux.
 set divider_flops {}
 foreach mux [list $mux_d2 $mux_d4] {
-  set mux_input [$mux findITerm A1]
-  lassign [divider_path $mux_input] flop nets first
-  set output_net [lindex $nets end]
-  set data_net [add_net [$flop getName]_data]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getIoType] ne "INPUT" || $iterm eq $first} continue
-    $iterm disconnect
-    $iterm connect $data_net
+  lassign [divider_path [$mux findITerm A1]] flop path
+  foreach step $path {
+    lassign $step path_pin net
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && $iterm ne $path_pin} { lappend loads $iterm }
+    }
+    if {[llength $loads]} {
+      set data_net [add_net [$net getName]_data]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $data_net
+      }
+      lassign [[$net getFirstOutput] getAvgXY] ok x y
+      add_buffer [$net getName]_data BUFx2_ASAP7_75t_L [microns $x] [microns $y] $net $data_net
+    }
+    $net setDoNotTouch 1
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match INV* [[$driver getMaster] getName]]} { $driver swapMaster [$db findMaster INVx3_ASAP7_75t_L] }
   }
-  lassign [[$flop findITerm QN] getAvgXY] ok x y
-  add_buffer [$flop getName]_data BUFx2_ASAP7_75t_L [microns $x] [microns $y] $output_net $data_net
-  foreach net $nets { $net setDoNotTouch 1 }
+  $flop swapMaster [$db findMaster SDFHx2_ASAP7_75t_L]
+  $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_L]
   lappend divider_flops $flop
 }
 lassign [[$mux_d2 findITerm Y] getAvgXY] ok x y
@@ -226,7 +240,12 @@ if {[llength [$dividers_net getITerms]] != 4} { error "cts: the divider root hol
 add_buffer clk_ch_regs_root $top_tree_buffer $trunk_x $spine_y $climb_net $regs_net
 set dividers_tap [add_net clk_ch_dividers_tap]
 add_buffer clk_ch_dividers_tap $top_trunk_buffer $trunk_x 1.0 $port_net $dividers_tap
-add_buffer clk_ch_dividers_root $top_tree_buffer $trunk_x 1.0 $dividers_tap $dividers_net
+# The four divider loads stand together, so their root buffer stands
+# beside them and drives them without a tree: the tree builder gave them
+# three levels, 55 ps.
+set divider_x [expr {[tcl::mathop::+ {*}[lmap iterm $divider_loads { microns [lindex [$iterm getAvgXY] 1] }]] / 4}]
+set divider_y [expr {[tcl::mathop::+ {*}[lmap iterm $divider_loads { microns [lindex [$iterm getAvgXY] 2] }]] / 4}]
+add_buffer clk_ch_dividers_root $top_tree_buffer $divider_x $divider_y $dividers_tap $dividers_net
 
 # Each divided clock drives a tap buffer beside its mux, since the mux is a
 # small AO22 and the tree builder moves a root buffer to its sinks' centre.
@@ -249,17 +268,17 @@ foreach {clock mux} [list clk_d2 $mux_d2 clk_d4 $mux_d4] {
 }
 
 # The banks take an H of their own along the row above them. Each H leaf
-# stands over its column's four banks and drives one buffer for each pair,
-# in the reader channel that the pair's clock pins face. A bank clock pin
-# loads 25 fF, so a pair's four pins are as much as one buffer should drive.
-# The tree builder's own tree for the banks was as deep as that of the 1,500
-# clk_d2 registers and left them no lead.
+# stands over its column's four banks and drives one buffer for each bank,
+# in the reader channel that the bank's clock pins face. A bank clock pin
+# loads 25 fF, and a buffer for a pair's four pins took 52 ps, so each bank
+# has its own. The tree builder's own tree for the banks was as deep as that
+# of the 1,500 clk_d2 registers and left them no lead.
 set bank_top 0
-set pairs [dict create]
+set banks [dict create]
 foreach iterm $bank_pins {
   set inst [$iterm getInst]
   set bank_top [expr {max($bank_top, [microns [[$inst getBBox] yMax]])}]
-  dict lappend pairs [regsub {\.u_bank_\d+\.u_macro$} [$inst getName] {}] $iterm
+  dict lappend banks [regsub {\.u_macro$} [$inst getName] {}] $iterm
 }
 set bank_y [expr {$bank_top + $top_bank_inset}]
 set banks_net [add_net clk_d2_banks]
@@ -267,28 +286,28 @@ lassign [[$mux_d2 findITerm Y] getAvgXY] ok x y
 add_buffer clk_d2_banks_root $top_trunk_buffer [microns $x] [microns $y] [dict get $divided_taps clk_d2] $banks_net
 set bank_leaves [h_tree clk_d2_banks $banks_net $centre_x $bank_y]
 
-set column_pairs [dict create]
-dict for {pair iterms} $pairs {
+set column_banks [dict create]
+dict for {bank iterms} $banks {
   set xs [lmap iterm $iterms { microns [lindex [$iterm getAvgXY] 1] }]
-  set pair_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set nearest [lindex [lsort -real -index 1 [lmap column [dict keys $bank_leaves] { list $column [expr {abs($column - $pair_x)}] }]] 0]
-  if {[lindex $nearest 1] > $column_pitch / 2} { error "cts: no bank leaf beside $pair" }
+  set bank_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set nearest [lindex [lsort -real -index 1 [lmap column [dict keys $bank_leaves] { list $column [expr {abs($column - $bank_x)}] }]] 0]
+  if {[lindex $nearest 1] > $column_pitch / 2} { error "cts: no bank leaf beside $bank" }
   set column [lindex $nearest 0]
-  set pair_net [add_net ${pair}_clock]
-  add_buffer ${pair}_clock $top_trunk_buffer $pair_x $bank_y [dict get $bank_leaves $column] $pair_net
-  foreach iterm $iterms { $iterm connect $pair_net }
-  dict lappend column_pairs $column $pair_x
+  set bank_net [add_net ${bank}_clock]
+  add_buffer ${bank}_clock $top_trunk_buffer $bank_x $bank_y [dict get $bank_leaves $column] $bank_net
+  foreach iterm $iterms { $iterm connect $bank_net }
+  dict lappend column_banks $column $bank_x
 }
 
-# Each H leaf moves over the middle of its pairs.
-dict for {column xs} $column_pairs {
+# Each H leaf moves over the middle of its banks.
+dict for {column xs} $column_banks {
   set leaf [[[dict get $bank_leaves $column] getFirstOutput] getInst]
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   $leaf setLocation [expr {round($x * $dbu)}] [lindex [$leaf getLocation] 1]
 }
 
 # clk_wr and pclk drive their registers straight from the port.
-set tree_nets [list clk_ch_regs clk_ch_dividers clk_d2_regs clk_d4_regs \
+set tree_nets [list clk_ch_regs clk_d2_regs clk_d4_regs \
   [[[$block findBTerm clk_wr] getNet] getName] [[[$block findBTerm pclk] getNet] getName]]
 
 global_connect
@@ -341,6 +360,51 @@ proc pad_tree {root clock target {pins {}} {tolerance {}}} {
   return $mean
 }
 
+# The tree builder leaves its leaves spread: the clk_d2 leaves came 620 to
+# 681 ps, the east end latest. Each leaf buffer whose sinks come early takes
+# delay buffers at its input, as many whole pads as fit below the latest
+# leaf, in two rounds, so that a tree spreads over about one pad. The roots
+# are padded after this.
+proc equalize_leaves {root clock} {
+  set leaves [dict create]
+  set skipped 0
+  foreach pin [sinks_of $root] {
+    set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      dict lappend leaves [$inst getName] $pin
+    } else {
+      incr skipped
+    }
+  }
+  if {![dict size $leaves]} {
+    note "$root has no leaf buffers, $skipped sinks"
+    return
+  }
+  set means [dict map {leaf pins} $leaves { mean_arrival $pins $clock }]
+  set low [tcl::mathfunc::min {*}[dict values $means]]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set pads 0
+  foreach round {0 1} {
+    dict for {leaf pins} $leaves {
+      set count [expr {int(($latest - [dict get $means $leaf]) / $::top_pad_delay)}]
+      lassign [[[$::block findInst $leaf] findITerm A] getAvgXY] ok x y
+      for {set pad 0} {$pad < $count} {incr pad} {
+        insert_buffer -load_pins [get_pins $leaf/A] -buffer_cell $::top_delay_buffer \
+          -location [list [microns $x] [microns $y]] -buffer_name ${leaf}_pad_${round}_$pad
+        incr pads
+      }
+    }
+    estimate_parasitics -placement
+    set means [dict map {leaf pins} $leaves { mean_arrival $pins $clock }]
+  }
+  note [format "%-22s %3d leaves %3d pads  leaf means %6.1f to %6.1f ps, were %6.1f to %6.1f ps, %d sinks off the leaves" \
+    $root [dict size $leaves] $pads [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+    $low $latest $skipped]
+}
+foreach {root clock} {clk_ch_regs clk_ch clk_d2_regs clk_d2 clk_d4_regs clk_d4} {
+  equalize_leaves $root $clock
+}
+
 # The trunk is padded beside the pin to the engine pin target. The engines'
 # registers then stand their own insertion behind the pin, and the top's
 # registers are padded to meet them.
@@ -353,16 +417,60 @@ if {$spread > $top_engine_pin_window} {
   error [format "cts: engine pins spread over %.1f ps, more than %d ps" $spread $top_engine_pin_window]
 }
 
-pad_tree clk_ch_regs clk_ch [expr {$engine_pin_mean + $top_engine_ch_latency}]
+# The engine's register latency behind its pin, by clock, is the mean at SS
+# in the routed engine's own report, divider flops left out.
+proc engine_latency {file} {
+  if {![file exists $file]} { error "cts: no engine clock report $file" }
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set start [lsearch -regexp $lines {^branch\s+clock\s+registers}]
+  if {$start < 0} { error "cts: $file has no insertion table" }
+  set sums [dict create]
+  foreach line [lrange $lines [expr {$start + 1}] end] {
+    if {[string trim $line] eq ""} break
+    if {![regexp {^(\S+)\s+(\S+)\s+(\d+)\s+\S+\s+(-?[0-9.]+)\s} $line -> branch clock count mean]} {
+      error "cts: unparsed line in $file: $line"
+    }
+    if {$branch eq "dividers"} continue
+    dict lappend sums $clock [list $count $mean]
+  }
+  set means [dict create]
+  foreach clock {clk_ch clk_d2 clk_d4} {
+    if {![dict exists $sums $clock]} { error "cts: $file gives no $clock registers" }
+    set total 0
+    set weighted 0.0
+    foreach entry [dict get $sums $clock] {
+      lassign $entry count mean
+      incr total $count
+      set weighted [expr {$weighted + $count * $mean}]
+    }
+    dict set means $clock [expr {$weighted / $total}]
+  }
+  return $means
+}
+set engine_latency [engine_latency $::env(TOP_ENGINE_CLOCK_REPORT)]
+note [format "engine register latency behind its pin: %s" [dict map {clock mean} $engine_latency { format %.1f $mean }]]
 
-# The divided registers meet the engines' divided registers, unless the
-# banks, which take no pads before their H, need them later to keep their
-# lead. The banks are then padded to the lead.
+# The extracted trunk reaches the engine pins earlier than these estimates,
+# and the top's registers aim at the pins as extracted.
+set engine_pin_extracted [expr {$engine_pin_mean - $top_trunk_extraction}]
+pad_tree clk_ch_regs clk_ch [expr {$engine_pin_extracted + [dict get $engine_latency clk_ch]}]
+
+# The divided registers meet the engines' divided registers. The banks,
+# which take no pads before their H, must then lead the clk_d2 registers;
+# where they cannot, the clk_d2 registers are padded later to keep the
+# lead, which the skew across the boundary then pays.
 set bank_mean [mean_arrival [sinks_of clk_d2_banks] clk_d2]
 set bank_lead_estimate [expr {$top_bank_lead - $top_bank_lead_extraction}]
-set divided_target [expr {max($engine_pin_mean + $top_engine_divided_latency, $bank_mean + $bank_lead_estimate)}]
 foreach clock {clk_d2 clk_d4} {
-  pad_tree ${clock}_regs $clock $divided_target
+  set target [expr {$engine_pin_extracted + [dict get $engine_latency $clock]}]
+  if {$clock eq "clk_d2" && $bank_mean + $bank_lead_estimate > $target} {
+    note [format "banks at %.1f ps hold the clk_d2 registers %.1f ps past the engines'" \
+      $bank_mean [expr {$bank_mean + $bank_lead_estimate - $target}]]
+    set target [expr {$bank_mean + $bank_lead_estimate}]
+  }
+  pad_tree ${clock}_regs $clock $target
 }
 set divided_mean [mean_arrival [sinks_of clk_d2_regs] clk_d2]
 # A pad moves the banks by about 30 ps, so they take one only when it

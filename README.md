@@ -89,6 +89,15 @@ the stage times in the run records it takes about four hours on 15 cores.
 `make -k signoff` carries on past a failing level. Only SIGNOFF PASS at both
 levels, with every own script passing, signs the design off.
 
+The `signoff` command reads one Liberty view per corner for a hardened block,
+so the top's sign-off in the shift mode times the engine boundary with the
+functional engine views. The check that covers that boundary in the shift mode
+is the project's flat timing (`make measure-flat-timing`), which reads both
+levels' netlists and SPEF and times both modes at SS and FF. The top's
+constraints take an engine output's earliest clock-to-output as 0.82 of the
+view's latest, and the engine's view stage checks that share against every
+view that it writes.
+
 Other targets:
 
 | Target | What it does |
