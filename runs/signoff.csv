@@ -14,15 +14,15 @@ ceanothus_det,synth_cells,19111
 ceanothus_det,timed_endpoints,22026
 ceanothus_det,wire_length_um,512626
 det_engine,bench_llr_pairs_per_d2_cycle,15.845
-det_engine,cell_area_um2,6192.69
+det_engine,cell_area_um2,6186.41
 det_engine,core_area_um2,9818.83
 det_engine,die_area_um2,10251.6
 det_engine,excepted_endpoints,0
 det_engine,exceptions,4
-det_engine,hold_slack_ns,0.006181
+det_engine,hold_slack_ns,0.005755
 det_engine,period_ns,1.111
-det_engine,power_mw,13.4475
-det_engine,setup_slack_ns,0.00448
+det_engine,power_mw,13.4555
+det_engine,setup_slack_ns,0.005592
 det_engine,synth_cells,48938
 det_engine,timed_endpoints,8890
-det_engine,wire_length_um,230133
+det_engine,wire_length_um,230314
