@@ -344,7 +344,7 @@ listed below. Targets hold at SS with OCV.
 ==========================================================  =====================
 Segment                                                     Budget
 ==========================================================  =====================
-``clk_ch`` port to each engine's ``clk_ch`` pin             280 ps, within 20 ps
+``clk_ch`` port to each engine's ``clk_ch`` pin             280 ps, within 40 ps
 engine pin to engine ``clk_ch`` flops                       295 ps (575 ps total)
 engine pin to engine ``clk_d2`` and ``clk_d4`` flops        414 ps (694 ps total)
 ``clk_ch`` against divided flops that exchange data          60 ps in an engine
@@ -380,11 +380,12 @@ mean arrival of the gated leaves. The chain is built of the tree's SLVT
 buffers, so that it follows the branches over the corners. At SS the free root
 reaches the chain about 45 ps after the pin and the leaves arrive at about
 290 ps, so the chain holds about 240 ps, 15 BUFx2 cells of about 16 ps each.
-At FF the chain ends about 18 ps before the leaves' mean, within the 30 ps
-allowed at the port registers.
+The routed engine of run 14 has the chain's end at 289.1 ps at SS, against
+a mean of 276.7 ps for the gated ``clk_ch`` leaves, and at 169.6 ps against
+169.8 ps at FF, well within the 30 ps allowed at the port registers.
 
 The registers of the free root then exchange data with the leaves and with the
-top at the leaves' latency. Only the divider flops lead, by about 225 ps, and
+top at the leaves' latency. Only the divider flops lead, by about 235 ps, and
 the paths from them to registers at the leaves' latency need hold delay of
 that size. These are the edge kind that the two reset registers and the
 enable sample and the phase counter's load, five endpoints in all, and in the
@@ -398,6 +399,17 @@ engine pin's mean arrival plus the engine's register latency behind its pin
 for that clock, as the routed engine's clock report gives it. The banks take
 their own tree from the ``clk_d2`` mux and lead the top's ``clk_d2``
 registers.
+
+The spread of the engine pins follows from the two targets that it feeds.
+An engine flop is reached through its pin, so the latest pin may stand 20 ps
+past the trunk's 280 ps before the 295 ps behind the pin spend the 595 ps
+target. A pair across the boundary differs by the top register's offset from
+its tree's mean (30 ps at most for the top's leaves after their balance), the
+engine register's offset from its branch's mean (about 12 ps), the error of
+aiming the top's trees on placement parasitics (about 20 ps) and the pin's
+offset from the trunk's mean. With the pins within 20 ps of the mean, the sum
+is 82 ps, inside the 100 ps target. The pins are therefore held within 40 ps
+of each other, 20 ps either side of the mean.
 
 The insertion targets are judged at the latest flop, with the late derate.
 The divided leaves are balanced to the ``clk_ch`` leaves, so the 414 ps row

@@ -6,7 +6,7 @@ CEANOTHUS-DET runs
 
 Every run that reached a stage is listed below, newest last. Timing is at SS,
 0.63 V, 100 C with 5% OCV and the specification's uncertainty. Up to run 7 it
-is with ideal clocks and placement parasitics. Runs 8 to 13 reached the final
+is with ideal clocks and placement parasitics. Runs 8 to 15 reached the final
 database, and their WNS, TNS and hold are the sign-off command's figures on the
 extracted layout, hold being the worst over both modes and all three corners.
 Area is standard-cell area.
@@ -27,6 +27,8 @@ Run   Level       RTL                             Stage        WNS (ps)   TNS (n
 11    engine      4dabecf (DR-32), clean clone    final        +4.5       0.0         +6.2      0         0      6193
 12    top         d9bf90c, engine of run 11       final        +60.7      0.0         -11.1     0         0      3517
 13    top         3c9eb0b, engine of run 11       final        +34.1      0.0         +8.0      0         0      3537
+14    engine      4dabecf, tree at c218016        final        +5.6       0.0         +5.8      0         0      6186
+15    top         c218016, engine of run 14       final        +88.8      0.0         +8.0      0         0      3472
 ====  ==========  ==============================  ===========  =========  ==========  ========  ========  =====  ==========
 
 The bench runs are listed below.
@@ -667,3 +669,189 @@ placement parasitics to keep the banks' lead (the banks take no pad before
 their own H and cannot come earlier), and from the spread of their leaves
 (581.6 to 691.0 ps on ``clk_d2`` in the flow's clock report).
 
+
+4.11 Run 14, engine with the free-root registers at the leaves
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run 14 rebuilds the engine from synthesis in the working checkout, from an
+empty build folder, at eight threads. The RTL is that of run 11. The clock
+tree stage changes in two ways, both in answer to the skew misses of run 11
+(section 4.10):
+
+* the six registers of the free root that exchange data (``ch_reset_q``,
+  ``divider_hold_q``, ``run_q``, ``reset_divided``, ``reset_common`` and the
+  gate enable) are taken off the tree and hang from a chain of BUFx2 SLVT
+  buffers, grown one at a time until they reach the gated leaves' mean. The
+  chain took 15 buffers (277.0 ps against 281.1 ps on placement parasitics).
+  Only the two divider flops stay ahead, and the sign-off configuration lists
+  only them under ``timing.offset``;
+* each divider flop's data loads (next state, edge kinds, phase load and
+  scan chain) move behind a buffer of their own, and the clock path's nets
+  are kept from repair. The first tree of this run did not do so, and hold
+  repair on the new 225 ps paths from the divider flops put its buffers
+  ahead of the ``clk_d2`` mux: the tree stage's report read the ``clk_d2``
+  leaves at 588.6 ps against 291.8 ps for ``clk_ch``, and setup at -285.6 ps::
+
+      gated_d2  clk_d2         44    588.1    588.6    589.1      1.1
+      gated_d2  gated_ch     2489       -316.2       -281.7
+
+The routed repair's fourth session stopped on DRT-1231 at
+``u_sova.oldest_reliability[6]``'s SE pin, a net that the session had not
+touched. The engine's repair now shares the top's retry, which destroys that
+net's wires and routes again; the second attempt routed.
+
+The routed engine's clock report at SS gives the branches below (the
+flow's figures, on the extracted layout)::
+
+    branch    clock   registers   min_ps  mean_ps   max_ps spread_ps
+    dividers  clk_ch          2     54.3     54.3     54.3      0.0
+    free_ch   clk_ch          6    288.9    289.1    289.3      0.4
+    gated_ch  clk_ch       1772    263.2    276.7    285.9     22.7
+    gated_d2  clk_d2         44    295.0    295.9    296.8      1.9
+    gated_d4  clk_d4        364    256.2    265.4    272.0     15.8
+
+At FF the chain ends at 169.6 ps against 169.8 ps for the gated ``clk_ch``
+leaves. The whole ``signoff`` run with ``--record`` passes::
+
+    SIGNOFF PASS det_engine: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+=============================  ======================  ======================
+Figure                         Run 11                  Run 14
+=============================  ======================  ======================
+setup, func SS, TT, FF (ps)    +4.5, +168.0, +203.4    +5.6, +163.9, +199.1
+hold, func SS, TT, FF (ps)     +21.3, +12.4, +6.2      +22.2, +11.7, +5.8
+hold, shift SS, TT, FF (ps)    +21.3, +12.4, +6.2      +19.2, +13.3, +6.3
+port skew (ps)                 with 8 offset registers 20.0, 2 offset registers
+IR drop                        0.26%                   0.26%
+clock slew, TT (ps)            not recorded            37.2
+cells                          52,317                  52,233
+power                          13.45 mW                13.46 mW
+=============================  ======================  ======================
+
+The engine alone, measured by the skew scripts on this run's sign-off
+folder: root to branches +15.3 ps on ``clk_ch`` (run 11: -229.1 ps),
+``reset_divided`` to ``reset_d2`` and ``reset_d4`` -6.1 ps and +21.9 ps
+(-239.8 ps and -222.6 ps), branches -21.5 ps, and insertion from the engine
+pin 289.3 ps at the latest flop (295 ps). The scan shift simulation flushes
+all 8 chains of the routed engine. Stage times: synthesis 185 s, placement
+499 s, clock tree 407 s, detailed route 915 s, routed repair 1,837 s.
+
+4.12 Run 15, the top aimed at the engine's register latency
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run 15 builds the top from synthesis in the same build folder, on the views
+and clock report of run 14, at four threads. The tree stage changes in four
+ways, each from a figure of run 13 or of this run's first tree:
+
+* the top's registers on each clock aim at the engine pins' mean plus the
+  engine's register latency for that clock, read from the routed engine's
+  clock report (276.7, 295.9 and 265.4 ps), and at the pins 20 ps earlier
+  than the placement estimate, as the extracted trunk of run 13 read them;
+* the divider path's cells are resized (SDFHx2, INVx3, AO22x2) and its root
+  buffer stands beside its four loads with no tree. The first tree of this
+  run reached the divider flops at 197.2 ps, 64 ps of it on the unbuffered
+  wire from the pin and 55 ps in three tree levels for four pins, and the
+  x1 mux took 50 ps. The flops are now reached at 147.9 ps;
+* each bank has its own clock buffer, since one for a pair's four pins took
+  52 ps; the banks then lead with two pads to spare;
+* each leaf buffer whose sinks come early takes delay buffers at its input
+  toward the latest leaf. The first tree left the ``clk_d2`` registers at
+  614.7 to 675.6 ps, the east end latest, on placement parasitics.
+
+The tree stage's report on placement parasitics::
+
+    clk_d2_regs             74 leaves  52 pads  leaf means  496.8 to  546.4 ps, were  474.5 to  533.7 ps
+    engine register latency behind its pin: clk_ch 276.7 clk_d2 295.9 clk_d4 265.4
+    clk_d2_banks              32 sinks   2 pads  mean  559.2 ps  target  552.9 ps
+    bank lead 37.0 ps on placement parasitics, 72.0 ps expected once extracted
+
+Global route had no overflow. The first repair round's routing met DRT-1231
+at ``u_input_buffer_2.sample_data[33]``'s SE pin; the retry routed it, but
+the round ended with 152 violations (cut spacing on V3 and V5, and M2 shorts
+in the spine's middle), which 64 iterations did not clear. The second round's
+routing, which rips up the nets that it changed, ended with none, and so did
+the third. The three rounds added 526, 51 and 6 hold buffers.
+
+The final clock report on the extracted layout, functional mode at SS::
+
+    engine clk_ch pins mean 275.6 ps, spread 28.5 ps
+    root                   sinks   min_ps  mean_ps   max_ps
+    clk_ch_regs               34    569.3    572.4    575.9
+    clk_ch_dividers            2    108.8    108.8    108.8
+    clk_d2_regs             1571    538.7    563.2    600.5
+    clk_d4_regs             1556    536.7    555.2    587.4
+    clk_d2_banks              32    487.2    492.8    499.6
+    bank clock pins lead the clk_d2 registers by 70.4 ps
+
+The engine pins on the west side of each half of the trunk's H come 11 to
+22 ps after those on the east side (283.5 ps against 271.6 ps for engines
+0 and 1), though the placement estimate read them within 2.8 ps. The
+specification now derives the pins' window from the insertion and skew
+targets as 40 ps (section 6.4), which this spread meets.
+
+The whole ``signoff`` run with ``--record`` passes::
+
+    SIGNOFF PASS ceanothus_det: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  ======================  ======================
+Figure                         Run 13                  Run 15
+=============================  ======================  ======================
+setup, func SS (ps)            +34.1                   +88.8
+setup, func TT, FF (ps)        +262.8, +375.5          +238.5, +306.1
+setup, shift SS (ps)           +368.8                  +412.9
+hold, func SS, TT, FF (ps)     +10.6, +9.6, +8.0       +19.9, +13.6, +8.0
+hold, shift SS, TT, FF (ps)    +26.4, +15.3, +8.0      +18.4, +11.0, +8.0
+port skew (ps)                 not recorded            34.4
+IR drop VDD, VSS               1.22%, 1.47%            1.14%, 1.54%
+clock slew, TT                 50.5 ps                 52.4 ps
+signal slew, SS                0 over, 0.318 ns worst  0 over, 0.319 ns worst
+levels, goals                  pass, n/a               pass, pass (128,642 um2)
+DRC violations                 0                       0
+cells                          25,688                  24,804
+power                          204.0 mW                204.0 mW
+=============================  ======================  ======================
+
+Stage times at four threads: tree stage 148 s, hold sessions 15 to 21 s,
+global route 124 s, detailed route 1,258 s, repair rounds 2,350 s, 993 s and
+958 s, final and GDS 62 s.
+
+4.13 Own measurements on runs 14 and 15
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make measure`` ran on the two sign-off folders of runs 14 and 15, and all
+eight measurements pass. The flat timing session in the shift mode at FF ran
+in a make of its own beside ``make measure``, whose second copy of the session
+was stopped before it wrote its facts; a second ``make measure`` then judged
+every session's facts file, each written by one session.
+
+* flat timing between registers, both modes at SS and FF: setup +5.6 ps
+  (func SS), hold +7.2 ps at SS and +3.5 ps at FF, both in the shift mode on
+  ``clk_ch``;
+* insertion from the top pin: 560.8 ps on ``clk_ch`` (595 ps), 568.8 ps on
+  ``clk_d2`` and 543.9 ps on ``clk_d4`` (714 ps); from the engine pin 289.3
+  ps (295 ps), at ``reset_divided``, the end of the free-root chain;
+* skew and divided skew, every group within its target::
+
+      flat, engine root to branches, clk_ch to clk_ch (112 pairs)       +14.8 ps  |skew| <= 80 ps
+      flat, across the boundary, clk_ch to clk_ch (16 pairs)            +42.5 ps  |skew| <= 100 ps
+      flat, across the boundary, clk_d2 to clk_d2 (344 pairs)           +37.5 ps  |skew| <= 100 ps
+      flat, across the boundary, clk_d4 to clk_d4 (11304 pairs)         +63.1 ps  |skew| <= 100 ps
+      flat, engine root to branches, clk_ch to clk_d4 (8 pairs)         +21.4 ps  |skew| <= 60 ps
+      flat, across the boundary, clk_ch to clk_d2 (592 pairs)           -48.8 ps  |skew| <= 100 ps
+      flat, across the boundary, clk_ch to clk_d4 (8 pairs)             -55.4 ps  |skew| <= 100 ps
+
+* hold-buffer area: engine 0.56%, top 4.33% (2,062 buffers);
+* SLVT share: engine 25.35%, top 0%;
+* IR drop summed over the levels: VDD 1.359% at ``u_engine_5``, VSS 1.316%
+  at ``u_engine_7`` (3%);
+* outline: engine 101.25 um square at 58.02%, top 453.8 um by 283.5 um
+  (1.601 to 1), channels 11.07 um and 12.0 um.
+
+The scan shift simulation flushes all 8 chains of the routed engine and all
+37 chains of the routed top. The four-state reset simulation and the divider
+phase report pass at c218016 (RTL unchanged since run 11). With every own
+script passing and both levels at SIGNOFF PASS, ``signoff/pending`` is empty.
+These runs were built in the working checkout and restarted at the stage that
+changed after each fix (the engine's clock tree twice and its routed repair
+once, the top's placement after the engine's routed views), so they are not
+one uninterrupted ``make signoff`` from a fresh clone.

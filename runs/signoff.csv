@@ -1,18 +1,18 @@
 name,figure,value
 ceanothus_det,bench_llr_pairs_per_d2_cycle,15.845
-ceanothus_det,cell_area_um2,3537.15
+ceanothus_det,cell_area_um2,3471.7
 ceanothus_det,core_area_um2,127054
 ceanothus_det,die_area_um2,128642
 ceanothus_det,excepted_endpoints,761
 ceanothus_det,exceptions,18
-ceanothus_det,hold_slack_ns,0.00802
+ceanothus_det,hold_slack_ns,0.008005
 ceanothus_det,max_delays_ns,15.555
 ceanothus_det,period_ns,1.111
-ceanothus_det,power_mw,203.968
-ceanothus_det,setup_slack_ns,0.034146
+ceanothus_det,power_mw,204.015
+ceanothus_det,setup_slack_ns,0.088823
 ceanothus_det,synth_cells,19111
 ceanothus_det,timed_endpoints,22026
-ceanothus_det,wire_length_um,512626
+ceanothus_det,wire_length_um,513214
 det_engine,bench_llr_pairs_per_d2_cycle,15.845
 det_engine,cell_area_um2,6186.41
 det_engine,core_area_um2,9818.83

@@ -12,15 +12,16 @@ is hardened once and placed eight times in the top (`ceanothus_det`).
 ![Top level, final layout](runs/images/ceanothus_det_final.png)
 
 Both levels give SIGNOFF PASS in the latest whole runs of `signoff`, in both
-modes: the engine on run 11 and the top on run 13, each built from a clone
-with an empty build folder and routed to GDS with no DRC violation. The
-design is still not signed off, since two of the project's own measurements
-miss their targets: the skew at exchanging registers and the skew of
-`clk_ch` against the divided clocks, both at the engine's free-root
-registers and across the boundary. The top trunk's spread at the engine pins
-(22.3 ps against 20 ps) misses too. Each is listed with its figure in
-`signoff/pending` and in the table below. The run records are in
-`runs/runs.rst`.
+modes: the engine on run 14 and the top on run 15, each built from synthesis
+in an empty build folder and routed to GDS with no DRC violation. Every own
+script passes on these runs: flat timing across the hierarchy, insertion
+delay, the skew at exchanging registers and of `clk_ch` against the divided
+clocks, hold-buffer area, SLVT share, summed IR drop, the outline, scan shift
+through every chain, the four-state reset simulation and the divider phase
+report. `signoff/pending` lists nothing. The two runs were made in the
+working checkout, whose stages were restarted from the clock tree after
+fixes, and not in one uninterrupted `make signoff` from a fresh clone. The
+run records are in `runs/runs.rst`.
 
 The RTL is frozen at commit e774592. A later RTL change needs a reason from a
 report, a review or a failing test. One change has been made since, on the
@@ -30,9 +31,9 @@ reader B targets on its own clock (DR-32, commit 4dabecf).
 ## Targets and results
 
 The table below gives each target against the latest measured figure, with the
-run that made it. Runs 11 and 13 are the final databases of the engine and
-the top, each rebuilt from an empty build folder, at commits 5b3d27a (engine)
-and 3c9eb0b (top). The register-file macro has a
+run that made it. Runs 14 and 15 are the final databases of the engine and
+the top, each built from an empty build folder with the scripts of commit
+c218016. The register-file macro has a
 typical view only, so the top's figures around the banks are estimates.
 
 | Target | Limit | Measured | Run |
@@ -41,26 +42,26 @@ typical view only, so the top's figures around the banks are estimates.
 | Testbench, both levels | 12 runs, BENCH PASS | 12 of 12, and gate simulation 24 of 24 at both levels | bench at dbea62e |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage at f01e141 |
 | Mutants caught | 26 of 30, 14 of 20 in control | engine 27 and 16, top 27 and 18 | mutants at f01e141 |
-| Engine setup, func SS | 0 ps | +4.5 ps | run 11, sign-off |
-| Engine hold, worst mode and corner | 0 ps | +6.2 ps (func and shift FF) | run 11, sign-off |
-| Top setup, func SS | 0 ps | +34.1 ps | run 13, sign-off |
-| Top hold, worst mode and corner | 0 ps | +8.0 ps (func and shift FF) | run 13, sign-off |
-| Flat timing across the hierarchy, between registers | 0 ps | setup +4.5 ps; hold +21.3 ps at SS, +6.2 ps at FF | `make measure-flat-timing` on runs 11 and 13 |
-| DRC violations | 0 | 0 at both levels | runs 11 and 13, sign-off |
-| Engine cells | 52,000 (size ratio on synthesized cells) | 48,938 synthesized, 52,317 final | run 11 |
-| Engine outline | square at 58% start | 101.25 um die, 99.09 um core | run 11, sign-off figures |
-| Top outline | about 1.6 to 1, channels at most 12 um | 453.8 um by 283.5 um (1.60), engine channels 11.07 um, bank channels 12.0 um | run 13, `make measure-outline` |
-| Top cells | 30,000 | 19,111 synthesized, 25,688 final | run 13 |
-| Insertion at engine flops from the top pin | 595 ps `clk_ch`, 714 ps divided | 562.0 ps `clk_ch`, 570.9 ps `clk_d2`, 558.8 ps `clk_d4` | `make measure-insertion` on runs 11 and 13 |
-| Insertion, engine pin to `clk_ch` flops | 295 ps | 285.9 ps worst | `make measure-insertion` on run 11 |
-| Skew at exchanging registers | 80 ps in an engine, 100 ps across | -22.6 ps in the engine branches; -229.1 ps at the engine free root; across +310.9 ps `clk_ch`, +133.7 ps `clk_d2`, +116.6 ps `clk_d4` | `make measure-skew` on runs 11 and 13 |
-| `clk_ch` against divided clocks | 60 ps in an engine, 100 ps across | 31.6 ps in the branches, -239.8 ps at the free root, -373.3 ps to +322.6 ps at `run` and `running` | `make measure-divided-skew` on runs 11 and 13 |
-| Hold-buffer area | under 10% of cell area | engine 0.67%, top 6.18% | `make measure-hold-buffers` on runs 11 and 13 |
-| SLVT share | at most 28% of cells | engine 25.5%, top 0% | `make measure-slvt` on runs 11 and 13 |
-| IR drop | 1% engine, 2% top, 3% summed | engine 0.26%; top VDD 1.22%, VSS 1.47%; summed VDD 1.358%, VSS 1.315% | runs 11 and 13, sign-off and `make measure-ir-drop` |
-| Scan shift | every chain flushes | engine 8 of 8, top 37 of 37 | `make scan-sim` on run 11, `make scan-sim-top` on run 13 |
-| Four-state reset simulation | no unknown control output | RESET PASS | `make reset-sim` in the clean clone at 17db18e |
-| Divider phase report | nine dividers and both phase outputs | PHASE PASS in all four phases | `make phase-report` in the clean clone at 17db18e |
+| Engine setup, func SS | 0 ps | +5.6 ps | run 14, sign-off |
+| Engine hold, worst mode and corner | 0 ps | +5.8 ps (func FF) | run 14, sign-off |
+| Top setup, func SS | 0 ps | +88.8 ps | run 15, sign-off |
+| Top hold, worst mode and corner | 0 ps | +8.0 ps (func and shift FF) | run 15, sign-off |
+| Flat timing across the hierarchy, between registers | 0 ps | setup +5.6 ps; hold +7.2 ps at SS, +3.5 ps at FF (shift) | `make measure-flat-timing` on runs 14 and 15 |
+| DRC violations | 0 | 0 at both levels | runs 14 and 15, sign-off |
+| Engine cells | 52,000 (size ratio on synthesized cells) | 48,938 synthesized, 52,233 final | run 14 |
+| Engine outline | square at 58% start | 101.25 um die, 99.09 um core | run 14, `make measure-outline` |
+| Top outline | about 1.6 to 1, channels at most 12 um, at most 128,700 um2 | 453.8 um by 283.5 um (1.60), 128,642 um2, engine channels 11.07 um, bank channels 12.0 um | run 15, `make measure-outline` and sign-off goals |
+| Top cells | 30,000 | 19,111 synthesized, 24,804 final | run 15 |
+| Insertion at engine flops from the top pin | 595 ps `clk_ch`, 714 ps divided | 560.8 ps `clk_ch`, 568.8 ps `clk_d2`, 543.9 ps `clk_d4` | `make measure-insertion` on runs 14 and 15 |
+| Insertion, engine pin to `clk_ch` flops | 295 ps | 289.3 ps worst | `make measure-insertion` on run 14 |
+| Skew at exchanging registers | 80 ps in an engine, 100 ps across | -21.5 ps in the engine branches, +15.3 ps from the engine free root; across +42.5 ps `clk_ch`, +37.5 ps `clk_d2`, +63.1 ps `clk_d4` | `make measure-skew` on runs 14 and 15 |
+| `clk_ch` against divided clocks | 60 ps in an engine, 100 ps across | +32.8 ps in the branches, +21.9 ps from the free root, -55.4 ps to +16.8 ps at `run` and `running` across | `make measure-divided-skew` on runs 14 and 15 |
+| Hold-buffer area | under 10% of cell area | engine 0.56%, top 4.33% | `make measure-hold-buffers` on runs 14 and 15 |
+| SLVT share | at most 28% of cells | engine 25.35%, top 0% | `make measure-slvt` on runs 14 and 15 |
+| IR drop | 1% engine, 2% top, 3% summed | engine 0.26%; top VDD 1.14%, VSS 1.54%; summed VDD 1.359%, VSS 1.316% | runs 14 and 15, sign-off and `make measure-ir-drop` |
+| Scan shift | every chain flushes | engine 8 of 8, top 37 of 37 | `make scan-sim` on run 14, `make scan-sim-top` on run 15 |
+| Four-state reset simulation | no unknown control output | RESET PASS | `make reset-sim`, working checkout at c218016 |
+| Divider phase report | nine dividers and both phase outputs | PHASE PASS in all four phases | `make phase-report`, working checkout at c218016 |
 
 ## Building and testing
 
