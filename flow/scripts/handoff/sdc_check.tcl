@@ -1,0 +1,43 @@
+# ---------------------------------------------------------------------------
+# sdc_check.tcl : hand-off constraints against the hand-off netlist
+# ---------------------------------------------------------------------------
+
+set mode $::env(HANDOFF_MODE)
+set folder $::env(HANDOFF_FOLDER)
+set engine_folder $::env(HANDOFF_ENGINE_FOLDER)
+set sdc $folder/constraints/ceanothus_det_$mode.sdc
+
+# ============================================================================
+#  Libraries and netlist
+# ============================================================================
+suppress_msg 1212
+set lib_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $engine_folder/det_engine_${mode}_ss.lib
+read_verilog $folder/ceanothus_det.v
+link_design ceanothus_det
+read_spef $folder/ceanothus_det_ss.spef
+
+# ============================================================================
+#  Constraints
+# ============================================================================
+# Any warning while the constraints are read, such as an object that
+# matches nothing, fails the check.
+set ::clock_tree_built 1
+sta::redirect_string_begin
+set failed [catch {read_sdc $sdc} message]
+set output [sta::redirect_string_end]
+puts $output
+if {$failed} { error "sdc_check: [file tail $sdc] does not read: $message" }
+set warnings [lsearch -all -inline -regexp [split $output \n] {(?i)warning|error}]
+if {[llength $warnings]} {
+  error "sdc_check: [file tail $sdc] reads with [llength $warnings] warnings:\n[join [lrange $warnings 0 9] \n]"
+}
+
+puts "[file tail $sdc]: read without a warning, [llength [all_clocks]] clocks"
