@@ -115,6 +115,18 @@ Other targets:
 | `make reset-sim` | four-state reset simulation of the whole design in Icarus |
 | `make phase-report` | divider phase report for all nine dividers |
 | `make final-images` | pictures of both final layouts |
+| `make handoff` | hand-off views of both levels from the final databases, with notes and a manifest |
+
+`make handoff` reads the final databases of both levels and starts no flow
+stage. It writes into `build/handoff/` the GDS, LEF abstract, netlists with
+and without physical cells, SPEF of each corner and a timing model of each
+mode and corner for the engine and the top, the top's constraints of both
+modes, and a clock insertion report of the flat design for each corner.
+Each model is written in a session of its own. The top's models carry the
+insertion from `clk_ch`, `clk_wr` and `pclk` to the top's flip-flops as clock
+tree paths, and every one of them rests on the register file's typical view.
+`build/handoff/notes.txt` describes the views, and `MANIFEST.txt` lists each
+file with its size and SHA-256.
 
 `build/` holds every generated file and can be a link to a cache folder.
 
