@@ -47,36 +47,11 @@ read_liberty $engine_lib
 # nets and the model counts them twice.
 read_spef $folder/ceanothus_det_$corner.spef
 
-# The model is written without a driver on the clock ports, because
-# write_timing_model adds that driver's delay to every arc. The constraints
-# put one on every input, so in this session set_driving_cell passes over
-# the ports that carry a clock, which both modes create first.
-rename set_driving_cell constraints_set_driving_cell
-set ::undriven_clock_ports {}
-proc set_driving_cell {args} {
-  set ports [lindex $args end]
-  set unclocked [lmap port [all_inputs -no_clocks] { get_full_name $port }]
-  set clock_ports [lmap port [all_inputs] {
-    expr {[get_full_name $port] in $unclocked ? [continue] : [get_full_name $port]}
-  }]
-  set kept {}
-  foreach port $ports {
-    if {[get_full_name $port] in $clock_ports} {
-      lappend ::undriven_clock_ports [get_full_name $port]
-    } else {
-      lappend kept $port
-    }
-  }
-  uplevel 1 [list constraints_set_driving_cell {*}[lrange $args 0 end-1] $kept]
-}
-
+source [file join [file dirname [info script]] clock_drivers.tcl]
 set ::clock_tree_built 1
 set sdc [file normalize constraints/ceanothus_det_$mode.sdc]
 read_sdc $sdc
-set undriven [lsort -unique $::undriven_clock_ports]
-if {$undriven ne {clk_ch clk_wr pclk}} {
-  error "top_liberty: driving cell left off {$undriven}, expected {clk_ch clk_wr pclk}"
-}
+check_undriven_clock_ports
 
 # clk_d2 and clk_d4 are defined on the test mux outputs, so their ports
 # would get no arc. Each is also defined on clk_ch, whose edges align with
