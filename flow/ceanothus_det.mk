@@ -35,6 +35,7 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.sv rtl/lib/*.sv rtl/engine/*.sv))
 TOP_CONSTRAINTS := constraints/ceanothus_det_flow.sdc constraints/ceanothus_det.sdc /opt/signoff/sdc.tcl
 TOP_MODE_CONSTRAINTS := constraints/ceanothus_det_func.sdc constraints/ceanothus_det_shift.sdc
 TOP_COMMON := $(TOP_SETTINGS) $(TOP_SCRIPTS)/setup.tcl
+TOP_PIN_ORDER := flow/pins/ceanothus_det.pins flow/pins/det_engine.pins flow/scripts/common/pin_order.tcl
 TOP_VIEWS := $(TOP_ENGINE_LIB_SLOW) $(TOP_ENGINE_LIB_FAST)
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
@@ -63,7 +64,7 @@ endef
 top_always:
 
 $(eval $(call top_stamp,synth,$(TOP_RTL) flow/ceanothus_det/config.mk $(TOP_CONSTRAINTS),$(TOP_DONT_USE)))
-$(eval $(call top_stamp,floorplan,$(TOP_BUILD)/1_synth.v $(TOP_COMMON) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_CONSTRAINTS) $(TOP_ENGINE_LEF)))
+$(eval $(call top_stamp,floorplan,$(TOP_BUILD)/1_synth.v $(TOP_COMMON) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_CONSTRAINTS) $(TOP_ENGINE_LEF) $(TOP_PIN_ORDER)))
 $(eval $(call top_stamp,scan,$(TOP_STAMPS)/floorplan $(TOP_COMMON) $(TOP_SCRIPTS)/scan.tcl))
 $(eval $(call top_stamp,pdn,$(TOP_STAMPS)/scan $(TOP_COMMON) $(TOP_SCRIPTS)/pdn.tcl))
 $(eval $(call top_stamp,place,$(TOP_STAMPS)/pdn $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl))

@@ -32,6 +32,7 @@ ENGINE_CONSTRAINTS := constraints/det_engine.sdc constraints/det_engine_clocks.s
                       constraints/det_engine_electrical.sdc constraints/det_engine_ports.sdc \
                       /opt/signoff/sdc.tcl
 ENGINE_COMMON := $(ENGINE_SETTINGS) $(ENGINE_SCRIPTS)/setup.tcl
+ENGINE_PIN_ORDER := flow/pins/det_engine.pins flow/scripts/common/pin_order.tcl
 
 # From the clock tree on, each session loads the kit's views of one corner.
 ENGINE_CORNER_COMMON := $(ENGINE_SETTINGS) $(ENGINE_SCRIPTS)/corner.tcl
@@ -86,7 +87,7 @@ endef
 engine_always:
 
 $(eval $(call engine_stamp,synth,$(ENGINE_RTL) flow/det_engine/config.mk $(ENGINE_COMMON) $(ENGINE_SCRIPTS)/synth_db.tcl,$(ENGINE_DONT_USE)))
-$(eval $(call engine_stamp,floorplan,$(ENGINE_BUILD)/synth.v $(ENGINE_COMMON) $(ENGINE_SCRIPTS)/floorplan.tcl))
+$(eval $(call engine_stamp,floorplan,$(ENGINE_BUILD)/synth.v $(ENGINE_COMMON) $(ENGINE_SCRIPTS)/floorplan.tcl $(ENGINE_PIN_ORDER)))
 $(eval $(call engine_stamp,scan,$(ENGINE_STAMPS)/floorplan $(ENGINE_COMMON) $(ENGINE_SCRIPTS)/scan.tcl))
 $(eval $(call engine_stamp,pdn,$(ENGINE_STAMPS)/scan $(ENGINE_COMMON) $(ENGINE_SCRIPTS)/pdn.tcl))
 $(eval $(call engine_stamp,place,$(ENGINE_STAMPS)/pdn $(ENGINE_COMMON) $(ENGINE_CONSTRAINTS) $(ENGINE_SCRIPTS)/place.tcl $(ENGINE_SCRIPTS)/scan_stitch.tcl $(ENGINE_SCRIPTS)/timing_report.tcl))

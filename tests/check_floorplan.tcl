@@ -103,6 +103,24 @@ dict for {name x} $centres {
   if {[string match llr_* $name]} { check {$x > $clock_x} "pins: $name lies west of clk_ch" }
 }
 
+# The pins of the placed engine stand where the pin order file puts them.
+source flow/scripts/common/pin_order.tcl
+set order_file [expr {[info exists ::env(ENGINE_PIN_ORDER)] ? $::env(ENGINE_PIN_ORDER) : "flow/pins/det_engine.pins"}]
+set listed [dict create]
+foreach row [dict get [read_pin_order $order_file] pins] {
+  dict set listed [lindex $row 0] [lrange $row 1 3]
+}
+set built [dict create]
+foreach line [pin_order_rows $block] {
+  dict set built [lindex $line 1] [lrange $line 2 4]
+}
+check {[dict size $listed] == [dict size $built]} "pin order: [dict size $listed] rows for [dict size $built] signal pins"
+dict for {name place} $listed {
+  set found [expr {[dict exists $built $name] ? [dict get $built $name] : "missing"}]
+  check {[llength $found] == 3 && [lrange $found 0 1] eq [lrange $place 0 1] && abs([lindex $found 2] - [lindex $place 2]) < 0.0005} \
+    "pin order: $name at $found, listed at $place"
+}
+
 # ============================================================================
 #  Routing layers
 # ============================================================================

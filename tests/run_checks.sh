@@ -66,6 +66,10 @@ layout_checks() {
     step engine_floorplan make --no-print-directory det_engine_check
     must_fail engine_floorplan_broken env ENGINE_SETTINGS=tests/cases/det_engine_settings_bad.tcl \
         ENGINE_ODB=build/det_engine/place.odb openroad -exit -no_init tests/check_floorplan.tcl
+    step engine_pin_order_broken bash -c 'out=$(env ENGINE_PIN_ORDER=tests/cases/det_engine_bad.pins \
+        ENGINE_SETTINGS=flow/det_engine/settings.tcl ENGINE_ODB=build/det_engine/place.odb \
+        openroad -exit -no_init tests/check_floorplan.tcl 2>&1); status=$?; echo "${out}"; \
+        test "${status}" -ne 0 && grep -q "^FAIL pin order" <<< "${out}"'
     signoff_step early_engine signoff/det_engine.toml --early build/det_engine/place.odb --out build/ci/signoff/det_engine_early
     step scan_sim make --no-print-directory scan-sim SCAN_DB=build/det_engine/place.odb
     must_fail scan_sim_broken make --no-print-directory scan-sim-broken SCAN_DB=build/det_engine/place.odb
@@ -86,7 +90,7 @@ cat build/ci/function.txt build/ci/layout.txt
 # ============================================================================
 # A step that left no result, because its group stopped, counts as failed.
 expected="model bench_engine bench_top reset_sim reset_sim_broken phase_report phase_report_broken measure_broken
-          engine_place engine_floorplan engine_floorplan_broken early_engine scan_sim scan_sim_broken
+          engine_place engine_floorplan engine_floorplan_broken engine_pin_order_broken early_engine scan_sim scan_sim_broken
           engine_views top_synth early_top"
 for name in ${expected}; do
     [ -f "${results}/${name}" ] || echo "no result" > "${results}/${name}"

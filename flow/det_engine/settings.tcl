@@ -21,7 +21,6 @@ set engine_dont_use     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ
 set engine_utilization  0.58
 set engine_core_margin  1.08
 set engine_pin_layer    M5
-set engine_pin_corner   2.0
 set engine_tap_distance 25
 
 # ============================================================================

@@ -118,25 +118,31 @@ MEASURE_FLAT   := $(foreach session,$(MEASURE_SESSIONS),$(MEASURE_BUILD)/timing/
 MEASURE_TREE   := $(MEASURE_BUILD)/timing/engine_func_SS.tsv $(MEASURE_BUILD)/timing/flat_func_SS.tsv
 MEASURE_CENSUS := $(MEASURE_BUILD)/census/det_engine.tsv $(MEASURE_BUILD)/census/ceanothus_det.tsv
 
-measure-flat-timing:
-	-@$(MAKE) --no-print-directory -k $(MEASURE_FLAT)
+# The sessions are made by one sub-make for each group, which every judgement
+# of the group waits for. Under make -j two judgements would otherwise start
+# the same session side by side into one file.
+.PHONY: measure_timing_sessions measure_census_sessions
+
+measure_timing_sessions:
+	-@$(MAKE) --no-print-directory -k $(sort $(MEASURE_FLAT) $(MEASURE_TREE))
+
+measure_census_sessions:
+	-@$(MAKE) --no-print-directory -k $(MEASURE_CENSUS)
+
+measure-flat-timing: measure_timing_sessions
 	$(MEASURE_JUDGE) flat-timing $(MEASURE_FLAT)
 
-measure-insertion measure-skew measure-divided-skew:
-	-@$(MAKE) --no-print-directory -k $(MEASURE_TREE)
+measure-insertion measure-skew measure-divided-skew: measure_timing_sessions
 	$(MEASURE_JUDGE) $(@:measure-%=%) --engine $(word 1,$(MEASURE_TREE)) --flat $(word 2,$(MEASURE_TREE))
 
-measure-hold-buffers measure-slvt:
-	-@$(MAKE) --no-print-directory -k $(MEASURE_CENSUS)
+measure-hold-buffers measure-slvt: measure_census_sessions
 	$(MEASURE_JUDGE) $(@:measure-%=%) --level det_engine=$(word 1,$(MEASURE_CENSUS)) \
 	  --level ceanothus_det=$(word 2,$(MEASURE_CENSUS))
 
-measure-outline:
-	-@$(MAKE) --no-print-directory -k $(MEASURE_CENSUS)
+measure-outline: measure_census_sessions
 	$(MEASURE_JUDGE) outline --engine $(word 1,$(MEASURE_CENSUS)) --top $(word 2,$(MEASURE_CENSUS))
 
-measure-ir-drop:
-	-@$(MAKE) --no-print-directory -k $(word 2,$(MEASURE_CENSUS))
+measure-ir-drop: measure_census_sessions
 	$(MEASURE_JUDGE) ir-drop --engine-run $(MEASURE_ENGINE_RUN) --top-run $(MEASURE_TOP_RUN) \
 	  --top-census $(word 2,$(MEASURE_CENSUS))
 
@@ -189,25 +195,28 @@ $(MEASURE_CASE)/census/%.tsv: $(MEASURE_CASES)/%.def $(MEASURE_CASES)/measure_bl
 	env MEASURE_DB=$< MEASURE_LEFS=$(MEASURE_CASES)/measure_block.lef MEASURE_FACTS=$@ \
 	  $(MEASURE_OPENROAD) $(MEASURE_SCRIPTS)/census.tcl > $(@:.tsv=.log) 2>&1 || { rm -f $@ $@.partial; tail -5 $(@:.tsv=.log); exit 1; }
 
-measure-flat-timing-broken:
-	-@$(MAKE) --no-print-directory -k $(MEASURE_CASE_FLAT)
+.PHONY: measure_case_timing_sessions measure_case_census_sessions
+
+measure_case_timing_sessions:
+	-@$(MAKE) --no-print-directory -k $(sort $(MEASURE_CASE_FLAT) $(MEASURE_CASE_TREE))
+
+measure_case_census_sessions:
+	-@$(MAKE) --no-print-directory -k $(MEASURE_CASE_CENSUS)
+
+measure-flat-timing-broken: measure_case_timing_sessions
 	$(MEASURE_JUDGE) flat-timing $(MEASURE_CASE_FLAT)
 
-measure-insertion-broken measure-skew-broken measure-divided-skew-broken:
-	-@$(MAKE) --no-print-directory -k $(MEASURE_CASE_TREE)
+measure-insertion-broken measure-skew-broken measure-divided-skew-broken: measure_case_timing_sessions
 	$(MEASURE_JUDGE) $(@:measure-%-broken=%) --engine $(word 1,$(MEASURE_CASE_TREE)) --flat $(word 2,$(MEASURE_CASE_TREE))
 
-measure-hold-buffers-broken measure-slvt-broken:
-	-@$(MAKE) --no-print-directory -k $(word 1,$(MEASURE_CASE_CENSUS))
+measure-hold-buffers-broken measure-slvt-broken: measure_case_census_sessions
 	$(MEASURE_JUDGE) $(@:measure-%-broken=%) --level det_engine=$(word 1,$(MEASURE_CASE_CENSUS))
 
-measure-outline-broken:
-	-@$(MAKE) --no-print-directory -k $(MEASURE_CASE_CENSUS)
+measure-outline-broken: measure_case_census_sessions
 	$(MEASURE_JUDGE) outline --engine $(word 1,$(MEASURE_CASE_CENSUS)) --top $(word 2,$(MEASURE_CASE_CENSUS)) \
 	  --engine-module measure_block --engines 4
 
-measure-ir-drop-broken:
-	-@$(MAKE) --no-print-directory -k $(word 2,$(MEASURE_CASE_CENSUS))
+measure-ir-drop-broken: measure_case_census_sessions
 	$(MEASURE_JUDGE) ir-drop --engine-run $(MEASURE_CASES)/measure_ir_engine --top-run $(MEASURE_CASES)/measure_ir_top \
 	  --top-census $(word 2,$(MEASURE_CASE_CENSUS)) --engine-module measure_block --engines 4
 

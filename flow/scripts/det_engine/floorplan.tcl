@@ -62,82 +62,35 @@ foreach tie_master [lsort -unique $tie_masters] {
 # ============================================================================
 #  Pins
 # ============================================================================
-# Every signal pin lies on the south edge, which faces the spine in R0 and,
-# mirrored, in the south row. Samples enter at its west end and LLRs leave at
-# its east end, as data crosses the top from west to east. The clock, reset
-# and run pins sit beside clk_ch at the middle, where the clock tree starts.
-set west_groups {
-  sample_data*
-  {sample_valid sample_start sample_end}
-  cfg_*
-  scan_in*
-  {scan_en test_mode}
-  {run divider_hold ch_reset}
-}
-set east_groups {
-  running
-  scan_out*
-  status_*
-  {llr_valid llr_start llr_end}
-  llr_data*
-}
+# The pin order file is what the top and chip integration are given, so
+# every signal port must have its row and every row its port.
+source [file join [file dirname [info script]] ../common/pin_order.tcl]
+set pin_order [read_pin_order [file join [file dirname [info script]] ../../pins/det_engine.pins]]
+set spine [dict get $pin_order spine]
+if {$spine ne "south"} { error "pin order: spine edge $spine, the engine supports only south" }
 
 set signal_pins {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   lappend signal_pins [$bterm getName]
 }
-
-set sides {}
-foreach side {west east} {
-  set ordered {}
-  foreach group [set ${side}_groups] {
-    foreach pattern $group {
-      set matched [lsort -dictionary [lsearch -all -inline -glob $signal_pins $pattern]]
-      if {![llength $matched]} { error "pin order: '$pattern' matches no port" }
-      lappend ordered {*}$matched
-    }
-  }
-  dict set sides $side $ordered
-}
-set placed [concat clk_ch [dict get $sides west] [dict get $sides east]]
+set listed [lmap row [dict get $pin_order pins] { lindex $row 0 }]
 foreach name $signal_pins {
-  if {$name ni $placed} { error "pin order: port $name belongs to no group" }
+  if {$name ni $listed} { error "pin order: port $name has no row" }
 }
 
-# Pins sit on tracks of the pin layer. Each side spreads its pins evenly over
-# its half of the edge, clear of the corners.
 set pin_layer [$tech findLayer $engine_pin_layer]
 set tracks [[$block findTrackGrid $pin_layer] getGridX]
 set pin_width [expr {double([$pin_layer getWidth]) / $micron}]
 set pin_length [expr {max(4.0 * [$pin_layer getPitch] / $micron, [$pin_layer getArea] / $pin_width)}]
-set centre [expr {$die_side / 2}]
-set corner [expr {round($engine_pin_corner * $micron)}]
-set clock_track [lindex [lsort -integer -index 1 [lmap x $tracks { list $x [expr {abs($x - $centre)}] }]] 0 0]
-set clock_index [lsearch -exact -integer $tracks $clock_track]
-set first_index [lsearch -bisect -integer $tracks [expr {$margin + $corner}]]
-set last_index [lsearch -bisect -integer $tracks [expr {$margin + $core_side - $corner}]]
-
-set west [dict get $sides west]
-set east [dict get $sides east]
-set west_step [expr {double($clock_index - $first_index) / [llength $west]}]
-set east_step [expr {double($last_index - $clock_index) / [llength $east]}]
-if {$west_step < 1 || $east_step < 1} { error "pin order: the edge has too few tracks" }
-
-set positions [dict create clk_ch $clock_track]
-set count [llength $west]
-for {set i 0} {$i < $count} {incr i} {
-  set track [expr {$clock_index - int(ceil(($count - $i) * $west_step))}]
-  dict set positions [lindex $west $i] [lindex $tracks $track]
-}
-set count [llength $east]
-for {set i 0} {$i < $count} {incr i} {
-  set track [expr {$clock_index + int(ceil(($i + 1) * $east_step))}]
-  dict set positions [lindex $east $i] [lindex $tracks $track]
-}
-
-dict for {name x} $positions {
-  place_pin -pin_name $name -layer $engine_pin_layer \
+foreach row [dict get $pin_order pins] {
+  lassign $row name edge layer offset
+  set x [expr {round($offset * $micron)}]
+  if {$name ni $signal_pins} { error "pin order: $name is not a signal port" }
+  if {$edge ne $spine || $layer ne $engine_pin_layer} { error "pin order: $name on $edge $layer, not $spine $engine_pin_layer" }
+  if {[lsearch -exact -integer -sorted $tracks $x] < 0} { error "pin order: $name at $offset um is off the $layer tracks" }
+  if {$x < $margin || $x > $margin + $core_side} { error "pin order: $name at $offset um lies beyond the core" }
+  place_pin -pin_name $name -layer $layer \
     -location [list [expr {double($x) / $micron}] [expr {$pin_length / 2}]] \
     -pin_size [list $pin_width $pin_length] -force_to_die_boundary -placed_status
 }

@@ -63,13 +63,20 @@ for {set column 0} {$column < 4} {incr column} {
   lappend column_x [expr {$top_end_margin + $column * $column_pitch}]
 }
 
+# The engine's pin order file gives each row's orientation.
+source [file join [file dirname [info script]] ../common/pin_order.tcl]
+set engine_order [read_pin_order [file join [file dirname [info script]] ../../pins/det_engine.pins]]
+set engine_orient [dict get $engine_order orient]
+if {[dict get $engine_order spine] ne "south" || [dict get $engine_orient north] ne "R0" || [dict get $engine_orient south] ni {MX R180}} {
+  error "engine pin order: spine [dict get $engine_order spine], rows $engine_orient do not face the spine"
+}
 foreach name $engines {
   set index [lsearch -exact $engines $name]
   set x [lindex $column_x [expr {$index / 2}]]
   if {$index % 2 == 0} {
-    place_macro -macro_name $name -location [list $x $north_y] -orientation R0
+    place_macro -macro_name $name -location [list $x $north_y] -orientation [dict get $engine_orient north]
   } else {
-    place_macro -macro_name $name -location [list $x $south_y] -orientation MX
+    place_macro -macro_name $name -location [list $x $south_y] -orientation [dict get $engine_orient south]
   }
 }
 
@@ -179,69 +186,29 @@ foreach {name cells y} $fences {
 # ============================================================================
 #  Pins
 # ============================================================================
-# Pins are placed in the listed order at a fixed pitch, centred on a point of
-# their edge, each on a track of its layer. The placer's note for every pin
-# moved from the die edge to its centre half a pin deeper is not printed.
+# Each pin goes where the pin order file puts it, which is the order handed
+# to chip integration. The placer's note for every pin moved from the die
+# edge to its centre half a pin deeper is not printed.
 suppress_message PPL 70
-proc place_edge {side center pitch layer ports} {
-  upvar #0 die_width die_width die_height die_height top_pin_depth depth
-  set offsets {M4 0.012 M5 0.012 M7 0.016}
-  set tracks  {M4 0.048 M5 0.048 M7 0.064}
-  set width   {M4 0.024 M5 0.024 M7 0.032}
-  set count [llength $ports]
-  set start [expr {$center - $pitch * ($count - 1) / 2.0}]
-  set track [dict get $tracks $layer]
-  foreach port $ports {
-    set position [expr {[dict get $offsets $layer] + round(($start - [dict get $offsets $layer]) / $track) * $track}]
-    switch $side {
-      west  { set location [list 0 $position];            set size [list $depth [dict get $width $layer]] }
-      east  { set location [list $die_width $position];   set size [list $depth [dict get $width $layer]] }
-      south { set location [list $position 0];            set size [list [dict get $width $layer] $depth] }
-      north { set location [list $position $die_height];  set size [list [dict get $width $layer] $depth] }
-    }
-    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
-    set start [expr {$start + $pitch}]
+set pin_order [read_pin_order [file join [file dirname [info script]] ../../pins/ceanothus_det.pins]]
+set pin_width {M4 0.024 M5 0.024 M7 0.032}
+set tech [ord::get_db_tech]
+foreach row [dict get $pin_order pins] {
+  lassign $row port edge layer offset
+  if {[$block findBTerm $port] eq "NULL"} { error "pin order: $port is not a port" }
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  set tracks [expr {$edge in {north south} ? [$grid getGridX] : [$grid getGridY]}]
+  if {[lsearch -exact -integer -sorted $tracks [expr {round($offset * $dbu)}]] < 0} {
+    error "pin order: $port at $offset um is off the $layer tracks"
   }
-}
-
-proc bits {name first last} {
-  set names {}
-  set step [expr {$first <= $last ? 1 : -1}]
-  for {set bit $first} {$bit != $last + $step} {incr bit $step} { lappend names "$name\[$bit\]" }
-  return $names
-}
-
-set spine_center [expr {($spine_y0 + $spine_y1) / 2}]
-set middle_channel [expr {$die_width / 2}]
-
-# West edge, ingest listed north to south beside the spine's west end
-place_edge west $spine_center 0.192 $top_pin_layer_h [concat \
-  ingest_valid ingest_ready [bits ingest_data 319 0] ingest_start ingest_end phase_west]
-
-# East edge, LLRs listed north to south beside the spine's east end
-place_edge east $spine_center 0.192 $top_pin_layer_h [concat \
-  llr_valid llr_ready [bits llr_data 383 0] llr_start llr_end phase_east]
-
-# Write bus on the north and south edges, bit i at the same place on both so
-# that each bit runs straight down on M7
-set bus_pitch [expr {($die_width - 2 * $top_end_margin) / 256.0}]
-place_edge north $middle_channel $bus_pitch $top_bus_layer [bits write_bus_in 0 255]
-place_edge south $middle_channel $bus_pitch $top_bus_layer [bits write_bus_out 0 255]
-
-# APB and the two northern clocks above the middle channel
-place_edge north $middle_channel 0.096 $top_pin_layer_v [concat \
-  [bits paddr 11 0] [bits pwdata 31 16] psel penable presetn pclk clk_wr pwrite \
-  [bits pwdata 15 0] [bits prdata 31 0] pready pslverr]
-
-# clk_ch under the middle channel with the reset and test controls, the
-# top's chains beside them, and each engine's chains under its column
-place_edge south $middle_channel 0.096 $top_pin_layer_v [concat \
-  [bits scan_in 36 32] scan_en rst_n clk_ch test_mode [bits scan_out 32 36]]
-for {set column 0} {$column < 4} {incr column} {
-  set center [expr {[lindex $column_x $column] + $engine_width / 2}]
-  set first [expr {8 * $column}]
-  set last  [expr {8 * $column + 7}]
-  place_edge south $center 0.192 $top_pin_layer_v [concat [bits scan_in $first $last] [bits scan_out $first $last]]
+  set width [dict get $pin_width $layer]
+  switch $edge {
+    west  { set location [list 0 $offset];            set size [list $top_pin_depth $width] }
+    east  { set location [list $die_width $offset];   set size [list $top_pin_depth $width] }
+    south { set location [list $offset 0];            set size [list $width $top_pin_depth] }
+    north { set location [list $offset $die_height];  set size [list $width $top_pin_depth] }
+  }
+  place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
 }
 
 # Every port must have a pin by now
