@@ -533,816 +533,11 @@ DR-19    From the top's ``clk_ch`` pin the engine flops are reached in 560.8
          engine's views are written without a driving cell on the clock port.
          Flat timing between registers passes in both modes at SS and FF
          (runs 14 and 15).
-DR-20
-     - Turning each macro by R90 to face its pins puts its M4 pins on a
-       horizontal edge behind blocked M1 to M3. Two upright macros stacked
-       need 67 um of a spine about 55 um tall.
-     - minor
-     - Each engine column holds its four macros side by side, upright in R0
-       and MY, with each pin edge facing a logic channel (the specification,
-       section 9.2).
-     - Sign-off ``macros`` and ``routing``, and the floorplan check in CI,
-       which holds macro orientation.
-
-3 Findings of the second review
--------------------------------
-
-The findings of the second review are listed below in the same form. Their
-numbers continue those of the first review.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 38 7 29 20
-
-   * - Finding
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-   * - DR-21
-     - Every reset is synchronous, and ``divider_hold`` stopped ``clk_d2``
-       and ``clk_d4`` before the port registers were cleared. ``ingest_ready``
-       and ``llr_valid`` then stay 1 through a hold of at least four
-       ``clk_ch`` cycles while the neighbours' clocks run on. Each neighbour
-       counts a transfer at every one of its edges in the hold (at least two
-       ``clk_d2`` edges at the west port), and the beat offered at the first
-       edge after the restart is lost.
-     - serious
-     - The reset sequence opens with a clear phase of 8 ``clk_ch`` cycles in
-       which the divided clocks still run, so ``ingest_ready`` and
-       ``llr_valid`` fall within one edge of their clocks. The dividers are
-       held only after that (the specification, section 7.1, and the
-       interface, sections 3.1 and 3.2).
-     - ``test=reset_alone`` with ``rst_n`` in mid-traffic and the neighbours' beat
-       counts checked. ``test=reset_minimum`` at the minimum length in each cycle
-       of a transfer. Four-state reset simulation.
-   * - DR-22
-     - The top's IR-drop run has no load for the eight engines, which hold
-       about 93% of the cells (208,000 of 223,000). The run would see only
-       the 48 mW of the 16 macros and the top's own cells, so the top's 2%
-       share would be judged at a small part of its real current.
-     - serious
-     - The top's IR-drop run loads each engine's supply pins with that
-       engine's power, measured at SS under the sustained workload. The run
-       fails if an engine has no load.
-     - The IR-drop script summed over the levels, and the top's sign-off
-       ``power`` and ``ir``.
-   * - DR-23
-     - Configuration took effect at a sector start from shadow registers.
-       While sector n is still in the engines, the start of sector n+1 loads
-       new values, so a set length changed from 384 to 192 pairs makes the
-       readers end the sets of sector n at the wrong word, and new targets
-       change its last LLRs.
-     - serious
-     - The configuration is taken when a sector's ``ingest_start`` beat is
-       accepted and travels with the sector. The engines, readers and
-       collection use it when the sector reaches them (the specification,
-       section 8, and the interface, section 7).
-     - ``test=config_change`` with configuration writes during a sector and between
-       two waiting sectors, checked against the reference model.
-   * - DR-24
-     - After a channel reset alone the ``clk_d4`` side returns to reset
-       values while the APB registers keep the written ones. After an APB
-       reset alone the opposite holds. A read then returns a configuration
-       that is not in use, and the next sector is detected with values that
-       no register shows.
-     - serious
-     - After either reset alone the complete configuration is sent to the
-       ``clk_d4`` side again, and ``ingest_ready`` stays low until it has
-       arrived. The result of each reset is specified (the specification,
-       sections 7.1 and 7.2, and the interface, sections 3.1 and 7).
-     - ``test=reset_alone`` with each reset alone in mid-sector, followed by
-       register reads and a sector checked against the reference model.
-       ``test=reset_minimum`` with the resets alone and together.
-   * - DR-25
-     - One engine timing view per corner cannot serve both modes. In shift
-       the test mux bypasses the divider, so the engine's divided flops are
-       clocked earlier than in the functional view by the divider's
-       clock-to-output delay, and the top times its boundary paths in shift
-       with the wrong clock arrival.
-     - serious
-     - The engine gets one Liberty view for each mode and corner, and the top
-       reads the view that matches the mode and corner that it times. The
-       flat timing runs both modes at both corners.
-     - The flat timing script in both modes at SS and FF, and the top's
-       sign-off ``slack`` in shift.
-
-4 Findings during the work
---------------------------
-
-The faults found after the plan was fixed, by runs and by reading the
-results, are listed below in the same form.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 38 7 29 20
-
-   * - Finding
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-   * - DR-26
-     - The engine synthesizes to about 49,000 cells (48,938 in the flow's
-       synthesis), against the 26,000 of the plan, because the soft output
-       (about 14,500) and the ACS (about 13,000) alone exceed the plan. At
-       58% its side is about 100 um, so four engines and three channels need
-       about 440 um and the plan's die of 360 um by 225 um cannot hold them.
-     - serious
-     - The planned engine size is corrected to 50,000 cells, and the top's
-       outline follows from the engine's LEF at 1.6 to 1, about 480 um by
-       300 um. ``TAPS`` stays 4, because 3 taps save only about 700 cells
-       (1.4%) and the offset loop then fails the model's tracking test (the
-       offset runs to 0 instead of to the reader's timing).
-     - Engine synthesis counts in the run records, the floorplan check, and
-       the model's self-test.
-   * - DR-27
-     - In a simulation without delays a divided clock rises a few delta
-       cycles after ``clk_ch``, so a ``clk_d2`` or ``clk_d4`` register takes the
-       new value of a ``clk_ch`` register that changes on the same edge, where
-       the silicon takes the old one. The gate enable as first planned
-       changed right after a common edge and made the branches drift apart in
-       simulation.
-     - serious
-     - No ``clk_ch`` register that feeds a divided-clock register changes on
-       an edge that raises that clock, the gate enable included (the
-       specification, section 6.3, and the interface, section 5.1).
-     - Unit benches of the engine clocks, every run of the top testbench,
-       and the gate-level runs of sign-off.
-   * - DR-28
-     - A channel reset during an LLR hold stopped the reader in the middle
-       of a set. Its address register had no reset, so the next set began at
-       the stale address and three pairs of every part came from the wrong
-       word, which changed LLRs in four lanes.
-     - serious
-     - The reader's address resets with the reader.
-     - ``test=reset_minimum``.
-   * - DR-29
-     - In the steps before a part's first ACS step the metrics are not yet
-       reset. With three candidates ordered in a cycle no state was selected,
-       and the survivors' in-flight values became 0. A four-state simulation
-       showed it on the first part after reset.
-     - serious
-     - Every state selects state 0 in those steps, so every survivor holds
-       the part's initial values whatever the metrics hold.
-     - Four-state reset simulation and the engine's unit bench in Icarus.
-   * - DR-30
-     - ``llr_start`` and ``llr_end`` were read from skid-buffer entries without
-       a reset, so they were unknown after reset until the first beat.
-     - minor
-     - Both flags are qualified by ``llr_valid``.
-     - Four-state reset simulation.
-   * - DR-31
-     - Synthesis merged the ``phase_west`` and ``phase_east`` registers into
-       one, which drove the east pin through a buffer from wherever the
-       register was placed. The two pins sit on opposite edges of the die.
-     - minor
-     - Both registers carry the ``keep`` attribute, so each can be placed at
-       its own pin.
-     - Divider phase report for both outputs, top testbench ``test=phase``,
-       and the top's synthesized netlist.
-   * - DR-32
-     - The reader B targets left the configuration registers on ``clk_d4``
-       and fanned out to the products of all four survivors, which feed the
-       ACS sums on the gated ``clk_ch`` branch. The path crossed from the
-       divided branch to the gated branch, with no common clock path beyond
-       the root, and missed setup by 5.8 ps at SS on the routed engine
-       (run 8, the engine's sign-off).
-     - serious
-     - Each survivor takes a copy of the targets on its own clock. The
-       ``cfg_*`` ports hold from two ``clk_d4`` edges before a part's first
-       beat (interface, section 4), so the copy holds the running part's
-       targets from the edge that takes the part's first scaled value.
-     - The engine's sign-off bench through the top testbench, and the
-       engine's sign-off timing.
-
-5 Findings of the review of the clock tree change
--------------------------------------------------
-
-The engine's port, reset, run and enable registers were moved from the free
-``clk_ch`` root to the leaves' latency, behind a chain of delay buffers, and
-the top's registers were aimed at the engine's register latency. Because this
-changes the clock architecture, the requirements and the changed sections of
-the specification were given to one further reviewer, who worked reset
-release and divider start on all nine dividers, enable changes at the gates,
-scan shift through the test muxes and hold at FF across the boundary. The
-findings are listed below in the same form.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 38 7 29 20
-
-   * - Finding
-     - Failing case
-     - Severity
-     - Fix or reason for none
-     - Covering test or run
-   * - DR-33
-     - In the shift mode each mux passes its test input, which skips the
-       divider flop and its inverter, so every divided register would be
-       clocked about 70 ps early, and a chain step from it to a ``clk_ch``
-       register would miss hold by 51 ps at SS and 28 ps at FF.
-     - serious
-     - The tree stage at both levels already delays each test input until it
-       arrives with the divider path (engine: 115.8 ps against 127.5 ps on
-       ``clk_d4`` at SS in the clock tree of run 14), but the specification
-       did not say so. Section 6.4 now states it.
-     - Sign-off ``slack`` for hold in the shift mode at both levels, and the
-       flat timing script in the shift mode at SS and FF.
-   * - DR-34
-     - The insertion table gave 414 ps to the divided flops and 295 ps to the
-       ``clk_ch`` flops, which a tree built to it would hold 119 ps apart,
-       against the 60 ps row. With the late derate, a leaf mean of 285 ps
-       leaves little of the 595 ps target for the tree's spread.
-     - minor
-     - The divided leaves are balanced to the ``clk_ch`` leaves, so the 414 ps
-       row is a bound only, and the targets are judged at the latest flop with
-       the late derate. Section 6.4 says both.
-     - Insertion script, which reads the latest engine flop with the
-       constraints' derates.
-   * - DR-35
-     - Transfers cross the boundary in both directions on every clock. At FF
-       the top's registers can stand about 25 ps behind the engine's, so hold
-       out of the engine is nearly spent before the top's repair.
-     - minor
-     - The top repairs hold at FF on every engine output, and the skew script
-       holds every pair across the boundary within 100 ps either way at SS.
-       Section 6.4 says so.
-     - The top's sign-off ``slack`` for hold at FF, and the flat timing
-       script at FF in both modes.
-   * - DR-36
-     - The top's shift-mode sign-off reads the functional engine views, which
-       miss the early clock of a divided chain end in the shift mode.
-     - minor
-     - The test inputs are delayed to the divider path (DR-33), so a divided
-       chain end has the same latency in both modes. The README and section
-       10 say which views the top reads, and name the flat timing as the
-       check that covers the boundary in shift.
-     - Flat timing script in the shift mode at SS and FF.
-   * - DR-37
-     - Section 6.4 placed the ``clk_ch`` gate both on the free root and behind
-       the delay buffers that match the divider path.
-     - minor
-     - The gate is clocked behind those buffers, about 140 ps after the pin.
-       Section 6.4 states it once.
-     - Engine clock report of the tree stage.
-   * - DR-38
-     - The gates are forced open within two cycles of the registered
-       ``ch_reset``, which cannot always fall on the edge that starts phase 3,
-       so the branches may restart on different edges.
-     - minor
-     - No fault. The forced opening is taken only on an edge that raises no
-       divided clock, so a simulation without delays agrees with the gates,
-       and every branch restarts with its reset held while the gated branch
-       reloads its phase copy in each cycle of its reset. Section 6.3 now
-       says so. The RTL is unchanged.
-     - Four-state reset simulation, divider phase report, and the top
-       testbench's reset runs.
-
-6 Status
---------
-
-The top testbench passes all twelve runs, gate simulation passes at both
-levels, the four-state reset simulation passes and the divider phase report
-passes, each on the revisions named in the run records. The covering scripts
-of the remaining findings have now run on the final databases of runs 14
-(engine) and 15 (top), with the outcomes below.
-
-=======  ===================================================================
-Finding  Outcome
-=======  ===================================================================
-DR-9     The scan shift simulation flushes all 8 engine chains, with one
-         engine idle and one disabled, and all 37 chains of the top with
-         engine 5 disabled. With the gates' test enables tied low in a copy
-         of the netlist the gated chains fail, so the simulation sees the
-         fault.
-DR-11    Hold-buffer area is 4.33% of the top's cell area. The bank clock
-         pins lead the ``clk_d2`` registers by 70.4 ps at SS after
-         extraction, within 60 ps to 100 ps (run 15).
-DR-12    The engine's port, reset and enable registers now hang from a chain
-         at the leaves' mean, so the pairs from the free root to the branches
-         read +15.3 ps on ``clk_ch`` and -6.1 ps and +21.9 ps to the divided
-         resets, and engine hold passes at FF (run 14).
-DR-19    From the top's ``clk_ch`` pin the engine flops are reached in 562.0
-         ps and the divided flops in 570.9 ps, within 595 ps and 714 ps. The
-         engine's views are written without a driving cell on the clock port.
-         Flat timing between registers passes in both modes at SS and FF.
 DR-20    The sign-off checks ``macros`` and ``routing`` pass at the top.
 DR-22    The top's sign-off ``ir`` ran with each engine as one load node. The
          top's own drop is 1.14% on VDD and 1.54% on VSS, within its 2% share,
-         and the drop summed over the levels is 1.359% and 1.316% (run 15).
-DR-25
-     - One engine timing view per corner cannot serve both modes. In shift
-       the test mux bypasses the divider, so the engine's divided flops are
-       clocked earlier than in the functional view by the divider's
-       clock-to-output delay, and the top times its boundary paths in shift
-       with the wrong clock arrival.
-     - serious
-     - The engine gets one Liberty view for each mode and corner, and the top
-       reads the view that matches the mode and corner that it times. The
-       flat timing runs both modes at both corners.
-     - The flat timing script in both modes at SS and FF, and the top's
-       sign-off ``slack`` in shift.
-
-4 Findings during the work
---------------------------
-
-The faults found after the plan was fixed, by runs and by reading the
-results, are listed below in the same form.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 38 7 29 20
-
-   * - Finding
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-   * - DR-26
-     - The engine synthesizes to about 49,000 cells (48,938 in the flow's
-       synthesis), against the 26,000 of the plan, because the soft output
-       (about 14,500) and the ACS (about 13,000) alone exceed the plan. At
-       58% its side is about 100 um, so four engines and three channels need
-       about 440 um and the plan's die of 360 um by 225 um cannot hold them.
-     - serious
-     - The planned engine size is corrected to 50,000 cells, and the top's
-       outline follows from the engine's LEF at 1.6 to 1, about 480 um by
-       300 um. ``TAPS`` stays 4, because 3 taps save only about 700 cells
-       (1.4%) and the offset loop then fails the model's tracking test (the
-       offset runs to 0 instead of to the reader's timing).
-     - Engine synthesis counts in the run records, the floorplan check, and
-       the model's self-test.
-   * - DR-27
-     - In a simulation without delays a divided clock rises a few delta
-       cycles after ``clk_ch``, so a ``clk_d2`` or ``clk_d4`` register takes the
-       new value of a ``clk_ch`` register that changes on the same edge, where
-       the silicon takes the old one. The gate enable as first planned
-       changed right after a common edge and made the branches drift apart in
-       simulation.
-     - serious
-     - No ``clk_ch`` register that feeds a divided-clock register changes on
-       an edge that raises that clock, the gate enable included (the
-       specification, section 6.3, and the interface, section 5.1).
-     - Unit benches of the engine clocks, every run of the top testbench,
-       and the gate-level runs of sign-off.
-   * - DR-28
-     - A channel reset during an LLR hold stopped the reader in the middle
-       of a set. Its address register had no reset, so the next set began at
-       the stale address and three pairs of every part came from the wrong
-       word, which changed LLRs in four lanes.
-     - serious
-     - The reader's address resets with the reader.
-     - ``test=reset_minimum``.
-   * - DR-29
-     - In the steps before a part's first ACS step the metrics are not yet
-       reset. With three candidates ordered in a cycle no state was selected,
-       and the survivors' in-flight values became 0. A four-state simulation
-       showed it on the first part after reset.
-     - serious
-     - Every state selects state 0 in those steps, so every survivor holds
-       the part's initial values whatever the metrics hold.
-     - Four-state reset simulation and the engine's unit bench in Icarus.
-   * - DR-30
-     - ``llr_start`` and ``llr_end`` were read from skid-buffer entries without
-       a reset, so they were unknown after reset until the first beat.
-     - minor
-     - Both flags are qualified by ``llr_valid``.
-     - Four-state reset simulation.
-   * - DR-31
-     - Synthesis merged the ``phase_west`` and ``phase_east`` registers into
-       one, which drove the east pin through a buffer from wherever the
-       register was placed. The two pins sit on opposite edges of the die.
-     - minor
-     - Both registers carry the ``keep`` attribute, so each can be placed at
-       its own pin.
-     - Divider phase report for both outputs, top testbench ``test=phase``,
-       and the top's synthesized netlist.
-   * - DR-32
-     - The reader B targets left the configuration registers on ``clk_d4``
-       and fanned out to the products of all four survivors, which feed the
-       ACS sums on the gated ``clk_ch`` branch. The path crossed from the
-       divided branch to the gated branch, with no common clock path beyond
-       the root, and missed setup by 5.8 ps at SS on the routed engine
-       (run 8, the engine's sign-off).
-     - serious
-     - Each survivor takes a copy of the targets on its own clock. The
-       ``cfg_*`` ports hold from two ``clk_d4`` edges before a part's first
-       beat (interface, section 4), so the copy holds the running part's
-       targets from the edge that takes the part's first scaled value.
-     - The engine's sign-off bench through the top testbench, and the
-       engine's sign-off timing.
-
-5 Findings of the review of the clock tree change
--------------------------------------------------
-
-The engine's port, reset, run and enable registers were moved from the free
-``clk_ch`` root to the leaves' latency, behind a chain of delay buffers, and
-the top's registers were aimed at the engine's register latency. Because this
-changes the clock architecture, the requirements and the changed sections of
-the specification were given to one further reviewer, who worked reset
-release and divider start on all nine dividers, enable changes at the gates,
-scan shift through the test muxes and hold at FF across the boundary. The
-findings are listed below in the same form.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 38 7 29 20
-
-   * - Finding
-     - Failing case
-     - Severity
-     - Fix or reason for none
-     - Covering test or run
-   * - DR-33
-     - In the shift mode each mux passes its test input, which skips the
-       divider flop and its inverter, so every divided register would be
-       clocked about 70 ps early, and a chain step from it to a ``clk_ch``
-       register would miss hold by 51 ps at SS and 28 ps at FF.
-     - serious
-     - The tree stage at both levels already delays each test input until it
-       arrives with the divider path (engine: 115.8 ps against 127.5 ps on
-       ``clk_d4`` at SS in the clock tree of run 14), but the specification
-       did not say so. Section 6.4 now states it.
-     - Sign-off ``slack`` for hold in the shift mode at both levels, and the
-       flat timing script in the shift mode at SS and FF.
-   * - DR-34
-     - The insertion table gave 414 ps to the divided flops and 295 ps to the
-       ``clk_ch`` flops, which a tree built to it would hold 119 ps apart,
-       against the 60 ps row. With the late derate, a leaf mean of 285 ps
-       leaves little of the 595 ps target for the tree's spread.
-     - minor
-     - The divided leaves are balanced to the ``clk_ch`` leaves, so the 414 ps
-       row is a bound only, and the targets are judged at the latest flop with
-       the late derate. Section 6.4 says both.
-     - Insertion script, which reads the latest engine flop with the
-       constraints' derates.
-   * - DR-35
-     - Transfers cross the boundary in both directions on every clock. At FF
-       the top's registers can stand about 25 ps behind the engine's, so hold
-       out of the engine is nearly spent before the top's repair.
-     - minor
-     - The top repairs hold at FF on every engine output, and the skew script
-       holds every pair across the boundary within 100 ps either way at SS.
-       Section 6.4 says so.
-     - The top's sign-off ``slack`` for hold at FF, and the flat timing
-       script at FF in both modes.
-   * - DR-36
-     - The top's shift-mode sign-off reads the functional engine views, which
-       miss the early clock of a divided chain end in the shift mode.
-     - minor
-     - The test inputs are delayed to the divider path (DR-33), so a divided
-       chain end has the same latency in both modes. The README and section
-       10 say which views the top reads, and name the flat timing as the
-       check that covers the boundary in shift.
-     - Flat timing script in the shift mode at SS and FF.
-   * - DR-37
-     - Section 6.4 placed the ``clk_ch`` gate both on the free root and behind
-       the delay buffers that match the divider path.
-     - minor
-     - The gate is clocked behind those buffers, about 140 ps after the pin.
-       Section 6.4 states it once.
-     - Engine clock report of the tree stage.
-   * - DR-38
-     - The gates are forced open within two cycles of the registered
-       ``ch_reset``, which cannot always fall on the edge that starts phase 3,
-       so the branches may restart on different edges.
-     - minor
-     - No fault. The forced opening is taken only on an edge that raises no
-       divided clock, so a simulation without delays agrees with the gates,
-       and every branch restarts with its reset held while the gated branch
-       reloads its phase copy in each cycle of its reset. Section 6.3 now
-       says so. The RTL is unchanged.
-     - Four-state reset simulation, divider phase report, and the top
-       testbench's reset runs.
-
-6 Status
---------
-
-The top testbench passes all twelve runs, gate simulation passes at both
-levels, the four-state reset simulation passes and the divider phase report
-passes, each on the revisions named in the run records. The covering scripts
-of the remaining findings have now run on the final databases of runs 14
-(engine) and 15 (top), with the outcomes below.
-
-=======  ===================================================================
-Finding  Outcome
-=======  ===================================================================
-DR-9     The scan shift simulation flushes all 8 engine chains, with one
-         engine idle and one disabled, and all 37 chains of the top with
-         engine 5 disabled. With the gates' test enables tied low in a copy
-         of the netlist the gated chains fail, so the simulation sees the
-         fault.
-DR-11    Hold-buffer area is 4.33% of the top's cell area. The bank clock
-         pins lead the ``clk_d2`` registers by 70.4 ps at SS after
-         extraction, within 60 ps to 100 ps (run 15).
-DR-12    The engine's port, reset and enable registers now hang from a chain
-         at the leaves' mean, so the pairs from the free root to the branches
-         read +15.3 ps on ``clk_ch`` and -6.1 ps and +21.9 ps to the divided
-         resets, and engine hold passes at FF (run 14).
-DR-19    From the top's ``clk_ch`` pin the engine flops are reached in 560.8
-         ps and the divided flops in 568.8 ps, within 595 ps and 714 ps. The
-         engine's views are written without a driving cell on the clock port.
-         Flat timing between registers passes in both modes at SS and FF
-         (runs 14 and 15).
-DR-20
-     - Turning each macro by R90 to face its pins puts its M4 pins on a
-       horizontal edge behind blocked M1 to M3. Two upright macros stacked
-       need 67 um of a spine about 55 um tall.
-     - minor
-     - Each engine column holds its four macros side by side, upright in R0
-       and MY, with each pin edge facing a logic channel (the specification,
-       section 9.2).
-     - Sign-off ``macros`` and ``routing``, and the floorplan check in CI,
-       which holds macro orientation.
-
-3 Findings of the second review
--------------------------------
-
-The findings of the second review are listed below in the same form. Their
-numbers continue those of the first review.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 38 7 29 20
-
-   * - Finding
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-   * - DR-21
-     - Every reset is synchronous, and ``divider_hold`` stopped ``clk_d2``
-       and ``clk_d4`` before the port registers were cleared. ``ingest_ready``
-       and ``llr_valid`` then stay 1 through a hold of at least four
-       ``clk_ch`` cycles while the neighbours' clocks run on. Each neighbour
-       counts a transfer at every one of its edges in the hold (at least two
-       ``clk_d2`` edges at the west port), and the beat offered at the first
-       edge after the restart is lost.
-     - serious
-     - The reset sequence opens with a clear phase of 8 ``clk_ch`` cycles in
-       which the divided clocks still run, so ``ingest_ready`` and
-       ``llr_valid`` fall within one edge of their clocks. The dividers are
-       held only after that (the specification, section 7.1, and the
-       interface, sections 3.1 and 3.2).
-     - ``test=reset_alone`` with ``rst_n`` in mid-traffic and the neighbours' beat
-       counts checked. ``test=reset_minimum`` at the minimum length in each cycle
-       of a transfer. Four-state reset simulation.
-   * - DR-22
-     - The top's IR-drop run has no load for the eight engines, which hold
-       about 93% of the cells (208,000 of 223,000). The run would see only
-       the 48 mW of the 16 macros and the top's own cells, so the top's 2%
-       share would be judged at a small part of its real current.
-     - serious
-     - The top's IR-drop run loads each engine's supply pins with that
-       engine's power, measured at SS under the sustained workload. The run
-       fails if an engine has no load.
-     - The IR-drop script summed over the levels, and the top's sign-off
-       ``power`` and ``ir``.
-   * - DR-23
-     - Configuration took effect at a sector start from shadow registers.
-       While sector n is still in the engines, the start of sector n+1 loads
-       new values, so a set length changed from 384 to 192 pairs makes the
-       readers end the sets of sector n at the wrong word, and new targets
-       change its last LLRs.
-     - serious
-     - The configuration is taken when a sector's ``ingest_start`` beat is
-       accepted and travels with the sector. The engines, readers and
-       collection use it when the sector reaches them (the specification,
-       section 8, and the interface, section 7).
-     - ``test=config_change`` with configuration writes during a sector and between
-       two waiting sectors, checked against the reference model.
-   * - DR-24
-     - After a channel reset alone the ``clk_d4`` side returns to reset
-       values while the APB registers keep the written ones. After an APB
-       reset alone the opposite holds. A read then returns a configuration
-       that is not in use, and the next sector is detected with values that
-       no register shows.
-     - serious
-     - After either reset alone the complete configuration is sent to the
-       ``clk_d4`` side again, and ``ingest_ready`` stays low until it has
-       arrived. The result of each reset is specified (the specification,
-       sections 7.1 and 7.2, and the interface, sections 3.1 and 7).
-     - ``test=reset_alone`` with each reset alone in mid-sector, followed by
-       register reads and a sector checked against the reference model.
-       ``test=reset_minimum`` with the resets alone and together.
-   * - DR-25
-     - One engine timing view per corner cannot serve both modes. In shift
-       the test mux bypasses the divider, so the engine's divided flops are
-       clocked earlier than in the functional view by the divider's
-       clock-to-output delay, and the top times its boundary paths in shift
-       with the wrong clock arrival.
-     - serious
-     - The engine gets one Liberty view for each mode and corner, and the top
-       reads the view that matches the mode and corner that it times. The
-       flat timing runs both modes at both corners.
-     - The flat timing script in both modes at SS and FF, and the top's
-       sign-off ``slack`` in shift.
-
-4 Findings during the work
---------------------------
-
-The faults found after the plan was fixed, by runs and by reading the
-results, are listed below in the same form.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 38 7 29 20
-
-   * - Finding
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-   * - DR-26
-     - The engine synthesizes to about 49,000 cells (48,938 in the flow's
-       synthesis), against the 26,000 of the plan, because the soft output
-       (about 14,500) and the ACS (about 13,000) alone exceed the plan. At
-       58% its side is about 100 um, so four engines and three channels need
-       about 440 um and the plan's die of 360 um by 225 um cannot hold them.
-     - serious
-     - The planned engine size is corrected to 50,000 cells, and the top's
-       outline follows from the engine's LEF at 1.6 to 1, about 480 um by
-       300 um. ``TAPS`` stays 4, because 3 taps save only about 700 cells
-       (1.4%) and the offset loop then fails the model's tracking test (the
-       offset runs to 0 instead of to the reader's timing).
-     - Engine synthesis counts in the run records, the floorplan check, and
-       the model's self-test.
-   * - DR-27
-     - In a simulation without delays a divided clock rises a few delta
-       cycles after ``clk_ch``, so a ``clk_d2`` or ``clk_d4`` register takes the
-       new value of a ``clk_ch`` register that changes on the same edge, where
-       the silicon takes the old one. The gate enable as first planned
-       changed right after a common edge and made the branches drift apart in
-       simulation.
-     - serious
-     - No ``clk_ch`` register that feeds a divided-clock register changes on
-       an edge that raises that clock, the gate enable included (the
-       specification, section 6.3, and the interface, section 5.1).
-     - Unit benches of the engine clocks, every run of the top testbench,
-       and the gate-level runs of sign-off.
-   * - DR-28
-     - A channel reset during an LLR hold stopped the reader in the middle
-       of a set. Its address register had no reset, so the next set began at
-       the stale address and three pairs of every part came from the wrong
-       word, which changed LLRs in four lanes.
-     - serious
-     - The reader's address resets with the reader.
-     - ``test=reset_minimum``.
-   * - DR-29
-     - In the steps before a part's first ACS step the metrics are not yet
-       reset. With three candidates ordered in a cycle no state was selected,
-       and the survivors' in-flight values became 0. A four-state simulation
-       showed it on the first part after reset.
-     - serious
-     - Every state selects state 0 in those steps, so every survivor holds
-       the part's initial values whatever the metrics hold.
-     - Four-state reset simulation and the engine's unit bench in Icarus.
-   * - DR-30
-     - ``llr_start`` and ``llr_end`` were read from skid-buffer entries without
-       a reset, so they were unknown after reset until the first beat.
-     - minor
-     - Both flags are qualified by ``llr_valid``.
-     - Four-state reset simulation.
-   * - DR-31
-     - Synthesis merged the ``phase_west`` and ``phase_east`` registers into
-       one, which drove the east pin through a buffer from wherever the
-       register was placed. The two pins sit on opposite edges of the die.
-     - minor
-     - Both registers carry the ``keep`` attribute, so each can be placed at
-       its own pin.
-     - Divider phase report for both outputs, top testbench ``test=phase``,
-       and the top's synthesized netlist.
-   * - DR-32
-     - The reader B targets left the configuration registers on ``clk_d4``
-       and fanned out to the products of all four survivors, which feed the
-       ACS sums on the gated ``clk_ch`` branch. The path crossed from the
-       divided branch to the gated branch, with no common clock path beyond
-       the root, and missed setup by 5.8 ps at SS on the routed engine
-       (run 8, the engine's sign-off).
-     - serious
-     - Each survivor takes a copy of the targets on its own clock. The
-       ``cfg_*`` ports hold from two ``clk_d4`` edges before a part's first
-       beat (interface, section 4), so the copy holds the running part's
-       targets from the edge that takes the part's first scaled value.
-     - The engine's sign-off bench through the top testbench, and the
-       engine's sign-off timing.
-
-5 Findings of the review of the clock tree change
--------------------------------------------------
-
-The engine's port, reset, run and enable registers were moved from the free
-``clk_ch`` root to the leaves' latency, behind a chain of delay buffers, and
-the top's registers were aimed at the engine's register latency. Because this
-changes the clock architecture, the requirements and the changed sections of
-the specification were given to one further reviewer, who worked reset
-release and divider start on all nine dividers, enable changes at the gates,
-scan shift through the test muxes and hold at FF across the boundary. The
-findings are listed below in the same form.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 38 7 29 20
-
-   * - Finding
-     - Failing case
-     - Severity
-     - Fix or reason for none
-     - Covering test or run
-   * - DR-33
-     - In the shift mode each mux passes its test input, which skips the
-       divider flop and its inverter, so every divided register would be
-       clocked about 70 ps early, and a chain step from it to a ``clk_ch``
-       register would miss hold by 51 ps at SS and 28 ps at FF.
-     - serious
-     - The tree stage at both levels already delays each test input until it
-       arrives with the divider path (engine: 115.8 ps against 127.5 ps on
-       ``clk_d4`` at SS in the clock tree of run 14), but the specification
-       did not say so. Section 6.4 now states it.
-     - Sign-off ``slack`` for hold in the shift mode at both levels, and the
-       flat timing script in the shift mode at SS and FF.
-   * - DR-34
-     - The insertion table gave 414 ps to the divided flops and 295 ps to the
-       ``clk_ch`` flops, which a tree built to it would hold 119 ps apart,
-       against the 60 ps row. With the late derate, a leaf mean of 285 ps
-       leaves little of the 595 ps target for the tree's spread.
-     - minor
-     - The divided leaves are balanced to the ``clk_ch`` leaves, so the 414 ps
-       row is a bound only, and the targets are judged at the latest flop with
-       the late derate. Section 6.4 says both.
-     - Insertion script, which reads the latest engine flop with the
-       constraints' derates.
-   * - DR-35
-     - Transfers cross the boundary in both directions on every clock. At FF
-       the top's registers can stand about 25 ps behind the engine's, so hold
-       out of the engine is nearly spent before the top's repair.
-     - minor
-     - The top repairs hold at FF on every engine output, and the skew script
-       holds every pair across the boundary within 100 ps either way at SS.
-       Section 6.4 says so.
-     - The top's sign-off ``slack`` for hold at FF, and the flat timing
-       script at FF in both modes.
-   * - DR-36
-     - The top's shift-mode sign-off reads the functional engine views, which
-       miss the early clock of a divided chain end in the shift mode.
-     - minor
-     - The test inputs are delayed to the divider path (DR-33), so a divided
-       chain end has the same latency in both modes. The README and section
-       10 say which views the top reads, and name the flat timing as the
-       check that covers the boundary in shift.
-     - Flat timing script in the shift mode at SS and FF.
-   * - DR-37
-     - Section 6.4 placed the ``clk_ch`` gate both on the free root and behind
-       the delay buffers that match the divider path.
-     - minor
-     - The gate is clocked behind those buffers, about 140 ps after the pin.
-       Section 6.4 states it once.
-     - Engine clock report of the tree stage.
-   * - DR-38
-     - The gates are forced open within two cycles of the registered
-       ``ch_reset``, which cannot always fall on the edge that starts phase 3,
-       so the branches may restart on different edges.
-     - minor
-     - No fault. The forced opening is taken only on an edge that raises no
-       divided clock, so a simulation without delays agrees with the gates,
-       and every branch restarts with its reset held while the gated branch
-       reloads its phase copy in each cycle of its reset. Section 6.3 now
-       says so. The RTL is unchanged.
-     - Four-state reset simulation, divider phase report, and the top
-       testbench's reset runs.
-
-6 Status
---------
-
-The top testbench passes all twelve runs, gate simulation passes at both
-levels, the four-state reset simulation passes and the divider phase report
-passes, each on the revisions named in the run records. The covering scripts
-of the remaining findings have now run on the final databases of runs 14
-(engine) and 15 (top), with the outcomes below.
-
-=======  ===================================================================
-Finding  Outcome
-=======  ===================================================================
-DR-9     The scan shift simulation flushes all 8 engine chains, with one
-         engine idle and one disabled, and all 37 chains of the top with
-         engine 5 disabled. With the gates' test enables tied low in a copy
-         of the netlist the gated chains fail, so the simulation sees the
-         fault.
-DR-11    Hold-buffer area is 4.33% of the top's cell area. The bank clock
-         pins lead the ``clk_d2`` registers by 70.4 ps at SS after
-         extraction, within 60 ps to 100 ps (run 15).
-DR-12    The engine's port, reset and enable registers now hang from a chain
-         at the leaves' mean, so the pairs from the free root to the branches
-         read +15.3 ps on ``clk_ch`` and -6.1 ps and +21.9 ps to the divided
-         resets, and engine hold passes at FF (run 14).
-DR-19    From the top's ``clk_ch`` pin the engine flops are reached in 562.0
-         ps and the divided flops in 570.9 ps, within 595 ps and 714 ps. The
-         engine's views are written without a driving cell on the clock port.
-         Flat timing between registers passes in both modes at SS and FF.
-DR-20    The sign-off checks ``macros`` and ``routing`` pass at the top.
-DR-22    The top's sign-off ``ir`` ran with each engine as one load node. The
-         top's own drop is 1.22% on VDD and 1.47% on VSS, within its 2% share,
-         and the drop summed over the levels is 1.358% and 1.315%.
+         and the drop summed over the levels is 1.359% and 1.316% (runs 14
+         and 15).
 DR-25    The engine has one view for each mode and corner, but the sign-off
          command reads one Liberty view per corner for a hardened block, so
          the top's flow and its sign-off in the shift mode time the engine
