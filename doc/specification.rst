@@ -592,6 +592,25 @@ engine's power, measured at SS under the sustained workload, and the run fails
 if an engine has no load. SLVT cells are at most 28% of cells at each level. Hold buffers
 are held under 10% of cell area at each level.
 
+9.4 Pin order
+^^^^^^^^^^^^^
+
+Each level keeps its edge pin order in a file of the flow, one row for each
+pin with its edge, layer, offset along the edge from the die's south-west
+corner and pitch from the pin before it. The floorplans place the pins from
+these files, and the files are handed to chip integration as they stand. The
+engine's file also names its spine edge and the orientation of each engine
+row, which the top's floorplan reads. The pitches used are given below.
+
+=====================================  =====  ===========================
+Pins                                   Layer  Pitch
+=====================================  =====  ===========================
+engine, all 200 signal pins            M5     0.336 um to 0.672 um
+top, ingest and LLR ports              M4     0.192 um
+top, APB, clocks, reset, test, chains  M5     0.096 um and 0.192 um
+top, write bus in and out              M7     1.664 um or 1.728 um
+=====================================  =====  ===========================
+
 10 Views
 --------
 
