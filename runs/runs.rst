@@ -783,9 +783,9 @@ The final clock report on the extracted layout, functional mode at SS::
     clk_d2_banks              32    487.2    492.8    499.6
     bank clock pins lead the clk_d2 registers by 70.4 ps
 
-The engine pins on the west side of each half of the trunk's H come 11 to
-22 ps after those on the east side (283.5 ps against 271.6 ps for engines
-0 and 1), though the placement estimate read them within 2.8 ps. The
+The engine pins of the north row come 8 to 28 ps after those of the south
+row (283.5 ps against 271.6 ps for engines 0 and 1), though the placement
+estimate read them within 2.8 ps. Section 4.14 gives the cause. The
 specification now derives the pins' window from the insertion and skew
 targets as 40 ps (section 6.4), which this spread meets.
 
@@ -855,3 +855,31 @@ These runs were built in the working checkout and restarted at the stage that
 changed after each fix (the engine's clock tree twice and its routed repair
 once, the top's placement after the engine's routed views), so they are not
 one uninterrupted ``make signoff`` from a fresh clone.
+
+4.14 Trunk spread of run 15
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The trunk's arrival at each engine's ``clk_ch`` pin was traced stage by stage
+on run 15's final database and SPEF, functional mode at SS, in an OpenSTA
+session of its own. The north row is late, and the two rows part at the
+first buffer after the trunk's centre::
+
+    engine pin      0      2      4      6  |    1      3      5      7
+    arrival (ps)  283.5  287.4  284.9  280.2 | 271.6  275.1  262.8  258.9
+
+    stage                                   north      south
+    north or south buffer, cell delay       26.2 ps    24.1 ps
+    its output wire to the next buffer       7.3 ps     3.5 ps
+    next buffer, cell delay                 25.1 ps    21.7 ps
+
+Every stage is the same cell at mirrored places, so the difference lies in
+the wires. The seven trunk nets from the north buffer to the four leaf-pair
+buffers carry 61.7 fF of wire capacitance in the SPEF, against 43.3 fF for
+their south mirrors. The largest is ``clk_ch_trunk_north`` with 14.7 fF and 71
+coupling capacitors, against 6.5 fF and 14 for ``clk_ch_trunk_south``. The
+north trunk's wires therefore run beside more signal wiring than the south
+trunk's. A non-default rule with double spacing on the trunk nets, or a
+layer kept for them, would address this, and neither was tried, because the
+spread meets the 40 ps window and the skews across the boundary pass with 37
+ps or more to spare.
+
