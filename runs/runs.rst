@@ -783,8 +783,8 @@ The final clock report on the extracted layout, functional mode at SS::
     clk_d2_banks              32    487.2    492.8    499.6
     bank clock pins lead the clk_d2 registers by 70.4 ps
 
-The engine pins of the north row come 8 to 28 ps after those of the south
-row (283.5 ps against 271.6 ps for engines 0 and 1), though the placement
+In each column the north engine's pin comes 12 to 22 ps after the south
+engine's (283.5 ps against 271.6 ps for engines 0 and 1), though the placement
 estimate read them within 2.8 ps. Section 4.14 gives the cause. The
 specification now derives the pins' window from the insertion and skew
 targets as 40 ps (section 6.4), which this spread meets.
