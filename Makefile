@@ -7,7 +7,7 @@ BUILD       := build
 THREADS     ?= 8
 PYTHON      ?= python3
 
-.PHONY: all test test-ci cases model-test bench bench-engine bench-top signoff signoff-engine signoff-top signoff-scripts final-images clean
+.PHONY: all test test-ci cases model-test bench bench-engine bench-top signoff signoff-engine signoff-top signoff-scripts final-images clock-images clean
 
 all: test
 
@@ -39,6 +39,23 @@ final-images: det_engine_final ceanothus_det_final
 	@mkdir -p $(BUILD)/images
 	$(or $(PYTHON_EXE),$(PYTHON)) flow/scripts/common/gds_image.py $(BUILD)/det_engine/6_final.gds $(BUILD)/images/det_engine_final.png 600 20,30,40,50,60 99
 	$(or $(PYTHON_EXE),$(PYTHON)) flow/scripts/common/gds_image.py $(BUILD)/ceanothus_det/6_final.gds $(BUILD)/images/ceanothus_det_final.png 900 20,30,40,50,60,90 1
+
+# Pictures of both final clock trees, for runs/images. They read the final
+# databases as they stand and never start the flow.
+CLOCK_TREE := openroad -exit -no_init -no_splash -threads 4 flow/scripts/common/clock_tree.tcl
+CLOCK_IMAGE := $(or $(PYTHON_EXE),$(PYTHON)) flow/scripts/common/clock_tree_image.py
+
+clock-images:
+	@for db in $(BUILD)/det_engine/6_final.odb $(BUILD)/ceanothus_det/6_final.odb; do \
+	  test -f $$db || { echo "clock-images: $$db is missing, build that level to its final stage first"; exit 1; }; \
+	done
+	@mkdir -p $(BUILD)/images
+	CLOCK_TREE_DB=$(BUILD)/det_engine/6_final.odb CLOCK_TREE_PORTS=clk_ch \
+	  CLOCK_TREE_FILE=$(BUILD)/images/det_engine_clock_tree.txt $(CLOCK_TREE)
+	$(CLOCK_IMAGE) $(BUILD)/images/det_engine_clock_tree.txt $(BUILD)/images/det_engine_clock_tree.png 600
+	CLOCK_TREE_DB=$(BUILD)/ceanothus_det/6_final.odb CLOCK_TREE_PORTS="clk_ch clk_wr pclk" \
+	  CLOCK_TREE_FILE=$(BUILD)/images/ceanothus_det_clock_tree.txt $(CLOCK_TREE)
+	$(CLOCK_IMAGE) $(BUILD)/images/ceanothus_det_clock_tree.txt $(BUILD)/images/ceanothus_det_clock_tree.png 900
 
 # Whole sign-off from a clean checkout: each level to GDS, the command at each
 # level, then the project's own scripts. Each step is a make of its own, so

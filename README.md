@@ -115,6 +115,7 @@ Other targets:
 | `make reset-sim` | four-state reset simulation of the whole design in Icarus |
 | `make phase-report` | divider phase report for all nine dividers |
 | `make final-images` | pictures of both final layouts |
+| `make clock-images` | pictures of both final clock trees, from the final databases |
 
 `build/` holds every generated file and can be a link to a cache folder.
 
