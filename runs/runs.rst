@@ -245,9 +245,9 @@ final-images`` from the final GDS of runs 11 and 13.
 The clock tree pictures beside them are drawn by ``make clock-images`` from the
 final databases of runs 14 and 15. Each tree cell is a filled square and each
 sink a dot, coloured by clock, with a line from every driver to each of its
-loads. The walk behind them starts at the clock ports and at the divider flops,
-and it fails when a register clock pin or a macro is reached by no clock, so a
-picture never leaves part of a tree out. It found the counts below. Cells
+loads. The walk behind them starts at the clock ports and at the divider flops.
+It fails when a register clock pin or a macro is reached by no clock, and no
+picture is drawn then. The counts of runs 14 and 15 are listed below. Cells
 include the tree builder's dummy loads, levels are counted to the deepest cell,
 and stages are the cells between the root and a sink.
 
@@ -265,13 +265,13 @@ top     pclk      57     373    4       3
 ======  ========  =====  =====  ======  ==========
 
 In the engine the 1,772 gated ``clk_ch`` registers sit 11 stages from the pin,
-while the six free-root registers sit behind a chain of 16 delay buffers.
-At the top the engine pins sit 9 stages from the ``clk_ch`` pin and the top's
-own 34 registers 20, padded to meet the engines' registers, and the 32 bank
-clock pins sit 9 stages behind the ``clk_d2`` divider against 12 to 14 for the
-registers, which is the banks' lead. The longest wire from a driver to its load
-runs from the tap buffer at the ``clk_ch`` pin to the divider root buffer at
-the spine's centre, 168 um apart.
+and the six free-root registers sit behind a chain of 16 delay buffers. At the
+top the engine pins sit 9 stages from the ``clk_ch`` pin and the top's own 34
+registers 20, padded to meet the engines' registers. The 32 bank clock pins sit
+9 stages behind the ``clk_d2`` divider against 12 to 14 for the registers,
+which clocks the banks early. The longest wire from a driver to its load runs
+from the tap buffer at the ``clk_ch`` pin to the divider root buffer at the
+spine's centre, 168 um apart.
 
 4.1 Run 8, engine to GDS
 ^^^^^^^^^^^^^^^^^^^^^^^^

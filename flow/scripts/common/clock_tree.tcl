@@ -92,7 +92,7 @@ proc walk {clock root net {mux ""}} {
   }
 }
 
-# A test mux's functional clock input leads back through buffers and
+# A test mux's functional clock input is traced back through buffers and
 # inverters to the divider flop that makes the divided clock. Returns the
 # flop, or NULL for a mux that has none.
 proc divider_of {mux reached} {
@@ -131,7 +131,7 @@ foreach port $::env(CLOCK_TREE_PORTS) {
 # ============================================================================
 # Each divided clock takes its name from its test mux, u_mux_d2 giving
 # clk_d2, as the constraints define it on that mux's output. A mux input
-# that leads to no divider flop is another load.
+# that traces back to no divider flop is another load.
 set port_muxes $muxes
 set muxes {}
 set dividers {}
