@@ -36,6 +36,7 @@ set_timing_derate -late  -net_delay  1.05
 set register_files [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early -cell_delay 0.90 $register_files
 set_timing_derate -late  -cell_delay 1.10 $register_files
+source [file join [file dirname [file normalize [info script]]] ceanothus_det_engines.sdc]
 
 # ============================================================================
 #  Port drivers and loads

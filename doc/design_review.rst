@@ -420,6 +420,19 @@ results, are listed below in the same form.
        targets from the edge that takes the part's first scaled value.
      - The engine's sign-off bench through the top testbench, and the
        engine's sign-off timing.
+   * - DR-39
+     - The top's shift-mode constraints left out the early derate of the
+       engines' timing views, so hold at the engine outputs in the shift
+       mode was timed with 0.95 of the view's latest clock-to-output. On the
+       final top of run 15 at FF the worst such path, from ``u_engine_7``'s
+       ``status_gain[3]`` to an APB status register, read +29.4 ps in that
+       mode and +1.6 ps with the derate. Flat timing in the shift mode at FF
+       read +3.5 ps, so no path failed.
+     - minor
+     - Both modes source one constraint file that sets the derate, and the
+       engine's view stage reads the factor from it.
+     - The top's sign-off in the shift mode at FF, and flat timing in both
+       modes at SS and FF.
 
 5 Findings of the review of the clock tree change
 -------------------------------------------------

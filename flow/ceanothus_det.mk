@@ -32,7 +32,7 @@ TOP_PYTHON   := $(or $(PYTHON_EXE),python3)
 #  Inputs
 # ============================================================================
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv rtl/lib/*.sv rtl/engine/*.sv))
-TOP_CONSTRAINTS := constraints/ceanothus_det_flow.sdc constraints/ceanothus_det.sdc /opt/signoff/sdc.tcl
+TOP_CONSTRAINTS := constraints/ceanothus_det_flow.sdc constraints/ceanothus_det.sdc constraints/ceanothus_det_engines.sdc /opt/signoff/sdc.tcl
 TOP_MODE_CONSTRAINTS := constraints/ceanothus_det_func.sdc constraints/ceanothus_det_shift.sdc
 TOP_COMMON := $(TOP_SETTINGS) $(TOP_SCRIPTS)/setup.tcl
 TOP_PIN_ORDER := flow/pins/ceanothus_det.pins flow/pins/det_engine.pins flow/scripts/common/pin_order.tcl

@@ -48,7 +48,7 @@ ENGINE_VIEWS            := $(ENGINE_BUILD)/views
 ENGINE_VIEW_NAMES       := func_ss func_ff func_tt shift_ss shift_ff
 ENGINE_VIEW_CONSTRAINTS := constraints/det_engine_func.sdc constraints/det_engine_shift.sdc \
                            constraints/det_engine_clocks.sdc constraints/det_engine_electrical.sdc \
-                           constraints/det_engine_ports.sdc constraints/ceanothus_det.sdc /opt/signoff/sdc.tcl
+                           constraints/det_engine_ports.sdc constraints/ceanothus_det_engines.sdc /opt/signoff/sdc.tcl
 ENGINE_PYTHON           := $(or $(PYTHON_EXE),python3)
 
 # The GDS merges the kit's cell layouts into the final DEF. The .lyt names

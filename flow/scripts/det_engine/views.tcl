@@ -121,7 +121,7 @@ write_timing_model -library_name det_engine_$view -cell_name det_engine $folder/
 # derate, and the top reads it for hold too. The top's constraints take the
 # early arrival as a fixed share of the table. Each output's earliest
 # arrival, with the early derate, must be at least that share of its latest.
-set top_constraints [file join [file dirname $::env(ENGINE_SDC)] ceanothus_det.sdc]
+set top_constraints [file join [file dirname $::env(ENGINE_SDC)] ceanothus_det_engines.sdc]
 set stream [open $top_constraints]
 set text [read $stream]
 close $stream
