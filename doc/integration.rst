@@ -1,0 +1,579 @@
+CEANOTHUS-DET integration notes
+===============================
+
+1 Design
+--------
+
+CEANOTHUS-DET (``ceanothus_det``) is handed to chip integration as one
+hardened macro in ASAP7. It contains eight instances of the detector engine
+(``det_engine``), which is hardened once, and sixteen register-file macros
+(``fakeregfile_128x64``) that buffer the incoming sample pairs. Sample pairs
+enter at the west edge and LLR pairs leave at the east edge, the APB port is
+on the north edge, and the formatter's write bus passes from the north edge to
+the south edge. The block takes three clocks, ``clk_ch`` at 900 MHz,
+``clk_wr`` at 600 MHz and ``pclk`` at 100 MHz, and divides ``clk_ch`` by two
+and four itself. Its function, clocking and registers are given in the
+specification and the interface description.
+
+The figures below come from the final databases of run 14 (engine) and run
+15 (top, built on the views of run 14). Both levels give SIGNOFF PASS in both
+modes. Timing is at SS (0.63 V, 100 C) with 5% OCV unless another corner is
+named.
+
+2 Outline and pins
+------------------
+
+2.1 Outline
+^^^^^^^^^^^
+
+The outlines of both levels are listed below (runs 14 and 15, final
+databases).
+
+=======  ======================  ==========  ==================  ==================================
+Level    Die                     Signals     Supply              Supply pins
+=======  ======================  ==========  ==================  ==================================
+top      453.762 um by 283.5 um  M2 to M7    M1, M2, M5 to M9    bump pins on M9 (section 5.2)
+engine   101.25 um by 101.25 um  M2 to M6    M1, M2, M5, M6      M6 straps, 20 for each rail
+=======  ======================  ==========  ==================  ==================================
+
+The top's outline is 1.60 to 1. Its engines stand in two rows of four. The
+north row is placed in R0 at y = 174.96 um and the south row mirrored about
+the x axis (MX) at y = 7.29 um, in columns at x = 7.776, 120.096, 232.416 and
+344.736 um, so that the pin edge of every engine faces the spine between the
+rows (y = 108.54 um to 174.96 um). Engine ``2c`` is the north engine and
+engine ``2c+1`` the south engine of column ``c``. The channels between
+engines are 11.07 um wide. The sixteen register-file macros stand in the
+spine, four in each column.
+
+The block offers no routing channel to the chip. Its signals use M2 to M7
+over the whole die, with the write bus on M7 across both engine rows, and M7
+to M9 carry the supply grid over the whole die.
+
+2.2 Top pins
+^^^^^^^^^^^^
+
+The top has 1,388 signal pins, 325 on the west edge, 389 on the east edge,
+340 on the north edge and 334 on the south edge. The top's pin order file
+lists every pin of each edge in order with its layer, pitch and offset. The
+groups are summarized below, with positions of pin centres measured from the
+die's south-west corner (run 15, final database). Every pin is 0.5 um deep,
+0.024 um wide on M4 and M5 and 0.032 um wide on M7.
+
+=====  =====  ==========  =======================  ==============================================================
+Edge   Layer  Pitch       Span                     Pins in order
+=====  =====  ==========  =======================  ==============================================================
+west   M4     0.192 um    y = 110.652 to 172.860   ``ingest_valid``, ``ingest_ready``, ``ingest_data[319]`` to
+                                                   ``[0]``, ``ingest_start``, ``ingest_end``, ``phase_west``,
+                                                   south to north
+east   M4     0.192 um    y = 104.508 to 179.004   ``llr_valid``, ``llr_ready``, ``llr_data[383]`` to ``[0]``,
+                                                   ``llr_start``, ``llr_end``, ``phase_east``, south to north
+north  M7     1.664 to    x = 8.656 to 445.136     ``write_bus_in[0]`` to ``[255]``, west to east
+              1.728 um
+north  M5     0.096 um    x = 222.876 to 230.844   ``paddr[11:0]``, ``pwdata[31:16]``, ``psel``, ``penable``,
+                                                   ``presetn``, ``pclk``, ``clk_wr``, ``pwrite``,
+                                                   ``pwdata[15:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``,
+                                                   west to east
+south  M7     1.664 to    x = 8.656 to 445.136     ``write_bus_out[0]`` to ``[255]``, each bit directly below
+              1.728 um                             the same bit of ``write_bus_in``
+south  M5     0.096 um    x = 226.236 to 227.484   ``scan_in[36:32]``, ``scan_en``, ``rst_n``, ``clk_ch``,
+                                                   ``test_mode``, ``scan_out[32:36]``, west to east
+south  M5     0.192 um    four groups, centred     ``scan_in[8c]`` to ``[8c+7]``, then ``scan_out[8c]`` to
+                          under engine columns     ``[8c+7]``, west to east, for column ``c``
+                          0 to 3
+=====  =====  ==========  =======================  ==============================================================
+
+The west and east groups are centred on the spine's centre line
+(y = 141.75 um), and the APB and south control groups on the middle channel
+(x = 226.88 um). The write bus pins sit on M7 tracks, so their pitch varies
+by one track around its mean of 1.712 um.
+
+2.3 Engine pins
+^^^^^^^^^^^^^^^
+
+Every signal pin of the engine lies on its south edge in R0, which faces the
+spine at both rows. The pins are on M5, 0.024 um by 0.192 um. ``clk_ch`` sits
+at x = 50.604 um, the track nearest the middle of the edge. The engine's pin
+order file lists them all, and the groups are listed below from west to east
+(run 14, abstract).
+
+========  ==========  ===========  ==============================================================
+Half      Pitch       Span         Pins in order
+========  ==========  ===========  ==============================================================
+west      0.336 to    x = 3.036    ``sample_data[0:39]``, ``sample_valid``, ``sample_start``,
+          0.384 um    to 50.220    ``sample_end``, ``cfg_*``, ``scan_in[0:3]``, ``scan_en``,
+                                   ``test_mode``, ``run``, ``divider_hold``, ``ch_reset``
+middle                x = 50.604   ``clk_ch``
+east      0.624 to    x = 51.276   ``running``, ``scan_out[0:3]``, ``status_*``, ``llr_valid``,
+          0.672 um    to 98.124    ``llr_start``, ``llr_end``, ``llr_data[0:47]``
+========  ==========  ===========  ==============================================================
+
+3 Clocks
+--------
+
+3.1 Clock pins
+^^^^^^^^^^^^^^
+
+The three clock pins of the top are listed below (run 15, final database).
+``clk_d2`` and ``clk_d4`` are made inside the block and leave it only as the
+phase outputs (section 3.4).
+
+==========  ======  =====  =============  ========  ===========================================
+Clock       Edge    Layer  Position       Period    Reaches
+==========  ======  =====  =============  ========  ===========================================
+``clk_ch``  south   M5     x = 226.908    1111 ps   top divider, top registers, eight engines
+``clk_wr``  north   M5     x = 225.948    1666 ps   the two write bus stages only
+``pclk``    north   M5     x = 225.852    10000 ps  APB registers and synchronizers
+==========  ======  =====  =============  ========  ===========================================
+
+The ``clk_ch`` tree climbs the middle channel from the south pin to the
+spine's centre and runs as a balanced trunk to the eight engine pins. The
+engine pins are reached at 258.9 to 287.4 ps (mean 275.6 ps) at SS and at
+165.8 to 184.9 ps (mean 176.8 ps) at FF (run 15, flow clock report on the
+extracted layout). The budget of this segment is given in the
+specification, section 6.4.
+
+3.2 Insertion delay
+^^^^^^^^^^^^^^^^^^^
+
+The insertion delay from each clock pin of the top to the registers is
+listed below for the functional mode, as minimum, mean and maximum over the
+registers in ps. It is the late arrival of the active edge with the
+constraints' 5% late derate. Divider flops and clock gates belong to the
+tree and the register-file macros have their own target, so none of them is
+counted. The SS and FF
+columns equal the flow's clock report of run 15 and, for the engine flops,
+``make measure-insertion`` on runs 14 and 15. The TT column comes from the
+same flat reading of both levels' netlists and SPEF at the typical corner,
+a session that the project's measurement targets do not run.
+
+=============  ==========  =========  =====================  =====================  =====================
+Registers      Clock       Count      SS                     TT                     FF
+=============  ==========  =========  =====================  =====================  =====================
+top            ``clk_ch``  34         569.3 / 572.4 / 575.9  402.2 / 406.3 / 408.5  305.0 / 310.0 / 312.0
+top            ``clk_d2``  1,571      538.7 / 563.2 / 600.5  393.2 / 420.3 / 454.3  311.1 / 339.4 / 377.8
+top            ``clk_d4``  1,556      536.7 / 555.2 / 587.4  401.4 / 417.3 / 443.7  324.2 / 339.1 / 362.2
+top            ``clk_wr``  512        254.9 / 280.7 / 306.3  195.1 / 219.9 / 244.3  164.3 / 188.4 / 212.0
+top            ``pclk``    373        200.0 / 213.8 / 240.1  146.1 / 159.4 / 184.5  118.9 / 132.0 / 156.4
+engine flops   ``clk_ch``  14,224     506.5 / 536.8 / 560.8  385.6 / 410.4 / 427.9  317.6 / 339.8 / 355.9
+engine flops   ``clk_d2``  352        538.3 / 555.9 / 568.8  404.1 / 418.1 / 428.5  329.0 / 340.9 / 350.0
+engine flops   ``clk_d4``  2,912      499.5 / 525.4 / 543.9  378.6 / 400.9 / 416.6  312.0 / 332.3 / 346.8
+=============  ==========  =========  =====================  =====================  =====================
+
+The targets of 595 ps on ``clk_ch`` and 714 ps on the divided clocks hold at
+SS at the latest engine flop. In the shift mode the test muxes pass
+``clk_ch`` to the divided branches behind delay buffers that match the
+divider path, so the divided registers keep about the same insertion in both
+modes (specification, section 6.4).
+
+3.3 Clock arrival at the ports
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every port budget counts from the mean clock arrival at the block's own
+registers, not from the clock pin. The sign-off constraints pick, for each
+clock, the register whose arrival is nearest that mean as the reference of
+the port delays. The reference arrivals are listed below in ps from the
+clock's pin (run 15, sign-off timing). The arrival is the mean of the early
+and the late arrival.
+
+======  ==========  ======  ======  ======
+Mode    Clock       SS      TT      FF
+======  ==========  ======  ======  ======
+func    ``clk_ch``  531.1   376.0   285.9
+func    ``clk_d2``  521.9   390.5   316.2
+func    ``clk_d4``  514.7   388.0   316.0
+both    ``clk_wr``  262.3   205.5   176.3
+both    ``pclk``    197.9   147.2   121.8
+shift   ``clk_ch``  522.6   391.7   316.5
+======  ==========  ======  ======  ======
+
+The chip's tree must therefore clock each neighbour's port registers at
+the same time as the block's reference register, which is the arrival at the
+block's clock pin plus the reference arrival above. The port budgets of the interface description (section 2)
+assume no skew there. A neighbour's clock that arrives late takes setup
+slack from the block's input paths and hold slack from its output paths, and
+one that arrives early does the opposite. The table below gives, for each
+interface, the worst slack that run 15 leaves on the block's side over SS,
+TT and FF in the functional mode, which is the most skew that the chip can
+add before a path of the block fails. It comes from a timing session on the
+top's final netlist and SPEF with the engine's views. It agrees with the
+sign-off report to within 1.2 ps on every port path that the report lists.
+
+================================  =================  =================
+Ports                             Neighbour early    Neighbour late
+================================  =================  =================
+``ingest_*`` in                   31.2 ps (FF)       89.6 ps (SS)
+``ingest_ready`` out              835.9 ps (SS)      153.7 ps (FF)
+``llr_*`` out                     1005.1 ps (SS)     74.6 ps (FF)
+``llr_ready`` in                  117.9 ps (FF)      1878.2 ps (SS)
+``phase_west``, ``phase_east``    121.5 ps (SS)      175.6 ps (FF)
+``write_bus_in`` in               18.8 ps (FF)       437.0 ps (SS)
+``write_bus_out`` out             342.5 ps (SS)      79.4 ps (FF)
+APB in                            14.3 ps (FF)       4302.1 ps (SS)
+APB out                           4846.9 ps (SS)     99.2 ps (FF)
+``scan_in`` in (func)             12.0 ps (FF)       165.5 ps (SS)
+``scan_out`` out (func)           250.4 ps (SS)      99.6 ps (FF)
+================================  =================  =================
+
+The smallest figures are input hold slacks at FF. A neighbour whose launching clock
+runs more than 14.3 ps ahead of the block's reference on APB, 18.8 ps on the
+write bus or 31.2 ps on the west port breaks hold inside the block, so the
+chip's tree should hold these neighbours at or behind the reference.
+
+3.4 Phase outputs
+^^^^^^^^^^^^^^^^^
+
+Neither divided clock leaves the block. A neighbour on the west or the east
+port divides its own ``clk_ch`` and aligns its dividers to ``phase_west`` or
+``phase_east``. Each pin sits at the north end of its edge's group and is
+driven by a ``clk_ch`` register of its own. It is 1 for exactly one ``clk_ch``
+cycle in four, the cycle that ends with a common rising edge of ``clk_d2``
+and ``clk_d4``, and 0 while the dividers are held and in the shift mode. The
+neighbour's ``clk_d4`` must rise on the ``clk_ch`` edge that ends that
+cycle, and its ``clk_d2`` on that edge and on the second edge after it
+(interface, section 3.3). The output budget is in the interface description,
+section 2.
+
+4 Reset
+-------
+
+Every reset inside the block is synchronous, so each clock must run while
+its reset is asserted. The resets and their minimum lengths are listed
+below.
+
+===========  ================  ===================  ==================================================
+Reset        Clock that runs   Minimum length       Clears
+===========  ================  ===================  ==================================================
+``rst_n``    ``clk_ch``        4 ``clk_ch`` cycles  ``clk_ch``, ``clk_d2`` and ``clk_d4`` domains, all
+                               (4.44 ns)            eight engines, the input buffers and the LLR collection
+``presetn``  ``pclk``          4 ``pclk`` cycles    APB registers and both halves of the configuration
+                               (40 ns)              handshake
+none         ``clk_wr``        n/a                  the two write bus stages hold no state beyond
+                                                    their data and have no reset
+===========  ================  ===================  ==================================================
+
+``rst_n`` and ``presetn`` are asynchronous and each enters a two-flop
+synchronizer on its own clock. Once the synchronized ``rst_n`` is seen, the
+top runs its reset sequence to the end, even if ``rst_n`` rises earlier. The
+sequence first clears the ports while the divided clocks still run, then
+holds all nine dividers at zero, starts them on one ``clk_ch`` edge, and
+releases the channel resets on a common rising edge of ``clk_d2`` and
+``clk_d4`` (specification, section 7.1). Counting the first ``clk_ch`` edge
+after ``rst_n`` falls as edge 1, ``ingest_ready`` is 0 at every edge from edge
+8 and ``llr_valid`` at every edge from edge 10. ``ingest_ready`` stays 0 until
+the sequence and the configuration transfer that follows it are complete.
+``pready`` is 0 while the APB domain is in reset.
+
+The resets may be asserted alone or together, and the outcome of each is
+given in the specification, sections 7.1 and 7.2. After power-up,
+``llr_valid`` is undefined until the first reset sequence has ended, so the
+decoder at the east port must ignore it until then. After any scan shift the
+dividers and every register hold scan data, and both resets must be applied
+before functional operation.
+
+5 Supplies
+----------
+
+5.1 Grid
+^^^^^^^^
+
+The block has one supply, VDD (0.63 V at the SS corner), and one ground,
+VSS. The top's grid is listed below. Each row gives one strap of each rail
+per pitch (run 15, final database).
+
+======  ==========  ========  ========  ====================================================
+Layer   Direction   Width     Pitch     Role
+======  ==========  ========  ========  ====================================================
+M1, M2  horizontal  0.018 um  row       rails of the top's own rows
+M5      vertical    0.12 um   5.4 um    the top's rows, stopping at the engines
+M6      horizontal  0.288 um  5.4 um    the top's rows, stopping at the engines
+M7      vertical    0.544 um  10.8 um   whole die, joined to the engines' M6 straps
+M8      horizontal  1.6 um    4.5 um    whole die, carries the macros' current to M9
+M9      vertical    1.6 um    50 um     whole die, the two rails 25 um apart, bump pins
+======  ==========  ========  ========  ====================================================
+
+Each engine's own grid has rails on M1 and M2, M5 straps and M6 straps every
+5.4 um, and its M6 straps are its supply pins. Each register-file macro has
+a denser grid of its own on M5 to M7 that climbs to the top's M8.
+
+5.2 Bumps
+^^^^^^^^^
+
+The block is fed only at bump pins on its M9 straps. Each rail has 45 pins,
+1.6 um by 16 um, in nine columns and five rows. The VDD columns stand at
+x = 50, 100, and so on to 450 um, and the VSS columns at x = 25, 75, and so on
+to 425 um. The rows stand at y = 41.75, 91.75, 141.75, 191.75 and 241.75 um,
+the middle row on the spine's centre line, where the register-file macros
+draw most of the top's own current. The bump pitch is 50 um for each rail.
+The sign-off IR-drop run takes every bump pin as an ideal source.
+
+5.3 Current
+^^^^^^^^^^^
+
+The current per rail at SS under the sustained workload of the testbench
+(``test=workload``) is listed below (run 15, sign-off power, with each
+engine's power from run 14, sign-off power). VDD and VSS carry the same
+current.
+
+=======================  ======  ============  ========  =============
+Load                     Count   Power each    Power     Current
+=======================  ======  ============  ========  =============
+engines                  8       13.46 mW      107.6 mW  170.9 mA
+register-file macros     16      5.55 mW       88.8 mW   141.0 mA
+top standard cells                             7.6 mW    12.0 mA
+total                                          204.0 mW  323.8 mA
+=======================  ======  ============  ========  =============
+
+A macro counts the 2.55 mW of its typical-only model and the 3 mW for each
+SRAM macro that the specification adds, so the macro rows are estimates. The
+mean current is 7.2 mA per bump pin. The highest current in any one segment
+of the solved grid is 2.90 mA on VDD and 2.59 mA on VSS (run 15, sign-off
+IR-drop run). The sign-off command does not judge current density.
+
+5.4 IR drop
+^^^^^^^^^^^
+
+The static IR drop is split as 1% for the engine and 2% for the top, 3% per
+rail in all, and is listed below.
+
+===================  =======  ========================  ========================  ======================================
+Level                Share    VDD                       VSS                       Run
+===================  =======  ========================  ========================  ======================================
+engine               1%       0.26%                     0.24%                     run 14, sign-off
+top                  2%       1.14%                     1.54%                     run 15, sign-off
+summed at engines    3%       1.359% (``u_engine_5``)   1.316% (``u_engine_7``)   ``make measure-ir-drop``, runs 14, 15
+===================  =======  ========================  ========================  ======================================
+
+The 3% is counted from the bump pins, which the sign-off run holds at
+exactly 0.63 V and 0 V. The drop in the package and in the chip's grid ahead
+of the bumps is the chip's share and is not part of it. Inside the block the
+worst drop is 1.54% (9.7 mV on VSS, outside the engines), so 1.46% of the
+block's 3% is not used.
+
+6 Scan
+------
+
+6.1 Shift mode
+^^^^^^^^^^^^^^
+
+Every flip-flop of both levels is a scan flip-flop. In the shift mode
+``test_mode`` and ``scan_en`` are held at 1 and one 100 MHz test clock drives
+``clk_ch``, ``clk_wr`` and ``pclk``. ``test_mode`` makes the clock muxes
+pass ``clk_ch`` to the divided branches, so the dividers reach no clock pin,
+and it opens every engine clock gate, so shifting does not depend on which
+engines are enabled. Every port has 3000 ps of input and output delay against
+the test clock (interface, section 2). In the scan simulation ``scan_in``
+changes a quarter period after the rising edge and ``scan_out`` is sampled at
+the falling edge, so a bit entered in cycle ``t`` leaves a chain of ``n``
+flops in cycle ``t + n``.
+
+Only shift is defined as a test mode. No mode is defined for capture or
+for a test at speed.
+
+6.2 Chains
+^^^^^^^^^^
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The 37 chains are
+listed below, with engine ``e`` taking bits ``4e`` to ``4e+3`` (run 14 and
+run 15, flow scan reports).
+
+==================  =========================================================  ======
+Bit                 Chain                                                      Flops
+==================  =========================================================  ======
+``4e``              engine ``e``, free ``clk_ch`` (dividers, port, reset and   8
+                    enable registers)
+``4e+1``            engine ``e``, gated ``clk_ch``                             1,772
+``4e+2``            engine ``e``, ``clk_d2``                                   44
+``4e+3``            engine ``e``, ``clk_d4``                                   364
+32                  top, ``clk_ch``, with the top's divider                    36
+33                  top, ``clk_d2``                                            1,571
+34                  top, ``clk_d4``                                            1,556
+35                  top, ``clk_wr``                                            512
+36                  top, ``pclk``                                              373
+==================  =========================================================  ======
+
+The block holds 21,552 scan flops, 2,188 in each engine and 4,048 in the
+top. The longest chain has 1,772 flops, so one load takes 1,772 shift cycles,
+17.72 us at 100 MHz. The order of the flops inside a chain follows placement
+and is given only by the netlist. The scan shift simulation flushes all 8
+chains of the routed engine (``make scan-sim``, run 14) and all 37 chains of
+the routed top with engine 5 disabled and the others idle
+(``make scan-sim-top``, run 15).
+
+7 Constraints
+-------------
+
+7.1 Modes
+^^^^^^^^^
+
+The two modes are listed below, each with its own constraints file at the
+top. The functional file reads the file that it shares with the flow. The clock uncertainties are those of
+the specification, section 6.1, and the port budgets those of the interface,
+section 2.
+
+=======  ==============================  =====================================================  ===========================
+Mode     File                            Clocks                                                 Case analysis
+=======  ==============================  =====================================================  ===========================
+func     ``ceanothus_det_func.sdc``      ``clk_ch`` 1111 ps, ``clk_d2`` 2222 ps, ``clk_d4``     ``test_mode`` 0,
+                                         4444 ps, ``clk_wr`` 1666 ps, ``pclk`` 10000 ps         ``scan_en`` 0
+shift    ``ceanothus_det_shift.sdc``     ``clk_ch``, ``clk_wr`` and ``pclk`` at 10000 ps, all   ``test_mode`` 1,
+                                         timed as one test clock                                ``scan_en`` 1
+=======  ==============================  =====================================================  ===========================
+
+The flow uses a third file, which leaves ``test_mode`` and ``scan_en`` free
+so that the shift paths get their hold repair together with the functional
+paths. It is not a mode and is not meant for the chip.
+
+7.2 Exceptions
+^^^^^^^^^^^^^^
+
+The exceptions of the top's constraints are listed below with their
+reasons. Nothing else is excepted, and no path is declared multicycle.
+
+====  =====  ===============================================  ==================================================================
+No.   Mode   Exception                                        Reason
+====  =====  ===============================================  ==================================================================
+1     func   ``clk_d2`` and ``clk_d4`` generated on the       A generated clock on a flop's own output stops the clock tree
+             test mux outputs, not on the divider flops       builder. The rising edges align with ``clk_ch``, so every path
+                                                              among the three clocks stays a single-cycle path.
+2     both   derates of 0.90 and 1.10 on the register-file    The macro has a typical view only, so its own delays take 10%
+             macros                                           each way in place of 5%.
+3     func   early cell derate of 0.82 on the engine          The engine's view has one clock-to-output table, the latest path
+             instances while they are read as views           with the engine's own late derate. 0.82 of it stands for the
+                                                              earliest arrival. The engine's view stage checks every output
+                                                              against it, and the views of run 14 give at least 0.855.
+4     both   ``set_max_delay 1111 -ignore_clock_latency``     ``rst_n`` is asynchronous and reaches only the first stage of its
+             and no hold check from ``rst_n``                 synchronizer. The path is bounded by one ``clk_ch`` period, and
+                                                              hold is not checked because the synchronizer samples at any time.
+5     both   ``set_max_delay 10000 -ignore_clock_latency``    As for ``rst_n``, with one ``pclk`` period.
+             and no hold check from ``presetn``
+6     func   ``set_max_delay 4444 -ignore_clock_latency``     The configuration and status transfers are four-phase handshakes
+             between ``pclk`` and ``clk_d4``, both ways       through synchronizers, and a held word is captured two or more
+                                                              ``clk_d4`` cycles after its request. One ``clk_d4`` period keeps
+                                                              the skew between the held bits below the handshake's own delay.
+7     func   no hold check between ``pclk`` and ``clk_d4``,   The first synchronizer stages sample an unrelated clock, and a
+             both ways                                        held word changes only while its request is low. A hold check
+                                                              would buffer every held bit for a race that the handshake never
+                                                              runs. The bounds of row 6 stay.
+8     shift  no hold check between ``pclk`` and ``clk_ch``,   In shift every flop takes its scan input and no chain crosses
+             both ways                                        between the two clocks, so these paths are the functional
+                                                              handshake alone, whose hold the handshake keeps as in row 7.
+                                                              The two trees are built apart, with the ``clk_ch`` registers
+                                                              about 400 ps after the ``pclk`` registers. Setup stays timed.
+====  =====  ===============================================  ==================================================================
+
+The engine's own constraints add the exceptions below, which are built into
+its views.
+
+====  =====  ===============================================  ==================================================================
+No.   Mode   Exception                                        Reason
+====  =====  ===============================================  ==================================================================
+9     func   ``clk_d2`` and ``clk_d4`` generated on the       As for row 1.
+             engine's test mux outputs
+10    func   0 ps input delay on ``scan_en`` and              Both change only between tests, so their trees may take a whole
+             ``test_mode``                                    ``clk_ch`` cycle.
+11    shift  ``test_mode`` left free while the views are      OpenSTA passes no clock edge through a clock gate whose test
+             written                                          enable is held at 1, so the gated registers would lose their
+                                                              clock. The engine's sign-off holds ``test_mode`` at 1.
+12    both   no driving cell on ``clk_ch`` while the views    The timing model writer adds that driver's delay to every arc.
+             are written
+13    both   the two divider flops listed as clock offsets    They make the divided clocks and are part of the tree, about
+             in the engine's sign-off configuration           235 ps ahead of the leaves at SS. Every other register of the
+                                                              free root is clocked at the leaves' mean.
+====  =====  ===============================================  ==================================================================
+
+The top's shift constraints do not carry row 3. The top's sign-off times
+both modes with the functional engine views, because the sign-off command
+takes one Liberty view per corner for a hardened block. The engine boundary
+in the shift mode is therefore judged by the flat timing across both levels,
+which passes at SS and FF (``make measure-flat-timing``, runs 14 and 15).
+
+7.3 Crossings
+^^^^^^^^^^^^^
+
+The asynchronous crossings that the sign-off crossing check accepts at the
+top are listed below. The engine has none.
+
+=======================================  =============  ===================================================
+From                                     Kind           Reason
+=======================================  =============  ===================================================
+handshake requests and acknowledges      synchronizer   each goes through a two-stage ``sync_cell`` between
+                                                        ``pclk`` and ``clk_d4``
+``rst_n``                                reset          into its synchronizer on ``clk_ch``
+``presetn``                              reset          into its synchronizer on ``pclk``
+synchronized APB reset                   reset          reaches the ``clk_d4`` side only through a
+                                                        synchronizer of its own
+``status_snapshot_q``                    qualified      taken on ``pclk`` only after the synchronized
+                                                        status acknowledge
+``config_hold_q``                        qualified      taken on ``clk_d4`` only after the synchronized
+                                                        configuration request
+=======================================  =============  ===================================================
+
+8 Views
+-------
+
+The views handed over are listed below with what each rests on. The file
+sizes are given in the release record.
+
+==================  ======  ======================  ==========================================================
+View                Level   Modes and corners       Rests on
+==================  ======  ======================  ==========================================================
+GDS, merged         top     n/a                     the top's final layout with the engine's GDS merged in.
+                                                    The kit has no layout for the register-file macro, so
+                                                    its 16 instances are empty cells.
+netlist             top     with and without        the top's final netlist, with engines and macros as
+                            physical cells          instances. The macro's behaviour is the project's own
+                                                    two-port model, because the kit's model does not match
+                                                    its LEF.
+SPEF                top     SS, TT, FF              extraction of the top's wires. ASAP7 has one set of
+                                                    extraction rules, so the three files carry the same
+                                                    parasitics.
+LEF abstract        top     n/a                     the top's final layout, with the bump pins of section 5.2
+Liberty             top     func and shift at       the top's final netlist and SPEF with the engine's views,
+                            SS, TT and FF           carrying the insertion from ``clk_ch``, ``clk_wr`` and
+                                                    ``pclk``. An estimate at SS and FF, as explained below.
+SDC                 top     func, shift             section 7
+LEF abstract        engine  n/a                     the engine's final layout
+Liberty             engine  func at SS, TT and FF,  the engine's final netlist and SPEF, written without a
+                            shift at SS and FF      driving cell on ``clk_ch``
+GDS, netlist        engine  n/a                     the engine's final layout
+SPEF                engine  SS, TT, FF              extraction of the engine's wires
+==================  ======  ======================  ==========================================================
+
+The register-file macro has a typical view only, and no port path of the
+top passes through it. The top's port arcs and insertion therefore do not
+rest on it. They are valid only while the top's own paths are met, though,
+and at SS and FF the paths into and out of the macros are timed with its
+typical delays derated by 10%. The top's Liberty views at SS and FF, the
+top's power and current per rail (section 5.3), its IR drop (section 5.4)
+and the time by which the macros' clock pins run ahead of the ``clk_d2``
+registers (70.4 ps at SS, run 15) are therefore estimates. The engine
+contains no macro, and none of its views is an estimate.
+
+9 Open at release
+-----------------
+
+The items below are open at release.
+
+* The register-file macro has no layout in the kit and a typical timing view
+  only. Its 16 instances in the merged GDS are empty, and their LEF
+  obstructions stood in for them in the sign-off checks of run 15. The chip
+  must supply the macro's layout, and the estimates of section 8 stand until
+  the macro has a view at each corner.
+* Runs 14 and 15 were built in the working checkout, with stages restarted
+  after fixes. A single uninterrupted rebuild from a clean checkout has not
+  been run to the same result.
+* The sign-off runs recorded for runs 14 and 15 are not release runs of the
+  sign-off command (``--release``).
+* The engine has no shift-mode Liberty view at TT.
+* The top's constraints find each port budget's reference register with a
+  procedure of the sign-off command. A tool outside that environment needs
+  the reference register named explicitly.
+* Only the shift mode is defined for test. Capture has no constraints, the
+  chain order is given only by the netlist, and no test protocol file is
+  handed over.
+* The hold margins at FF are small. The top keeps +8.0 ps in both modes
+  (run 15, sign-off) and the flat timing across both levels +3.5 ps in the
+  shift mode (``make measure-flat-timing``, runs 14 and 15), and the input
+  hold slack of section 3.3 limits how early the chip may clock the
+  neighbours.
+* Current density in the grid and at the bump pins is not checked.

@@ -122,7 +122,7 @@ Other targets:
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes and design review |
 | `model/` | bit-exact reference model and case generators |
 | `rtl/` | engine, top, wrappers and the macro's own model |
 | `tb/` | self-checking top testbench |
