@@ -533,8 +533,8 @@ Liberty             top     func and shift at       the top's final netlist and 
                                                     ``pclk``. An estimate at SS and FF, as explained below.
 SDC                 top     func, shift             section 7
 LEF abstract        engine  n/a                     the engine's final layout
-Liberty             engine  func at SS, TT and FF,  the engine's final netlist and SPEF, written without a
-                            shift at SS and FF      driving cell on ``clk_ch``
+Liberty             engine  func and shift at       the engine's final netlist and SPEF, written without a
+                            SS, TT and FF           driving cell on ``clk_ch``
 GDS, netlist        engine  n/a                     the engine's final layout
 SPEF                engine  SS, TT, FF              extraction of the engine's wires
 ==================  ======  ======================  ==========================================================
@@ -564,7 +564,6 @@ The items below are open at release.
   been run to the same result.
 * The sign-off runs recorded for runs 14 and 15 are not release runs of the
   sign-off command (``--release``).
-* The engine has no shift-mode Liberty view at TT.
 * The top's constraints find each port budget's reference register with a
   procedure of the sign-off command. A tool outside that environment needs
   the reference register named explicitly.
