@@ -473,7 +473,7 @@ Phase      ``clk_ch`` cycles      Dividers        Action
 =========  =====================  ==============  ===========================================
 clear      8                      running         ``ch_reset`` asserted, ports cleared
 hold       at least 4             held at 0       ``divider_hold`` asserted while reset is low
-start      8                      running         ``ch_reset`` still asserted
+start      10                     running         ``ch_reset`` still asserted
 release    n/a                    running         ``ch_reset`` released on a common edge
 =========  =====================  ==============  ===========================================
 
@@ -481,7 +481,8 @@ In the clear phase the divided clocks still run, so ``ingest_ready`` and
 ``llr_valid`` fall before the dividers stop. ``divider_hold`` and ``ch_reset``
 reach the top's divider and each engine through pipelines of equal depth, so
 all nine dividers start on the same ``clk_ch`` edge. The start phase gives every
-divided register two ``clk_d4`` edges in reset. The minimum length of ``rst_n``
+divided register two ``clk_d4`` edges in reset, and its last two cycles make
+``ch_reset`` fall at the engine pins on a common ``clk_d2`` and ``clk_d4`` edge. The minimum length of ``rst_n``
 is 4 ``clk_ch`` cycles. Counting the first ``clk_ch`` rising edge after ``rst_n`` falls as edge 1,
 ``ingest_ready`` is 0 at every edge from edge 8 and ``llr_valid`` from edge 10
 until the sequence ends. A second ``rst_n`` during the sequence restarts it at the clear
