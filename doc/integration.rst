@@ -437,7 +437,7 @@ No.   Mode   Exception                                        Reason
                                                               among the three clocks stays a single-cycle path.
 2     both   derates of 0.90 and 1.10 on the register-file    The macro has a typical view only, so its own delays take 10%
              macros                                           each way in place of 5%.
-3     func   early cell derate of 0.82 on the engine          The engine's view has one clock-to-output table, the latest path
+3     both   early cell derate of 0.82 on the engine          The engine's view has one clock-to-output table, the latest path
              instances while they are read as views           with the engine's own late derate. 0.82 of it stands for the
                                                               earliest arrival. The engine's view stage checks every output
                                                               against it, and the views of run 14 give at least 0.855.
@@ -481,11 +481,12 @@ No.   Mode   Exception                                        Reason
                                                               free root is clocked at the leaves' mean.
 ====  =====  ===============================================  ==================================================================
 
-The top's shift constraints do not carry row 3. The top's sign-off times
-both modes with the functional engine views, because the sign-off command
-takes one Liberty view per corner for a hardened block. The engine boundary
-in the shift mode is therefore judged by the flat timing across both levels,
-which passes at SS and FF (``make measure-flat-timing``, runs 14 and 15).
+The top's sign-off times both modes with the functional engine views,
+because the sign-off command takes one Liberty view per corner for a
+hardened block, and both modes take the derate of row 3 from one shared
+file. The engine boundary in the shift mode is also judged by the flat
+timing across both levels, which passes at SS and FF (``make
+measure-flat-timing``, runs 14 and 15).
 
 7.3 Crossings
 ^^^^^^^^^^^^^
