@@ -473,7 +473,7 @@ Phase      ``clk_ch`` cycles      Dividers        Action
 =========  =====================  ==============  ===========================================
 clear      8                      running         ``ch_reset`` asserted, ports cleared
 hold       at least 4             held at 0       ``divider_hold`` asserted while reset is low
-start      8                      running         ``ch_reset`` still asserted
+start      10                     running         ``ch_reset`` still asserted
 release    n/a                    running         ``ch_reset`` released on a common edge
 =========  =====================  ==============  ===========================================
 
@@ -481,7 +481,8 @@ In the clear phase the divided clocks still run, so ``ingest_ready`` and
 ``llr_valid`` fall before the dividers stop. ``divider_hold`` and ``ch_reset``
 reach the top's divider and each engine through pipelines of equal depth, so
 all nine dividers start on the same ``clk_ch`` edge. The start phase gives every
-divided register two ``clk_d4`` edges in reset. The minimum length of ``rst_n``
+divided register two ``clk_d4`` edges in reset, and its last two cycles make
+``ch_reset`` fall at the engine pins on a common ``clk_d2`` and ``clk_d4`` edge. The minimum length of ``rst_n``
 is 4 ``clk_ch`` cycles. Counting the first ``clk_ch`` rising edge after ``rst_n`` falls as edge 1,
 ``ingest_ready`` is 0 at every edge from edge 8 and ``llr_valid`` from edge 10
 until the sequence ends. A second ``rst_n`` during the sequence restarts it at the clear
@@ -591,6 +592,25 @@ counts 3 mW. In the top's IR-drop run each engine's supply pins draw that
 engine's power, measured at SS under the sustained workload, and the run fails
 if an engine has no load. SLVT cells are at most 28% of cells at each level. Hold buffers
 are held under 10% of cell area at each level.
+
+9.4 Pin order
+^^^^^^^^^^^^^
+
+Each level keeps its edge pin order in a file of the flow, one row for each
+pin with its edge, layer, offset along the edge from the die's south-west
+corner and pitch from the pin before it. The floorplans place the pins from
+these files, and the files are handed to chip integration as they stand. The
+engine's file also names its spine edge and the orientation of each engine
+row, which the top's floorplan reads. The pitches used are given below.
+
+=====================================  =====  ===========================
+Pins                                   Layer  Pitch
+=====================================  =====  ===========================
+engine, all 200 signal pins            M5     0.336 um to 0.672 um
+top, ingest and LLR ports              M4     0.192 um
+top, APB, clocks, reset, test, chains  M5     0.096 um and 0.192 um
+top, write bus in and out              M7     1.664 um or 1.728 um
+=====================================  =====  ===========================
 
 10 Views
 --------

@@ -51,7 +51,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_ENGINE)/,det_engine.lef det_engine.gds de
                    $(foreach view,$(HANDOFF_VIEWS),ceanothus_det_$(view).lib) \
                    $(foreach corner,$(HANDOFF_CORNERS),ceanothus_det_insertion_$(corner).txt) \
                    constraints/ceanothus_det_func.sdc constraints/ceanothus_det_shift.sdc \
-                   constraints/ceanothus_det.sdc constraints/sdc.tcl) \
+                   $(addprefix constraints/source/,ceanothus_det_func.sdc ceanothus_det.sdc \
+                     ceanothus_det_engines.sdc ceanothus_det_shift.sdc)) \
                  $(HANDOFF)/notes.txt
 
 .PHONY: handoff
@@ -101,17 +102,19 @@ handoff:
 	  $(call HANDOFF_RUN,insertion_$$corner,$(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/insertion.tcl); \
 	done
 
-	@# Constraints as signed off, with the clock arrival procedures that
-	@# they source beside them, each read against the hand-off netlist
-	sed 's|^source /opt/signoff/sdc.tcl$$|source [file join [file dirname [file normalize [info script]]] sdc.tcl]|' \
-	  constraints/ceanothus_det.sdc > $(HANDOFF_TOP)/constraints/ceanothus_det.sdc
-	sed 's|^source /opt/signoff/sdc.tcl$$|source [file join [file dirname [file normalize [info script]]] sdc.tcl]|' \
-	  constraints/ceanothus_det_shift.sdc > $(HANDOFF_TOP)/constraints/ceanothus_det_shift.sdc
-	cp constraints/ceanothus_det_func.sdc /opt/signoff/sdc.tcl $(HANDOFF_TOP)/constraints/
-	! grep -rn /opt/signoff $(HANDOFF_TOP)/constraints
+	@# Constraints as signed off, read against the hand-off netlist and
+	@# written out with every reference register named, then read back in a
+	@# session without the sign-off installation's procedures
+	mkdir -p $(HANDOFF_TOP)/constraints/source
+	cp constraints/ceanothus_det_func.sdc constraints/ceanothus_det.sdc constraints/ceanothus_det_engines.sdc \
+	  constraints/ceanothus_det_shift.sdc $(HANDOFF_TOP)/constraints/source/
 	for mode in $(HANDOFF_MODES); do \
-	  $(call HANDOFF_RUN,constraints_$$mode,$(HANDOFF_ENV) HANDOFF_MODE=$$mode $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/sdc_check.tcl); \
+	  $(call HANDOFF_RUN,constraints_$$mode,$(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/constraints/ceanothus_det_$$mode.sdc \
+	    HANDOFF_SDC_OUT=$(HANDOFF_TOP)/constraints/ceanothus_det_$$mode.sdc $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/sdc_check.tcl); \
+	  $(call HANDOFF_RUN,constraints_$${mode}_written,$(HANDOFF_ENV) HANDOFF_MODE=$$mode \
+	    HANDOFF_SDC=$(HANDOFF_TOP)/constraints/ceanothus_det_$$mode.sdc $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/sdc_check.tcl); \
 	done
+	! grep -n "/opt/signoff\|at_mean_arrival" $(HANDOFF_TOP)/constraints/ceanothus_det_func.sdc $(HANDOFF_TOP)/constraints/ceanothus_det_shift.sdc
 
 	@# Notes and manifest
 	bash $(HANDOFF_SCRIPTS)/manifest.sh $(HANDOFF) $(HANDOFF_WORK)/engine_views_compared.txt $(HANDOFF_FILES)

@@ -70,11 +70,14 @@ $top_cells
 
 5 Constraints
 
-ceanothus_det_func.sdc and ceanothus_det_shift.sdc are the files that the
-top's sign-off configuration names, with ceanothus_det.sdc, which the
-functional file reads. They source the sign-off installation's clock
-arrival procedures, copied here as sdc.tcl, and the copies read it from
-their own folder. Each mode reads against ceanothus_det.v without a warning.
+ceanothus_det_func.sdc and ceanothus_det_shift.sdc hold the constraints of
+each mode as the top's sign-off read them, written out by the session that
+read them against ceanothus_det.v. Each port budget there names the register
+whose clock arrival is nearest its clock's mean as the reference pin. Each
+file reads back against ceanothus_det.v without a warning. source/ holds the
+project's constraint files themselves, which find those registers with the
+clock arrival procedures of the sign-off installation and read only where
+that is installed.
 NOTES
 
 # ============================================================================

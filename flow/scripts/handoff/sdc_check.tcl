@@ -5,7 +5,7 @@
 set mode $::env(HANDOFF_MODE)
 set folder $::env(HANDOFF_FOLDER)
 set engine_folder $::env(HANDOFF_ENGINE_FOLDER)
-set sdc $folder/constraints/ceanothus_det_$mode.sdc
+set sdc $::env(HANDOFF_SDC)
 
 # ============================================================================
 #  Libraries and netlist
@@ -41,3 +41,14 @@ if {[llength $warnings]} {
 }
 
 puts "[file tail $sdc]: read without a warning, [llength [all_clocks]] clocks"
+
+# ============================================================================
+#  Written constraints
+# ============================================================================
+# The port budgets name their reference registers through a procedure of
+# the sign-off installation. Written out, they name the chosen register, so
+# the hand-off file reads in any tool.
+if {[info exists ::env(HANDOFF_SDC_OUT)]} {
+  write_sdc -no_timestamp $::env(HANDOFF_SDC_OUT)
+  puts "wrote [file tail $::env(HANDOFF_SDC_OUT)]"
+}

@@ -116,12 +116,14 @@ Other targets:
 | `make phase-report` | divider phase report for all nine dividers |
 | `make final-images` | pictures of both final layouts |
 | `make handoff` | hand-off views of both levels from the final databases, with notes and a manifest |
+| `make clock-images` | pictures of both final clock trees, from the final databases |
 
 `make handoff` reads the final databases of both levels and starts no flow
 stage. It writes into `build/handoff/` the GDS, LEF abstract, netlists with
 and without physical cells, SPEF of each corner and a timing model of each
 mode and corner for the engine and the top, the top's constraints of both
-modes, and a clock insertion report of the flat design for each corner.
+modes as signed off and as written out with every reference register named,
+and a clock insertion report of the flat design for each corner.
 Each model is written in a session of its own. The top's models carry the
 insertion from `clk_ch`, `clk_wr` and `pclk` to the top's flip-flops as clock
 tree paths, and every one of them rests on the register file's typical view.
@@ -134,7 +136,7 @@ file with its size and SHA-256.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes and design review |
 | `model/` | bit-exact reference model and case generators |
 | `rtl/` | engine, top, wrappers and the macro's own model |
 | `tb/` | self-checking top testbench |
