@@ -113,6 +113,8 @@ handoff:
 	    HANDOFF_SDC_OUT=$(HANDOFF_TOP)/constraints/ceanothus_det_$$mode.sdc $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/sdc_check.tcl); \
 	  $(call HANDOFF_RUN,constraints_$${mode}_written,$(HANDOFF_ENV) HANDOFF_MODE=$$mode \
 	    HANDOFF_SDC=$(HANDOFF_TOP)/constraints/ceanothus_det_$$mode.sdc $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/sdc_check.tcl); \
+	  grep -h "^worst slack:" $(HANDOFF_LOGS)/constraints_$$mode.log $(HANDOFF_LOGS)/constraints_$${mode}_written.log \
+	    | uniq | awk -v mode=$$mode 'END { if (NR != 1) { print "handoff: " mode " constraints time differently once written out"; exit 1 } }' || exit 1; \
 	done
 	! grep -n "/opt/signoff\|at_mean_arrival" $(HANDOFF_TOP)/constraints/ceanothus_det_func.sdc $(HANDOFF_TOP)/constraints/ceanothus_det_shift.sdc
 

@@ -41,6 +41,7 @@ if {[llength $warnings]} {
 }
 
 puts "[file tail $sdc]: read without a warning, [llength [all_clocks]] clocks"
+puts [format "worst slack: setup %.2f ps, hold %.2f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # ============================================================================
 #  Written constraints
