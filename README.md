@@ -130,6 +130,12 @@ tree paths, and every one of them rests on the register file's typical view.
 `build/handoff/notes.txt` describes the views, and `MANIFEST.txt` lists each
 file with its size and SHA-256.
 
+The edge pin order of each level is kept in `flow/pins/`, one row for each
+pin with its edge, layer, offset and pitch. Both floorplans place their pins
+from these files, which go to chip integration as they stand, and the CI
+floorplan check holds the placed engine's pins to its file. The integration
+notes (`doc/integration.rst`) describe the block as an integrator sees it.
+
 `build/` holds every generated file and can be a link to a cache folder.
 
 ## Repository
@@ -142,7 +148,7 @@ file with its size and SHA-256.
 | `tb/` | self-checking top testbench |
 | `tests/cases/` | generated test cases and inputs of the project's own checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis settings and the project's own Tcl stages |
+| `flow/` | synthesis settings, the project's own Tcl stages, the hand-off and the edge pin order of each level (`flow/pins/`) |
 | `scripts/` | the project's own measurements |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | run table, run records and layout pictures |
