@@ -15,9 +15,10 @@ the south edge. The block takes three clocks, ``clk_ch`` at 900 MHz,
 and four itself. Its function, clocking and registers are given in the
 specification and the interface description.
 
-The figures below come from the final databases of run 14 (engine) and run
-15 (top, built on the views of run 14). Both levels give SIGNOFF PASS in both
-modes. Timing is at SS (0.63 V, 100 C) with 5% OCV unless another corner is
+The figures below come from the release build, one uninterrupted ``make
+signoff`` from a clean checkout at commit 0be6bef. Its engine is run 16 and
+its top is run 17, built on the views of run 16. Both levels give SIGNOFF
+PASS in both modes. Timing is at SS (0.63 V, 100 C) with 5% OCV unless another corner is
 named.
 
 2 Outline and pins
@@ -26,7 +27,7 @@ named.
 2.1 Outline
 ^^^^^^^^^^^
 
-The outlines of both levels are listed below (runs 14 and 15, final
+The outlines of both levels are listed below (runs 16 and 17, final
 databases).
 
 =======  ======================  ==========  ==================  ==================================
@@ -56,7 +57,7 @@ The top has 1,388 signal pins, 325 on the west edge, 389 on the east edge,
 340 on the north edge and 334 on the south edge. The top's pin order file
 lists every pin of each edge in order with its layer, pitch and offset. The
 groups are summarized below, with positions of pin centres measured from the
-die's south-west corner (run 15, final database). Every pin is 0.5 um deep,
+die's south-west corner (run 17, final database). Every pin is 0.5 um deep,
 0.024 um wide on M4 and M5 and 0.032 um wide on M7.
 
 =====  =====  ==========  =======================  ==============================================================
@@ -94,7 +95,7 @@ Every signal pin of the engine lies on its south edge in R0, which faces the
 spine at both rows. The pins are on M5, 0.024 um by 0.192 um. ``clk_ch`` sits
 at x = 50.604 um, the track nearest the middle of the edge. The engine's pin
 order file lists them all, and the groups are listed below from west to east
-(run 14, abstract).
+(run 16, abstract).
 
 ========  ==========  ===========  ==============================================================
 Half      Pitch       Span         Pins in order
@@ -113,7 +114,7 @@ east      0.624 to    x = 51.276   ``running``, ``scan_out[0:3]``, ``status_*``,
 3.1 Clock pins
 ^^^^^^^^^^^^^^
 
-The three clock pins of the top are listed below (run 15, final database).
+The three clock pins of the top are listed below (run 17, final database).
 ``clk_d2`` and ``clk_d4`` are made inside the block and leave it only as the
 phase outputs (section 3.4).
 
@@ -127,8 +128,8 @@ Clock       Edge    Layer  Position       Period    Reaches
 
 The ``clk_ch`` tree climbs the middle channel from the south pin to the
 spine's centre and runs as a balanced trunk to the eight engine pins. The
-engine pins are reached at 258.9 to 287.4 ps (mean 275.6 ps) at SS and at
-165.8 to 184.9 ps (mean 176.8 ps) at FF (run 15, flow clock report on the
+engine pins are reached at 258.4 to 285.9 ps (mean 274.8 ps) at SS and at
+165.5 to 183.7 ps (mean 176.2 ps) at FF (run 17, flow clock report on the
 extracted layout). The budget of this segment is given in the
 specification, section 6.4.
 
@@ -140,23 +141,27 @@ listed below for the functional mode, as minimum, mean and maximum over the
 registers in ps. It is the late arrival of the active edge with the
 constraints' 5% late derate. Divider flops and clock gates belong to the
 tree and the register-file macros have their own target, so none of them is
-counted. The SS and FF
-columns equal the flow's clock report of run 15 and, for the engine flops,
-``make measure-insertion`` on runs 14 and 15. The TT column comes from the
-same flat reading of both levels' netlists and SPEF at the typical corner,
-a session that the project's measurement targets do not run.
+counted. The SS and FF columns equal the flow's clock report of run 17 and,
+for the engine flops, ``make measure-insertion`` on runs 16 and 17. The TT
+column comes from the same flat reading of both levels' netlists and SPEF at
+the typical corner, a session that the project's measurement targets do not
+run. The top's Liberty models in the hand-off carry clock tree path arcs
+measured without OCV derate from an ideal edge at the port, for the chip's
+timing to use under its own derates, while the table gives the late arrival
+with the 5% late derate, against which the specification's targets are
+judged.
 
 =============  ==========  =========  =====================  =====================  =====================
 Registers      Clock       Count      SS                     TT                     FF
 =============  ==========  =========  =====================  =====================  =====================
-top            ``clk_ch``  34         569.3 / 572.4 / 575.9  402.2 / 406.3 / 408.5  305.0 / 310.0 / 312.0
-top            ``clk_d2``  1,571      538.7 / 563.2 / 600.5  393.2 / 420.3 / 454.3  311.1 / 339.4 / 377.8
-top            ``clk_d4``  1,556      536.7 / 555.2 / 587.4  401.4 / 417.3 / 443.7  324.2 / 339.1 / 362.2
-top            ``clk_wr``  512        254.9 / 280.7 / 306.3  195.1 / 219.9 / 244.3  164.3 / 188.4 / 212.0
-top            ``pclk``    373        200.0 / 213.8 / 240.1  146.1 / 159.4 / 184.5  118.9 / 132.0 / 156.4
-engine flops   ``clk_ch``  14,224     506.5 / 536.8 / 560.8  385.6 / 410.4 / 427.9  317.6 / 339.8 / 355.9
-engine flops   ``clk_d2``  352        538.3 / 555.9 / 568.8  404.1 / 418.1 / 428.5  329.0 / 340.9 / 350.0
-engine flops   ``clk_d4``  2,912      499.5 / 525.4 / 543.9  378.6 / 400.9 / 416.6  312.0 / 332.3 / 346.8
+top            ``clk_ch``  34         570.0 / 572.7 / 577.0  402.6 / 406.6 / 409.3  305.2 / 310.2 / 312.2
+top            ``clk_d2``  1,571      539.1 / 562.6 / 596.6  393.6 / 419.8 / 452.2  311.4 / 338.7 / 375.9
+top            ``clk_d4``  1,556      535.0 / 553.9 / 588.5  399.2 / 416.1 / 444.2  321.9 / 337.8 / 363.9
+top            ``clk_wr``  512        247.8 / 275.5 / 303.1  188.5 / 214.9 / 240.7  157.9 / 183.3 / 208.2
+top            ``pclk``    373        216.5 / 230.4 / 257.4  158.8 / 172.1 / 198.0  129.9 / 143.0 / 168.1
+engine flops   ``clk_ch``  14,224     506.1 / 536.0 / 559.2  385.2 / 409.8 / 426.7  317.3 / 339.2 / 354.7
+engine flops   ``clk_d2``  352        537.9 / 555.1 / 567.2  403.7 / 417.5 / 427.3  328.7 / 340.3 / 348.8
+engine flops   ``clk_d4``  2,912      499.1 / 524.6 / 542.3  378.2 / 400.2 / 415.4  311.7 / 331.7 / 345.6
 =============  ==========  =========  =====================  =====================  =====================
 
 The targets of 595 ps on ``clk_ch`` and 714 ps on the divided clocks hold at
@@ -172,18 +177,18 @@ Every port budget counts from the mean clock arrival at the block's own
 registers, not from the clock pin. The sign-off constraints pick, for each
 clock, the register whose arrival is nearest that mean as the reference of
 the port delays. The reference arrivals are listed below in ps from the
-clock's pin (run 15, sign-off timing). The arrival is the mean of the early
+clock's pin (run 17, sign-off timing). The arrival is the mean of the early
 and the late arrival.
 
 ======  ==========  ======  ======  ======
 Mode    Clock       SS      TT      FF
 ======  ==========  ======  ======  ======
-func    ``clk_ch``  531.1   376.0   285.9
-func    ``clk_d2``  521.9   390.5   316.2
-func    ``clk_d4``  514.7   388.0   316.0
-both    ``clk_wr``  262.3   205.5   176.3
-both    ``pclk``    197.9   147.2   121.8
-shift   ``clk_ch``  522.6   391.7   316.5
+func    ``clk_ch``  531.7   376.4   286.1
+func    ``clk_d2``  521.3   390.0   315.6
+func    ``clk_d4``  513.6   386.8   314.9
+both    ``clk_wr``  256.0   199.4   169.9
+both    ``pclk``    214.1   159.7   132.7
+shift   ``clk_ch``  521.5   390.8   315.6
 ======  ==========  ======  ======  ======
 
 The chip's tree must therefore clock each neighbour's port registers at
@@ -192,31 +197,31 @@ block's clock pin plus the reference arrival above. The port budgets of the inte
 assume no skew there. A neighbour's clock that arrives late takes setup
 slack from the block's input paths and hold slack from its output paths, and
 one that arrives early does the opposite. The table below gives, for each
-interface, the worst slack that run 15 leaves on the block's side over SS,
+interface, the worst slack that run 17 leaves on the block's side over SS,
 TT and FF in the functional mode, which is the most skew that the chip can
 add before a path of the block fails. It comes from a timing session on the
-top's final netlist and SPEF with the engine's views. It agrees with the
-sign-off report to within 1.2 ps on every port path that the report lists.
+top's final netlist and SPEF with the engine's views. Where the sign-off
+report lists a port's worst path, the two agree to within 1.1 ps.
 
 ================================  =================  =================
 Ports                             Neighbour early    Neighbour late
 ================================  =================  =================
-``ingest_*`` in                   31.2 ps (FF)       89.6 ps (SS)
-``ingest_ready`` out              835.9 ps (SS)      153.7 ps (FF)
-``llr_*`` out                     1005.1 ps (SS)     74.6 ps (FF)
-``llr_ready`` in                  117.9 ps (FF)      1878.2 ps (SS)
-``phase_west``, ``phase_east``    121.5 ps (SS)      175.6 ps (FF)
-``write_bus_in`` in               18.8 ps (FF)       437.0 ps (SS)
-``write_bus_out`` out             342.5 ps (SS)      79.4 ps (FF)
-APB in                            14.3 ps (FF)       4302.1 ps (SS)
-APB out                           4846.9 ps (SS)     99.2 ps (FF)
-``scan_in`` in (func)             12.0 ps (FF)       165.5 ps (SS)
-``scan_out`` out (func)           250.4 ps (SS)      99.6 ps (FF)
+``ingest_*`` in                   18.8 ps (FF)       126.6 ps (SS)
+``ingest_ready`` out              789.0 ps (SS)      200.1 ps (FF)
+``llr_*`` out                     1037.0 ps (SS)     72.1 ps (FF)
+``llr_ready`` in                  116.5 ps (FF)      1869.8 ps (SS)
+``phase_west``, ``phase_east``    116.2 ps (SS)      174.8 ps (FF)
+``write_bus_in`` in               21.1 ps (FF)       424.1 ps (SS)
+``write_bus_out`` out             327.3 ps (SS)      86.2 ps (FF)
+APB in                            12.6 ps (FF)       4281.4 ps (SS)
+APB out                           4860.9 ps (SS)     89.1 ps (FF)
+``scan_in`` in (func)             17.9 ps (FF)       165.8 ps (SS)
+``scan_out`` out (func)           249.3 ps (SS)      102.6 ps (FF)
 ================================  =================  =================
 
 The smallest figures are input hold slacks at FF. A neighbour whose launching clock
-runs more than 14.3 ps ahead of the block's reference on APB, 18.8 ps on the
-write bus or 31.2 ps on the west port breaks hold inside the block, so the
+runs more than 12.6 ps ahead of the block's reference on APB, 18.8 ps on the
+west port or 21.1 ps on the write bus breaks hold inside the block, so the
 chip's tree should hold these neighbours at or behind the reference.
 
 3.4 Phase outputs
@@ -278,7 +283,7 @@ before functional operation.
 
 The block has one supply, VDD (0.63 V at the SS corner), and one ground,
 VSS. The top's grid is listed below. Each row gives one strap of each rail
-per pitch (run 15, final database).
+per pitch (run 17, final database).
 
 ======  ==========  ========  ========  ====================================================
 Layer   Direction   Width     Pitch     Role
@@ -310,8 +315,8 @@ The sign-off IR-drop run takes every bump pin as an ideal source.
 ^^^^^^^^^^^
 
 The current per rail at SS under the sustained workload of the testbench
-(``test=workload``) is listed below (run 15, sign-off power, with each
-engine's power from run 14, sign-off power). VDD and VSS carry the same
+(``test=workload``) is listed below (run 17, sign-off power, with each
+engine's power from run 16, sign-off power). VDD and VSS carry the same
 current.
 
 =======================  ======  ============  ========  =============
@@ -326,7 +331,7 @@ total                                          204.0 mW  323.8 mA
 A macro counts the 2.55 mW of its typical-only model and the 3 mW for each
 SRAM macro that the specification adds, so the macro rows are estimates. The
 mean current is 7.2 mA per bump pin. The highest current in any one segment
-of the solved grid is 2.90 mA on VDD and 2.59 mA on VSS (run 15, sign-off
+of the solved grid is 2.90 mA on VDD and 2.59 mA on VSS (run 17, sign-off
 IR-drop run). The sign-off command does not judge current density.
 
 5.4 IR drop
@@ -338,15 +343,15 @@ rail in all, and is listed below.
 ===================  =======  ========================  ========================  ======================================
 Level                Share    VDD                       VSS                       Run
 ===================  =======  ========================  ========================  ======================================
-engine               1%       0.26%                     0.24%                     run 14, sign-off
-top                  2%       1.14%                     1.54%                     run 15, sign-off
+engine               1%       0.26%                     0.24%                     run 16, sign-off
+top                  2%       1.14%                     1.55%                     run 17, sign-off
 summed at engines    3%       1.359% (``u_engine_5``)   1.316% (``u_engine_7``)   ``make measure-ir-drop``, runs 14, 15
 ===================  =======  ========================  ========================  ======================================
 
 The 3% is counted from the bump pins, which the sign-off run holds at
 exactly 0.63 V and 0 V. The drop in the package and in the chip's grid ahead
 of the bumps is the chip's share and is not part of it. Inside the block the
-worst drop is 1.54% (9.7 mV on VSS, outside the engines), so 1.46% of the
+worst drop is 1.55% (9.8 mV on VSS, outside the engines), so 1.45% of the
 block's 3% is not used.
 
 6 Scan
@@ -373,8 +378,8 @@ for a test at speed.
 ^^^^^^^^^^
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The 37 chains are
-listed below, with engine ``e`` taking bits ``4e`` to ``4e+3`` (run 14 and
-run 15, flow scan reports).
+listed below, with engine ``e`` taking bits ``4e`` to ``4e+3`` (run 16 and
+run 17, flow scan reports).
 
 ==================  =========================================================  ======
 Bit                 Chain                                                      Flops
@@ -440,7 +445,7 @@ No.   Mode   Exception                                        Reason
 3     both   early cell derate of 0.82 on the engine          The engine's view has one clock-to-output table, the latest path
              instances while they are read as views           with the engine's own late derate. 0.82 of it stands for the
                                                               earliest arrival. The engine's view stage checks every output
-                                                              against it, and the views of run 14 give at least 0.855.
+                                                              against it, and the views of run 16 give at least 0.855.
 4     both   ``set_max_delay 1111 -ignore_clock_latency``     ``rst_n`` is asynchronous and reaches only the first stage of its
              and no hold check from ``rst_n``                 synchronizer. The path is bounded by one ``clk_ch`` period, and
                                                               hold is not checked because the synchronizer samples at any time.
@@ -532,7 +537,12 @@ LEF abstract        top     n/a                     the top's final layout, with
 Liberty             top     func and shift at       the top's final netlist and SPEF with the engine's views,
                             SS, TT and FF           carrying the insertion from ``clk_ch``, ``clk_wr`` and
                                                     ``pclk``. An estimate at SS and FF, as explained below.
-SDC                 top     func, shift             section 7
+SDC                 top     func, shift             the constraints of section 7, written out by the session
+                                                    that reads them against the hand-off netlist, with each
+                                                    port budget's reference register named. The project's
+                                                    own files are in ``constraints/source/`` beside them and
+                                                    need the sign-off installation's clock arrival
+                                                    procedures.
 LEF abstract        engine  n/a                     the engine's final layout
 Liberty             engine  func and shift at       the engine's final netlist and SPEF, written without a
                             SS, TT and FF           driving cell on ``clk_ch``
@@ -547,7 +557,7 @@ and at SS and FF the paths into and out of the macros are timed with its
 typical delays derated by 10%. The top's Liberty views at SS and FF, the
 top's power and current per rail (section 5.3), its IR drop (section 5.4)
 and the time by which the macros' clock pins run ahead of the ``clk_d2``
-registers (70.4 ps at SS, run 15) are therefore estimates. The engine
+registers (77.3 ps at SS, run 17) are therefore estimates. The engine
 contains no macro, and none of its views is an estimate.
 
 9 Open at release
@@ -557,7 +567,7 @@ The items below are open at release.
 
 * The register-file macro has no layout in the kit and a typical timing view
   only. Its 16 instances in the merged GDS are empty, and their LEF
-  obstructions stood in for them in the sign-off checks of run 15. The chip
+  obstructions stood in for them in the sign-off checks of run 17. The chip
   must supply the macro's layout, and the estimates of section 8 stand until
   the macro has a view at each corner.
 * Runs 14 and 15 were built in the working checkout, with stages restarted
@@ -565,14 +575,17 @@ The items below are open at release.
   been run to the same result.
 * The sign-off runs recorded for runs 14 and 15 are not release runs of the
   sign-off command (``--release``).
-* The top's constraints find each port budget's reference register with a
-  procedure of the sign-off command. A tool outside that environment needs
-  the reference register named explicitly.
+* The constraints handed over name each port budget's reference register,
+  the one nearest its clock's mean arrival at SS in the session that wrote
+  them from run 17, and it serves every corner. That register is fixed in
+  the written file. After any change to the clock trees it may no longer
+  sit at the mean, and the port budgets then count from a different time
+  until the file is written again from the changed layout.
 * Only the shift mode is defined for test. Capture has no constraints, the
   chain order is given only by the netlist, and no test protocol file is
   handed over.
-* The hold margins at FF are small. The top keeps +8.0 ps in both modes
-  (run 15, sign-off) and the flat timing across both levels +3.5 ps in the
+* The hold margins at FF are small. The top keeps +8.0 ps in the functional
+  mode and +7.6 ps in the shift mode (run 17, sign-off), the flat timing across both levels +3.5 ps in the
   shift mode (``make measure-flat-timing``, runs 14 and 15), and the input
   hold slack of section 3.3 limits how early the chip may clock the
   neighbours.
