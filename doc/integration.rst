@@ -141,11 +141,11 @@ listed below for the functional mode, as minimum, mean and maximum over the
 registers in ps. It is the late arrival of the active edge with the
 constraints' 5% late derate. Divider flops and clock gates belong to the
 tree and the register-file macros have their own target, so none of them is
-counted. The SS and FF columns equal the flow's clock report of run 17 and,
-for the engine flops, ``make measure-insertion`` on runs 16 and 17. The TT
-column comes from the same flat reading of both levels' netlists and SPEF at
-the typical corner, a session that the project's measurement targets do not
-run. The top's Liberty models in the hand-off carry clock tree path arcs
+counted. For the top's registers the SS and FF columns equal the flow's
+clock report of run 17, and for the engine flops the SS column equals ``make
+measure-insertion`` on runs 16 and 17. The other figures come from the same
+flat reading of both levels' netlists and SPEF at FF and TT, which the
+project's measurement targets take only at SS. The top's Liberty models in the hand-off carry clock tree path arcs
 measured without OCV derate from an ideal edge at the port, for the chip's
 timing to use under its own derates, while the table gives the late arrival
 with the 5% late derate, against which the specification's targets are
@@ -345,7 +345,7 @@ Level                Share    VDD                       VSS                     
 ===================  =======  ========================  ========================  ======================================
 engine               1%       0.26%                     0.24%                     run 16, sign-off
 top                  2%       1.14%                     1.55%                     run 17, sign-off
-summed at engines    3%       1.359% (``u_engine_5``)   1.316% (``u_engine_7``)   ``make measure-ir-drop``, runs 14, 15
+summed at engines    3%       1.359% (``u_engine_5``)   1.316% (``u_engine_7``)   ``make measure-ir-drop``, runs 16, 17
 ===================  =======  ========================  ========================  ======================================
 
 The 3% is counted from the bump pins, which the sign-off run holds at
@@ -400,9 +400,9 @@ The block holds 21,552 scan flops, 2,188 in each engine and 4,048 in the
 top. The longest chain has 1,772 flops, so one load takes 1,772 shift cycles,
 17.72 us at 100 MHz. The order of the flops inside a chain follows placement
 and is given only by the netlist. The scan shift simulation flushes all 8
-chains of the routed engine (``make scan-sim``, run 14) and all 37 chains of
+chains of the routed engine (``make scan-sim``, run 16) and all 37 chains of
 the routed top with engine 5 disabled and the others idle
-(``make scan-sim-top``, run 15).
+(``make scan-sim-top``, run 17).
 
 7 Constraints
 -------------
@@ -491,7 +491,7 @@ because the sign-off command takes one Liberty view per corner for a
 hardened block, and both modes take the derate of row 3 from one shared
 file. The engine boundary in the shift mode is also judged by the flat
 timing across both levels, which passes at SS and FF (``make
-measure-flat-timing``, runs 14 and 15).
+measure-flat-timing``, runs 16 and 17).
 
 7.3 Crossings
 ^^^^^^^^^^^^^
@@ -563,6 +563,8 @@ contains no macro, and none of its views is an estimate.
 9 Open at release
 -----------------
 
+The release build, runs 16 and 17, is one uninterrupted ``make signoff``
+from a clean checkout at commit 0be6bef. Both levels give SIGNOFF PASS in it.
 The items below are open at release.
 
 * The register-file macro has no layout in the kit and a typical timing view
@@ -570,11 +572,8 @@ The items below are open at release.
   obstructions stood in for them in the sign-off checks of run 17. The chip
   must supply the macro's layout, and the estimates of section 8 stand until
   the macro has a view at each corner.
-* Runs 14 and 15 were built in the working checkout, with stages restarted
-  after fixes. A single uninterrupted rebuild from a clean checkout has not
-  been run to the same result.
-* The sign-off runs recorded for runs 14 and 15 are not release runs of the
-  sign-off command (``--release``).
+* No release run of the sign-off command (``signoff run --release``) on
+  runs 16 and 17 is recorded here.
 * The constraints handed over name each port budget's reference register,
   the one nearest its clock's mean arrival at SS in the session that wrote
   them from run 17, and it serves every corner. That register is fixed in
@@ -585,8 +584,8 @@ The items below are open at release.
   chain order is given only by the netlist, and no test protocol file is
   handed over.
 * The hold margins at FF are small. The top keeps +8.0 ps in the functional
-  mode and +7.6 ps in the shift mode (run 17, sign-off), the flat timing across both levels +3.5 ps in the
-  shift mode (``make measure-flat-timing``, runs 14 and 15), and the input
-  hold slack of section 3.3 limits how early the chip may clock the
-  neighbours.
+  mode and +7.6 ps in the shift mode (run 17, sign-off), and the flat timing
+  across both levels +6.3 ps in both modes (``make measure-flat-timing``,
+  runs 16 and 17). The input hold slack of section 3.3 limits how early the
+  chip may clock the neighbours.
 * Current density in the grid and at the bump pins is not checked.
