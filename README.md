@@ -11,17 +11,16 @@ is hardened once and placed eight times in the top (`ceanothus_det`).
 
 ![Top level, final layout](runs/images/ceanothus_det_final.png)
 
-Both levels give SIGNOFF PASS in the latest whole runs of `signoff`, in both
-modes: the engine on run 14 and the top on run 15, each built from synthesis
-in an empty build folder and routed to GDS with no DRC violation. Every own
-script passes on these runs: flat timing across the hierarchy, insertion
-delay, the skew at exchanging registers and of `clk_ch` against the divided
-clocks, hold-buffer area, SLVT share, summed IR drop, the outline, scan shift
-through every chain, the four-state reset simulation and the divider phase
-report. `signoff/pending` lists nothing. The two runs were made in the
-working checkout, whose stages were restarted from the clock tree after
-fixes, and not in one uninterrupted `make signoff` from a fresh clone. The
-run records are in `runs/runs.rst`.
+Release 1.0 is commit 0be6bef. One uninterrupted `make signoff` from a fresh
+clone of that commit, with an empty build folder, built both levels to GDS
+(engine run 16, top run 17) and gave SIGNOFF PASS at both levels with every
+own script passing: flat timing across the hierarchy in both modes at SS and
+FF, insertion delay, the skew at exchanging registers and of `clk_ch`
+against the divided clocks, hold-buffer area, SLVT share, summed IR drop, the
+outline, scan shift through every chain at both levels, the four-state reset
+simulation and the divider phase report. `signoff/pending` lists nothing.
+The design is signed off on that run. Section "Release 1.0" below gives the
+hand-off and the release runs, and the run records are in `runs/runs.rst`.
 
 The RTL is frozen at commit e774592. A later RTL change needs a reason from a
 report, a review or a failing test. One change has been made since, on the
@@ -31,10 +30,11 @@ reader B targets on its own clock (DR-32, commit 4dabecf).
 ## Targets and results
 
 The table below gives each target against the latest measured figure, with the
-run that made it. Runs 14 and 15 are the final databases of the engine and
-the top, each built from an empty build folder with the scripts of commit
-c218016. The register-file macro has a
-typical view only, so the top's figures around the banks are estimates.
+run that made it. Runs 16 and 17 are the engine and the top of the release
+build, one `make signoff` from a fresh clone of commit 0be6bef. The engine
+of run 16 is equal to that of run 14 at every stage. The register-file macro
+has a typical view only, so the top's figures around the banks are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,26 +42,71 @@ typical view only, so the top's figures around the banks are estimates.
 | Testbench, both levels | 12 runs, BENCH PASS | 12 of 12, and gate simulation 24 of 24 at both levels | bench at dbea62e |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage at f01e141 |
 | Mutants caught | 26 of 30, 14 of 20 in control | engine 27 and 16, top 27 and 18 | mutants at f01e141 |
-| Engine setup, func SS | 0 ps | +5.6 ps | run 14, sign-off |
-| Engine hold, worst mode and corner | 0 ps | +5.8 ps (func FF) | run 14, sign-off |
-| Top setup, func SS | 0 ps | +88.8 ps | run 15, sign-off |
-| Top hold, worst mode and corner | 0 ps | +8.0 ps (func and shift FF) | run 15, sign-off |
-| Flat timing across the hierarchy, between registers | 0 ps | setup +5.6 ps; hold +7.2 ps at SS, +3.5 ps at FF (shift) | `make measure-flat-timing` on runs 14 and 15 |
-| DRC violations | 0 | 0 at both levels | runs 14 and 15, sign-off |
-| Engine cells | 52,000 (size ratio on synthesized cells) | 48,938 synthesized, 52,233 final | run 14 |
-| Engine outline | square at 58% start | 101.25 um die, 99.09 um core | run 14, `make measure-outline` |
-| Top outline | about 1.6 to 1, channels at most 12 um, at most 128,700 um2 | 453.8 um by 283.5 um (1.60), 128,642 um2, engine channels 11.07 um, bank channels 12.0 um | run 15, `make measure-outline` and sign-off goals |
-| Top cells | 30,000 | 19,111 synthesized, 24,804 final | run 15 |
-| Insertion at engine flops from the top pin | 595 ps `clk_ch`, 714 ps divided | 560.8 ps `clk_ch`, 568.8 ps `clk_d2`, 543.9 ps `clk_d4` | `make measure-insertion` on runs 14 and 15 |
-| Insertion, engine pin to `clk_ch` flops | 295 ps | 289.3 ps worst | `make measure-insertion` on run 14 |
-| Skew at exchanging registers | 80 ps in an engine, 100 ps across | -21.5 ps in the engine branches, +15.3 ps from the engine free root; across +42.5 ps `clk_ch`, +37.5 ps `clk_d2`, +63.1 ps `clk_d4` | `make measure-skew` on runs 14 and 15 |
-| `clk_ch` against divided clocks | 60 ps in an engine, 100 ps across | +32.8 ps in the branches, +21.9 ps from the free root, -55.4 ps to +16.8 ps at `run` and `running` across | `make measure-divided-skew` on runs 14 and 15 |
-| Hold-buffer area | under 10% of cell area | engine 0.56%, top 4.33% | `make measure-hold-buffers` on runs 14 and 15 |
-| SLVT share | at most 28% of cells | engine 25.35%, top 0% | `make measure-slvt` on runs 14 and 15 |
-| IR drop | 1% engine, 2% top, 3% summed | engine 0.26%; top VDD 1.14%, VSS 1.54%; summed VDD 1.359%, VSS 1.316% | runs 14 and 15, sign-off and `make measure-ir-drop` |
-| Scan shift | every chain flushes | engine 8 of 8, top 37 of 37 | `make scan-sim` on run 14, `make scan-sim-top` on run 15 |
-| Four-state reset simulation | no unknown control output | RESET PASS | `make reset-sim`, working checkout at c218016 |
-| Divider phase report | nine dividers and both phase outputs | PHASE PASS in all four phases | `make phase-report`, working checkout at c218016 |
+| Engine setup, func SS | 0 ps | +5.6 ps | run 16, sign-off |
+| Engine hold, worst mode and corner | 0 ps | +5.8 ps (func FF) | run 16, sign-off |
+| Top setup, func SS | 0 ps | +99.0 ps | run 17, sign-off |
+| Top hold, worst mode and corner | 0 ps | +7.6 ps (shift FF) | run 17, sign-off |
+| Flat timing across the hierarchy, between registers | 0 ps | setup +5.6 ps; hold +15.5 ps at SS, +6.3 ps at FF | `make measure-flat-timing` on runs 16 and 17 |
+| DRC violations | 0 | 0 at both levels | runs 16 and 17, sign-off |
+| Engine cells | 52,000 (size ratio on synthesized cells) | 48,938 synthesized, 52,233 final | run 16 |
+| Engine outline | square at 58% start | 101.25 um die, 99.09 um core | run 16, `make measure-outline` |
+| Top outline | about 1.6 to 1, channels at most 12 um, at most 128,700 um2 | 453.8 um by 283.5 um (1.60), 128,642 um2, engine channels 11.07 um, bank channels 12.0 um | run 17, `make measure-outline` and sign-off goals |
+| Top cells | 30,000 | 19,111 synthesized, 24,846 final | run 17 |
+| Insertion at engine flops from the top pin | 595 ps `clk_ch`, 714 ps divided | 559.2 ps `clk_ch`, 567.2 ps `clk_d2`, 542.3 ps `clk_d4` | `make measure-insertion` on runs 16 and 17 |
+| Insertion, engine pin to `clk_ch` flops | 295 ps | 289.3 ps worst | `make measure-insertion` on run 16 |
+| Skew at exchanging registers | 80 ps in an engine, 100 ps across | -21.5 ps in the engine branches, +15.3 ps from the engine free root; across +44.0 ps `clk_ch`, +35.5 ps `clk_d2`, -66.9 ps `clk_d4` | `make measure-skew` on runs 16 and 17 |
+| `clk_ch` against divided clocks | 60 ps in an engine, 100 ps across | +32.8 ps in the branches, +21.9 ps from the free root, -56.9 ps to +18.5 ps at `run` and `running` across | `make measure-divided-skew` on runs 16 and 17 |
+| Hold-buffer area | under 10% of cell area | engine 0.56%, top 4.38% | `make measure-hold-buffers` on runs 16 and 17 |
+| SLVT share | at most 28% of cells | engine 25.35%, top 0% | `make measure-slvt` on runs 16 and 17 |
+| IR drop | 1% engine, 2% top, 3% summed | engine 0.26%; top VDD 1.14%, VSS 1.55%; summed VDD 1.359%, VSS 1.316% | runs 16 and 17, sign-off and `make measure-ir-drop` |
+| Scan shift | every chain flushes | engine 8 of 8, top 37 of 37 | `make scan-sim` on run 16, `make scan-sim-top` on run 17 |
+| Four-state reset simulation | no unknown control output | RESET PASS | `make reset-sim` in the release build at 0be6bef |
+| Divider phase report | nine dividers and both phase outputs | PHASE PASS in all four phases | `make phase-report` in the release build at 0be6bef |
+
+## Release 1.0
+
+Release 1.0 was made in three steps, each in a fresh clone with one empty
+build folder.
+
+1. `make -j2 signoff` at commit 0be6bef (runs 16 and 17), exit 0 after
+   4 h 25 min, SIGNOFF PASS at both levels and every own script passing.
+2. `make handoff` at commit 352c53b, on the same build folder, exit 0 after
+   18 min. That commit adds the hand-off scripts and documents to 0be6bef and
+   changes no input of a flow stage or of the sign-off configurations.
+3. `signoff run --release` at both levels at commit 352c53b, with the locked
+   limits beside the clone so that the lock check compares them.
+
+The release runs give the verdicts below. The top's first release run was
+stopped by the machine's memory limit while the project's flat timing
+sessions ran beside it, and was run again alone.
+
+| Level | Release verdict |
+|---|---|
+| `det_engine` | SIGNOFF PASS, 28 passed (lock among them) |
+| `ceanothus_det` | still running when this table was written: lock and 21 further checks passed, none failed, drc and the remaining checks not yet reported |
+
+The views handed over are listed below, from `build/handoff/MANIFEST.txt` of
+that run. Each corner's SPEF is the same extraction, since the kit has one
+set of extraction rules. Every timing view of the top rests on the
+register-file macro's typical-only model and says so in its header.
+
+| View | Top | Engine |
+|---|---|---|
+| GDS | 193.5 MB, merged | 75.0 MB |
+| LEF abstract | 227 kB | 33 kB |
+| Netlist, without and with physical cells | 3.0 MB, 74.6 MB | 5.6 MB, 15.6 MB |
+| SPEF, SS, TT and FF | 67.3 MB each | 88.6 MB each |
+| Liberty, func and shift at SS, TT and FF | 1.17 MB each | 155 kB each |
+| SDC, func and shift, reference registers named | 607 kB, 617 kB | in the Liberty views |
+| Pin order | `flow/pins/ceanothus_det.pins` | `flow/pins/det_engine.pins` |
+
+Closed at release: both levels at SIGNOFF PASS in one clean rebuild, every
+own script passing, an empty `signoff/pending`, the hand-off views and the
+integration notes. Open at release, and not part of the sign-off: the
+register-file macro has no layout in the kit and a typical view only, so the
+banks' figures are estimates and the chip must supply the macro's layout;
+only the shift mode is defined for test; current density in the grid is not
+checked; hold at FF keeps +7.6 ps at the top and +5.8 ps in the engine.
 
 ## Building and testing
 
