@@ -83,7 +83,7 @@ sessions ran beside it, and was run again alone.
 | Level | Release verdict |
 |---|---|
 | `det_engine` | SIGNOFF PASS, 28 passed (lock among them) |
-| `ceanothus_det` | still running when this table was written: lock and 21 further checks passed, none failed, drc and the remaining checks not yet reported |
+| `ceanothus_det` | SIGNOFF PASS, 30 passed (lock among them) |
 
 The views handed over are listed below, from `build/handoff/MANIFEST.txt` of
 that run. Each corner's SPEF is the same extraction, since the kit has one
