@@ -45,7 +45,7 @@ uncertainty_ns = [0.008, 0.3]
 
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 

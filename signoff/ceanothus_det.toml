@@ -19,6 +19,10 @@ sdc = ["constraints/ceanothus_det_func.sdc"]
 name = "shift"
 sdc = ["constraints/ceanothus_det_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ceanothus_det_capture.sdc"]
+
 # Macros
 [[macro]]
 name = "fakeregfile_128x64"
@@ -55,7 +59,7 @@ output_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 

@@ -32,7 +32,7 @@ uncertainty_ns = [0.008, 0.1333]
 
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 

@@ -22,6 +22,10 @@ sdc = ["constraints/det_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/det_engine_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/det_engine_capture.sdc"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -67,7 +71,7 @@ input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 

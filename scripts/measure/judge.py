@@ -42,7 +42,7 @@ ASPECT_TOLERANCE       = 0.05
 CHANNEL_UM             = 12.0
 
 DIVIDED = ("clk_d2", "clk_d4")
-SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "FF")]
+SESSIONS = [(mode, corner) for mode in ("func", "shift", "capture") for corner in ("SS", "FF")]
 SCOPES = {"engine": "engine alone", "flat": "flat"}
 
 
@@ -479,7 +479,7 @@ def main():
     command.add_argument("--engine", required=True)
     command.add_argument("--top", required=True)
     command = commands.add_parser("flat-timing")
-    command.add_argument("sessions", nargs=4, help="facts of func SS, func FF, shift SS, shift FF")
+    command.add_argument("sessions", nargs=len(SESSIONS), help="facts of each mode at SS and FF, in the order of SESSIONS")
     for name in ("insertion", "skew", "divided-skew"):
         command = commands.add_parser(name)
         command.add_argument("--engine", required=True)

@@ -30,7 +30,7 @@ MEASURE_ENGINE_SDC    := constraints/det_engine_func.sdc
 
 MEASURE_TARGETS := measure-flat-timing measure-insertion measure-skew measure-divided-skew \
                    measure-hold-buffers measure-slvt measure-ir-drop measure-outline
-MEASURE_SESSIONS := func_SS func_FF shift_SS shift_FF
+MEASURE_SESSIONS := func_SS func_FF shift_SS shift_FF capture_SS capture_FF
 
 .PHONY: measure measure-broken measure_always measure-stage-views
 .PHONY: $(MEASURE_TARGETS) $(addsuffix -broken,$(MEASURE_TARGETS))

@@ -62,11 +62,11 @@ foreach vt {LVT RVT SLVT} {
   }
   set sequential $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 
-  # In the shift mode test_mode holds every clock gate's SE at 1. OpenSTA
+  # In both test modes test_mode holds every clock gate's SE at 1. OpenSTA
   # then takes the gate's conditional fall arc as its only arc, and the
   # gated branches get no rising edge. A run-time copy of each SEQ view drops
   # that arc's condition, so the gated registers stay clocked.
-  if {$mode eq "shift"} {
+  if {$mode in {shift capture}} {
     set stream [open $sequential]
     set text [read $stream]
     close $stream
