@@ -309,8 +309,8 @@ single-cycle paths at the faster clock. No multicycle path is used.
 Each divider has two flip-flops on ``clk_ch``. ``div2`` toggles on every edge,
 and ``div4`` toggles on the edges at which ``div2`` is 0, so both divided clocks
 rise on the same ``clk_ch`` edge. ``divider_hold`` forces both to 0. The top
-and each engine hold one divider. In the shift mode a clock mux selects
-``clk_ch`` in place of each divided clock.
+and each engine hold one divider. While ``test_mode`` is 1, in the shift and
+capture modes, a clock mux selects ``clk_ch`` in place of each divided clock.
 
 6.3 Clock gates
 ^^^^^^^^^^^^^^^
@@ -368,11 +368,11 @@ one chain of delay buffers for the free-root registers. The gated branches
 start at the gates. The divided clocks pass a divider flop, its inverter and
 the mux before their gates, about 140 ps at SS, so the ``clk_ch`` gate is
 clocked behind delay buffers that make up the same delay, and all three gates
-are clocked about 140 ps after the pin. In the shift mode each mux passes its
-test input, which skips the divider flop, so each test input is delayed behind
-buffers until it arrives with the divider path. The divided leaves then have
-the same latency in both modes, at both levels. The port, reset,
-run and enable registers (``ch_reset_q``, ``divider_hold_q``, ``run_q``,
+are clocked about 140 ps after the pin. In the shift and capture modes each
+mux passes its test input, which skips the divider flop, so each test input is
+delayed behind buffers until it arrives with the divider path. The divided
+leaves then have the same latency in every mode, at both levels. The port,
+reset, run and enable registers (``ch_reset_q``, ``divider_hold_q``, ``run_q``,
 ``reset_divided``, ``reset_common`` and the gate enable that drives
 ``running``) must run while the gates are closed, so they stay on the free
 ``clk_ch``. They hang from the end of the delay chain, which brings them to the
@@ -419,7 +419,7 @@ every pair across the boundary is held within 100 ps either way at SS, which
 meets the one-sided window whichever way a transfer runs. At FF the top's
 registers can stand behind the engine's, so the top's hold repair at FF covers
 every engine output, and the top's sign-off and the flat timing check hold at
-FF in both modes.
+FF in the functional and shift modes.
 
 6.5 Engine port budgets
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -452,9 +452,10 @@ Ports                           Clock       Window   Outside delay  Engine share
 ``clk_ch`` at the next ``clk_ch`` edge, so its window is one ``clk_ch``
 period. ``running`` is taken by the top's ``clk_d2`` and ``clk_d4`` registers
 one ``clk_ch`` period after it is launched. The scan port budget applies in the
-functional mode, where the chains are timed on ``clk_ch``. ``scan_en`` and
-``test_mode`` change only between tests, so their trees may take a whole
-``clk_ch`` cycle. In the shift mode every port has 3000 ps of input and output
+functional mode, where the chains are timed on ``clk_ch``. ``test_mode``
+changes only between tests, and ``scan_en`` only in a test cycle without a
+clock pulse (section 7.4), so their trees may take a whole ``clk_ch`` cycle.
+In the shift and capture modes every port has 3000 ps of input and output
 delay against the 100 MHz test clock.
 
 7 Reset
@@ -512,8 +513,108 @@ after the reset carries it.
 7.3 Shift and return
 ^^^^^^^^^^^^^^^^^^^^
 
-After any scan shift the dividers and every register hold scan data, so a
-channel reset and an APB reset are needed before functional operation.
+After any scan shift or capture the dividers and every register hold scan
+data, and the register-file macros hold unknown words, so a channel reset and
+an APB reset are needed before functional operation.
+
+7.4 Scan capture
+^^^^^^^^^^^^^^^^
+
+A scan pattern is loaded in the shift mode, captured in the capture mode and
+unloaded in the shift mode while the next pattern is loaded. Both test modes
+hold ``test_mode`` at 1 and run ``clk_ch``, ``clk_wr`` and ``pclk`` at
+100 MHz from one tester timing set. ``test_mode`` is 1 from before the first
+shift cycle until after the last unload cycle, and ``rst_n`` and ``presetn``
+are held at 1 throughout shift and capture. The test cycles of one pattern are
+listed below.
+
+===============  ==============  ===============================================
+Test cycle       ``scan_en``     Clock pulses
+===============  ==============  ===============================================
+load             1               ``clk_ch``, ``clk_wr`` and ``pclk`` together
+enable fall      falls to 0      none
+capture          0               one pulse of exactly one test clock
+enable rise      rises to 1      none
+unload           1               ``clk_ch``, ``clk_wr`` and ``pclk`` together
+===============  ==============  ===============================================
+
+The ``scan_en`` tree is timed within one period of each clock that it
+reaches, so ``scan_en`` settles within the test cycle in which it changes. In
+the capture cycle the inputs are forced and the outputs strobed with the
+3000 ps budget of the shift mode, each against its own test clock (interface
+description, section 2).
+
+With ``test_mode`` at 1 every test mux, in the top and in each engine, passes
+``clk_ch`` to its divided branches. The divider flops then reach no clock pin
+whatever their state, and they capture like any other scan flop.
+``divider_hold`` and ``ch_reset`` leave the top's ``clk_ch`` registers
+``engine_divider_hold`` and ``engine_ch_reset`` and are captured as data by
+the engine's port registers, so they move no clock. ``test_mode`` also opens
+every engine clock gate, so every engine captures whatever its enable.
+
+In a capture cycle exactly one test clock gives one pulse, and the other two
+stay low. A pattern set therefore has the three kinds of capture cycle listed
+below. Patterns that need two test clocks in one capture are not supported.
+
+==========  ==================================================  ==========================================
+Capture     Registers that can change                           Exceptions that follow
+==========  ==================================================  ==========================================
+``clk_ch``  every register of the eight engines and every top   paths from ``pclk`` timed for setup only,
+            register on ``clk_ch``, ``clk_d2`` and ``clk_d4``,  ``rst_n`` bounded by 1111 ps without a
+            since the divided branches carry ``clk_ch``. This   hold check
+            includes the ``rst_n`` synchronizer and the
+            ``clk_d4`` half of both handshakes. A
+            register-file macro can take a write.
+``clk_wr``  the two write bus stages                            none
+``pclk``    the APB registers, the ``pclk`` half of both        paths from ``clk_ch`` timed for setup
+            handshakes and the ``presetn`` synchronizer         only, ``presetn`` bounded by 10000 ps
+                                                                without a hold check
+==========  ==================================================  ==========================================
+
+The test clocks are timed as synchronous 10 ns clocks. As in section 6.1, the
+setup uncertainty is 3% of the period (300 ps) and the hold uncertainty 8 ps.
+Within one test clock the capture pulse both launches and captures, so every
+path is timed in full, with no false path, multicycle path or disabled check
+apart from the reset bounds below. A path between two test clocks starts at a register that last changed at the
+final load pulse, at least one test period before the capture pulse, and that
+changes again only at the first unload pulse, where every flop takes its scan
+input. Its setup check at 10 ns therefore stays. Its hold check compares a
+launch and a capture on the same edge, which only a capture that pulses both
+clocks would run. The procedure never runs one, so that check is dropped. It
+could not be kept in any case, because the ``pclk`` and ``clk_ch`` trees are
+built apart and the ``clk_ch`` registers sit about 300 ps after the ``pclk``
+registers (integration notes, section 3.2). A capture that pulsed both clocks
+would race at every flop that samples the other clock.
+
+The paths between test clocks are listed below. No functional path joins
+``clk_wr`` to another clock, and no chain crosses between clocks.
+
+============  ============  ======================================================================
+From          To            Paths
+============  ============  ======================================================================
+``pclk``      ``clk_ch``    configuration request and held word, status request, and the APB
+                            reset into its synchronizer on the ``clk_d4`` side
+``clk_ch``    ``pclk``      configuration and status echoes and ``config_valid`` into their
+                            synchronizers, and the status snapshot
+``clk_wr``    other         none
+other         ``clk_wr``    none
+============  ============  ======================================================================
+
+Every one of them keeps its setup check at 10 ns and has no hold check. The
+functional bound of one ``clk_d4`` period between ``pclk`` and ``clk_d4`` has
+no counterpart, since the capture mode defines no divided clock. ``rst_n``
+and ``presetn`` keep their functional bounds of one ``clk_ch`` and one
+``pclk`` period. The engine's capture mode has the one test clock ``clk_ch``
+and no exception.
+
+A ``clk_ch`` capture also clocks the register-file macros, whose two ports
+are on ``clk_d2``. The macros are not scanned, and in shift their enables
+follow the chain data, so their contents and read data are unknown to pattern
+generation. The registers that load the read data (``sample_data`` and
+``carry_q`` of each input buffer) capture an unknown value whenever they load.
+
+A test at speed, with launch and capture at the functional frequencies, is not
+defined.
 
 8 Sectors, sets and throughput
 ------------------------------
@@ -615,14 +716,16 @@ top, write bus in and out              M7     1.664 um or 1.728 um
 10 Views
 --------
 
-The engine is handed to the top as an abstract LEF and one Liberty view for each
-mode and corner, each written in a session of its own from constraints without
-a driving cell on the clock port. The top's flow and its sign-off read one view
-for each corner, the functional one, in both modes, because the sign-off
-command takes one Liberty view per corner for a hardened block. The top's
-shift-mode sign-off therefore times the engine boundary with the functional
-engine views. The check that covers the boundary in the shift mode is the flat
+The engine is handed to the top as an abstract LEF and Liberty views of the
+functional and shift modes, each written in a session of its own from
+constraints without a driving cell on the clock port. The top's flow and its
+sign-off read one view for each corner, the functional one, in every mode,
+because the sign-off command takes one Liberty view per corner for a hardened
+block. The top's sign-off in the shift and capture modes therefore times the
+engine boundary with the functional engine views. The capture mode is the
+first in which the boundary's functional paths are timed against a test
+clock. The check that covers the boundary in both test modes is the flat
 timing across the hierarchy, which reads both levels' netlists and SPEF and
-times both modes at SS and FF. The top's constraints take the earliest
+times the three modes at SS and FF. The top's constraints take the earliest
 clock-to-output of an engine output as 0.82 of the view's latest, and the
 engine's view stage checks that share against every view it writes.
