@@ -18,7 +18,7 @@ specification and the interface description.
 The figures below come from the release build, one uninterrupted ``make
 signoff`` from a clean checkout at commit 0be6bef. Its engine is run 16 and
 its top is run 17, built on the views of run 16. Both levels give SIGNOFF
-PASS in both modes. Timing is at SS (0.63 V, 100 C) with 5% OCV unless another corner is
+PASS in the functional and shift modes. Timing is at SS (0.63 V, 100 C) with 5% OCV unless another corner is
 named.
 
 2 Outline and pins
@@ -165,10 +165,10 @@ engine flops   ``clk_d4``  2,912      499.1 / 524.6 / 542.3  378.2 / 400.2 / 415
 =============  ==========  =========  =====================  =====================  =====================
 
 The targets of 595 ps on ``clk_ch`` and 714 ps on the divided clocks hold at
-SS at the latest engine flop. In the shift mode the test muxes pass
-``clk_ch`` to the divided branches behind delay buffers that match the
-divider path, so the divided registers keep about the same insertion in both
-modes (specification, section 6.4).
+SS at the latest engine flop. In the shift and capture modes the test muxes
+pass ``clk_ch`` to the divided branches behind delay buffers that match the
+divider path, so the divided registers keep about the same insertion in every
+mode (specification, section 6.4).
 
 3.3 Clock arrival at the ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -180,16 +180,21 @@ the port delays. The reference arrivals are listed below in ps from the
 clock's pin (run 17, sign-off timing). The arrival is the mean of the early
 and the late arrival.
 
-======  ==========  ======  ======  ======
-Mode    Clock       SS      TT      FF
-======  ==========  ======  ======  ======
-func    ``clk_ch``  531.7   376.4   286.1
-func    ``clk_d2``  521.3   390.0   315.6
-func    ``clk_d4``  513.6   386.8   314.9
-both    ``clk_wr``  256.0   199.4   169.9
-both    ``pclk``    214.1   159.7   132.7
-shift   ``clk_ch``  521.5   390.8   315.6
-======  ==========  ======  ======  ======
+===========  ==========  ======  ======  ======
+Mode         Clock       SS      TT      FF
+===========  ==========  ======  ======  ======
+func         ``clk_ch``  531.7   376.4   286.1
+func         ``clk_d2``  521.3   390.0   315.6
+func         ``clk_d4``  513.6   386.8   314.9
+func, shift  ``clk_wr``  256.0   199.4   169.9
+func, shift  ``pclk``    214.1   159.7   132.7
+shift        ``clk_ch``  521.5   390.8   315.6
+===========  ==========  ======  ======  ======
+
+The capture mode has the clock network of the shift mode, since the two
+differ only in ``scan_en``, which reaches no clock pin.
+
+.. capture figures: to be filled from the release 1.1 run
 
 The chip's tree must therefore clock each neighbour's port registers at
 the same time as the block's reference register, which is the arrival at the
@@ -232,8 +237,9 @@ port divides its own ``clk_ch`` and aligns its dividers to ``phase_west`` or
 ``phase_east``. Each pin sits at the north end of its edge's group and is
 driven by a ``clk_ch`` register of its own. It is 1 for exactly one ``clk_ch``
 cycle in four, the cycle that ends with a common rising edge of ``clk_d2``
-and ``clk_d4``, and 0 while the dividers are held and in the shift mode. The
-neighbour's ``clk_d4`` must rise on the ``clk_ch`` edge that ends that
+and ``clk_d4``, and 0 while the dividers are held. In the shift and capture
+modes its register is a scan flop like any other, so the pin shows scan data.
+The neighbour's ``clk_d4`` must rise on the ``clk_ch`` edge that ends that
 cycle, and its ``clk_d2`` on that edge and on the second edge after it
 (interface, section 3.3). The output budget is in the interface description,
 section 2.
@@ -271,9 +277,9 @@ the sequence and the configuration transfer that follows it are complete.
 The resets may be asserted alone or together, and the outcome of each is
 given in the specification, sections 7.1 and 7.2. After power-up,
 ``llr_valid`` is undefined until the first reset sequence has ended, so the
-decoder at the east port must ignore it until then. After any scan shift the
-dividers and every register hold scan data, and both resets must be applied
-before functional operation.
+decoder at the east port must ignore it until then. After any scan shift or
+capture the dividers and every register hold scan data, and both resets must
+be applied before functional operation.
 
 5 Supplies
 ----------
@@ -371,8 +377,9 @@ changes a quarter period after the rising edge and ``scan_out`` is sampled at
 the falling edge, so a bit entered in cycle ``t`` leaves a chain of ``n``
 flops in cycle ``t + n``.
 
-Only shift is defined as a test mode. No mode is defined for capture or
-for a test at speed.
+A scan pattern is loaded in the shift mode, captured in the capture mode
+(section 6.3) and unloaded in the shift mode while the next pattern is
+loaded. No test at speed is defined.
 
 6.2 Chains
 ^^^^^^^^^^
@@ -404,13 +411,57 @@ chains of the routed engine (``make scan-sim``, run 16) and all 37 chains of
 the routed top with engine 5 disabled and the others idle
 (``make scan-sim-top``, run 17).
 
+6.3 Capture mode
+^^^^^^^^^^^^^^^^
+
+A capture follows the procedure of the specification, section 7.4.
+``test_mode`` stays 1 from before the first shift cycle
+until after the last unload cycle, and ``rst_n`` and ``presetn`` are held at
+1 throughout shift and capture. ``scan_en`` falls to 0 in a test cycle in
+which no test clock pulses, one cycle ahead of the capture pulse, and rises
+again in a cycle without a pulse after it. The flow times its tree within
+one period of each clock that it reaches, so it settles within that cycle.
+In the capture cycle exactly one of ``clk_ch``, ``clk_wr`` and ``pclk``
+gives one pulse, and the other two stay low. The ports keep the 3000 ps
+budget of the shift mode, each against its own test clock.
+
+The three kinds of capture cycle are listed below with the chains whose flops
+they can change (section 6.2).
+
+==========  ==========  ======  ==========================================================
+Pulse       Chains      Flops   Registers
+==========  ==========  ======  ==========================================================
+``clk_ch``  0 to 34     20,667  every engine register and the top's ``clk_ch``, ``clk_d2``
+                                and ``clk_d4`` registers. A register-file macro can take
+                                a write.
+``clk_wr``  35          512     the two write bus stages
+``pclk``    36          373     the APB registers, the ``pclk`` half of both handshakes
+                                and the ``presetn`` synchronizer
+==========  ==========  ======  ==========================================================
+
+Within one test clock every path is timed in full. Between two test clocks
+the setup check stays at 10 ns and the hold check is dropped (section 7.2,
+row 9), because no capture pulses two clocks. The only such paths run
+between ``pclk`` and ``clk_ch``: the configuration and status handshakes and
+the APB reset's synchronizer on the ``clk_d4`` side. No functional path joins
+``clk_wr`` to another clock. Patterns that need two test clocks in one
+capture are not supported.
+
+.. capture figures: to be filled from the release 1.1 run
+
+The register-file macros are clocked by every ``clk_ch`` pulse in both test
+modes and are not scanned. In shift their enables follow the chain data, so
+their contents and read data are unknown to pattern generation, and the
+input buffers' ``sample_data`` and ``carry_q`` registers capture an unknown
+value whenever they load.
+
 7 Constraints
 -------------
 
 7.1 Modes
 ^^^^^^^^^
 
-The two modes are listed below, each with its own constraints file at the
+The three modes are listed below, each with its own constraints file at the
 top. The functional file reads the file that it shares with the flow. The clock uncertainties are those of
 the specification, section 6.1, and the port budgets those of the interface,
 section 2.
@@ -422,9 +473,15 @@ func     ``ceanothus_det_func.sdc``      ``clk_ch`` 1111 ps, ``clk_d2`` 2222 ps,
                                          4444 ps, ``clk_wr`` 1666 ps, ``pclk`` 10000 ps         ``scan_en`` 0
 shift    ``ceanothus_det_shift.sdc``     ``clk_ch``, ``clk_wr`` and ``pclk`` at 10000 ps, all   ``test_mode`` 1,
                                          timed as one test clock                                ``scan_en`` 1
+capture  ``ceanothus_det_capture.sdc``   ``clk_ch``, ``clk_wr`` and ``pclk`` at 10000 ps,       ``test_mode`` 1,
+                                         timed as synchronous clocks, one pulsed in a capture   ``scan_en`` 0
 =======  ==============================  =====================================================  ===========================
 
-The flow uses a third file, which leaves ``test_mode`` and ``scan_en`` free
+The engine has a file for each mode as well. Its capture file
+(``det_engine_capture.sdc``) has the one test clock ``clk_ch`` at 10000 ps,
+the same case analysis as the top's and no exception.
+
+The flow uses a further file, which leaves ``test_mode`` and ``scan_en`` free
 so that the shift paths get their hold repair together with the functional
 paths. It is not a mode and is not meant for the chip.
 
@@ -434,64 +491,77 @@ paths. It is not a mode and is not meant for the chip.
 The exceptions of the top's constraints are listed below with their
 reasons. Nothing else is excepted, and no path is declared multicycle.
 
-====  =====  ===============================================  ==================================================================
-No.   Mode   Exception                                        Reason
-====  =====  ===============================================  ==================================================================
-1     func   ``clk_d2`` and ``clk_d4`` generated on the       A generated clock on a flop's own output stops the clock tree
-             test mux outputs, not on the divider flops       builder. The rising edges align with ``clk_ch``, so every path
-                                                              among the three clocks stays a single-cycle path.
-2     both   derates of 0.90 and 1.10 on the register-file    The macro has a typical view only, so its own delays take 10%
-             macros                                           each way in place of 5%.
-3     both   early cell derate of 0.82 on the engine          The engine's view has one clock-to-output table, the latest path
-             instances while they are read as views           with the engine's own late derate. 0.82 of it stands for the
-                                                              earliest arrival. The engine's view stage checks every output
-                                                              against it, and the views of run 16 give at least 0.855.
-4     both   ``set_max_delay 1111 -ignore_clock_latency``     ``rst_n`` is asynchronous and reaches only the first stage of its
-             and no hold check from ``rst_n``                 synchronizer. The path is bounded by one ``clk_ch`` period, and
-                                                              hold is not checked because the synchronizer samples at any time.
-5     both   ``set_max_delay 10000 -ignore_clock_latency``    As for ``rst_n``, with one ``pclk`` period.
-             and no hold check from ``presetn``
-6     func   ``set_max_delay 4444 -ignore_clock_latency``     The configuration and status transfers are four-phase handshakes
-             between ``pclk`` and ``clk_d4``, both ways       through synchronizers, and a held word is captured two or more
-                                                              ``clk_d4`` cycles after its request. One ``clk_d4`` period keeps
-                                                              the skew between the held bits below the handshake's own delay.
-7     func   no hold check between ``pclk`` and ``clk_d4``,   The first synchronizer stages sample an unrelated clock, and a
-             both ways                                        held word changes only while its request is low. A hold check
-                                                              would buffer every held bit for a race that the handshake never
-                                                              runs. The bounds of row 6 stay.
-8     shift  no hold check between ``pclk`` and ``clk_ch``,   In shift every flop takes its scan input and no chain crosses
-             both ways                                        between the two clocks, so these paths are the functional
-                                                              handshake alone, whose hold the handshake keeps as in row 7.
-                                                              The two trees are built apart, with the ``clk_ch`` registers
-                                                              about 400 ps after the ``pclk`` registers. Setup stays timed.
-====  =====  ===============================================  ==================================================================
+====  ==============  ===============================================  ==================================================================
+No.   Mode            Exception                                        Reason
+====  ==============  ===============================================  ==================================================================
+1     func            ``clk_d2`` and ``clk_d4`` generated on the       A generated clock on a flop's own output stops the clock tree
+                      test mux outputs, not on the divider flops       builder. The rising edges align with ``clk_ch``, so every path
+                                                                       among the three clocks stays a single-cycle path.
+2     all             derates of 0.90 and 1.10 on the register-file    The macro has a typical view only, so its own delays take 10%
+                      macros                                           each way in place of 5%.
+3     all             early cell derate of 0.82 on the engine          The engine's view has one clock-to-output table, the latest path
+                      instances while they are read as views           with the engine's own late derate. 0.82 of it stands for the
+                                                                       earliest arrival. The engine's view stage checks every output
+                                                                       against it, and the views of run 16 give at least 0.855.
+4     all             ``set_max_delay 1111 -ignore_clock_latency``     ``rst_n`` is asynchronous and reaches only the first stage of its
+                      and no hold check from ``rst_n``                 synchronizer. The path is bounded by one ``clk_ch`` period, and
+                                                                       hold is not checked because the synchronizer samples at any time.
+                                                                       The tester holds ``rst_n`` at 1 through shift and capture.
+5     all             ``set_max_delay 10000 -ignore_clock_latency``    As for ``rst_n``, with one ``pclk`` period.
+                      and no hold check from ``presetn``
+6     func            ``set_max_delay 4444 -ignore_clock_latency``     The configuration and status transfers are four-phase handshakes
+                      between ``pclk`` and ``clk_d4``, both ways       through synchronizers, and a held word is captured two or more
+                                                                       ``clk_d4`` cycles after its request. One ``clk_d4`` period keeps
+                                                                       the skew between the held bits below the handshake's own delay.
+7     func            no hold check between ``pclk`` and ``clk_d4``,   The first synchronizer stages sample an unrelated clock, and a
+                      both ways                                        held word changes only while its request is low. A hold check
+                                                                       would buffer every held bit for a race that the handshake never
+                                                                       runs. The bounds of row 6 stay.
+8     shift           no hold check between ``pclk`` and ``clk_ch``,   In shift every flop takes its scan input and no chain crosses
+                      both ways                                        between the two clocks, so these paths are the functional
+                                                                       handshake alone, whose hold the handshake keeps as in row 7.
+                                                                       The two trees are built apart, with the ``clk_ch`` registers
+                                                                       about 400 ps after the ``pclk`` registers. Setup stays timed.
+9     capture         no hold check between ``pclk`` and ``clk_ch``,   A capture pulses exactly one test clock, so a path between the
+                      both ways                                        two starts at a register that last changed at the final load
+                                                                       pulse. Its hold check stands for a capture that pulses both
+                                                                       clocks, which the procedure never runs (specification, section
+                                                                       7.4). With the trees of row 8 such a capture would race at every
+                                                                       flop that samples the other clock. Setup stays timed at 10 ns.
+====  ==============  ===============================================  ==================================================================
 
 The engine's own constraints add the exceptions below, which are built into
 its views.
 
-====  =====  ===============================================  ==================================================================
-No.   Mode   Exception                                        Reason
-====  =====  ===============================================  ==================================================================
-9     func   ``clk_d2`` and ``clk_d4`` generated on the       As for row 1.
-             engine's test mux outputs
-10    func   0 ps input delay on ``scan_en`` and              Both change only between tests, so their trees may take a whole
-             ``test_mode``                                    ``clk_ch`` cycle.
-11    shift  ``test_mode`` left free while the views are      OpenSTA passes no clock edge through a clock gate whose test
-             written                                          enable is held at 1, so the gated registers would lose their
-                                                              clock. The engine's sign-off holds ``test_mode`` at 1.
-12    both   no driving cell on ``clk_ch`` while the views    The timing model writer adds that driver's delay to every arc.
-             are written
-13    both   the two divider flops listed as clock offsets    They make the divided clocks and are part of the tree, about
-             in the engine's sign-off configuration           235 ps ahead of the leaves at SS. Every other register of the
-                                                              free root is clocked at the leaves' mean.
-====  =====  ===============================================  ==================================================================
+====  ==============  ===============================================  ==================================================================
+No.   Mode            Exception                                        Reason
+====  ==============  ===============================================  ==================================================================
+10    func            ``clk_d2`` and ``clk_d4`` generated on the       As for row 1.
+                      engine's test mux outputs
+11    func            0 ps input delay on ``scan_en`` and              ``test_mode`` changes only between tests, and ``scan_en`` only in
+                      ``test_mode``                                    a test cycle without a clock pulse, so their trees may take a
+                                                                       whole ``clk_ch`` cycle.
+12    shift, capture  ``test_mode`` left free while the views are      OpenSTA passes no clock edge through a clock gate whose test
+                      written                                          enable is held at 1, so the gated registers would lose their
+                                                                       clock. The engine's sign-off holds ``test_mode`` at 1. The
+                                                                       capture file carries the same provision, although no capture
+                                                                       view is written.
+13    func, shift     no driving cell on ``clk_ch`` while the views    The timing model writer adds that driver's delay to every arc.
+                      are written
+14    all             the two divider flops listed as clock offsets    They make the divided clocks and are part of the tree, about
+                      in the engine's sign-off configuration           235 ps ahead of the leaves at SS. Every other register of the
+                                                                       free root is clocked at the leaves' mean. They keep that place
+                                                                       in the test modes, where they capture as data.
+====  ==============  ===============================================  ==================================================================
 
-The top's sign-off times both modes with the functional engine views,
+The top's sign-off times every mode with the functional engine views,
 because the sign-off command takes one Liberty view per corner for a
-hardened block, and both modes take the derate of row 3 from one shared
-file. The engine boundary in the shift mode is also judged by the flat
-timing across both levels, which passes at SS and FF (``make
-measure-flat-timing``, runs 16 and 17).
+hardened block, and every mode takes the derate of row 3 from one shared
+file. The engine boundary in the test modes is also judged by the flat
+timing across both levels, which passes at SS and FF in the functional and
+shift modes (``make measure-flat-timing``, runs 16 and 17). The capture mode
+is the first test mode in which the boundary's functional paths are timed,
+and its figures are given in section 6.3.
 
 7.3 Crossings
 ^^^^^^^^^^^^^
@@ -580,12 +650,15 @@ and are open at release.
   the written file. After any change to the clock trees it may no longer
   sit at the mean, and the port budgets then count from a different time
   until the file is written again from the changed layout.
-* Only the shift mode is defined for test. Capture has no constraints, the
-  chain order is given only by the netlist, and no test protocol file is
-  handed over.
+* A test at speed is not defined. The scan test runs every capture at the
+  100 MHz test clock, the chain order is given only by the netlist, and no
+  test protocol file is handed over.
 * The hold margins at FF are small. The top keeps +8.0 ps in the functional
   mode and +7.6 ps in the shift mode (run 17, sign-off), and the flat timing
-  across both levels +6.3 ps in both modes (``make measure-flat-timing``,
-  runs 16 and 17). The input hold slack of section 3.3 limits how early the
-  chip may clock the neighbours.
+  across both levels +6.3 ps in the functional and shift modes (``make
+  measure-flat-timing``, runs 16 and 17). The input hold slack of section 3.3
+  limits how early the chip may clock the neighbours.
+
+  .. capture figures: to be filled from the release 1.1 run
+
 * Current density in the grid and at the bump pins is not checked.

@@ -47,8 +47,8 @@ Port                                Dir  Width    Clock     Function
 ``prdata``                          out  32       pclk      read data
 ``pready``                          out  1        pclk      low only while the APB domain is in reset
 ``pslverr``                         out  1        pclk      error response
-``test_mode``                       in   1        static    1 in the shift mode
-``scan_en``                         in   1        static    scan enable
+``test_mode``                       in   1        static    1 in the shift and capture modes
+``scan_en``                         in   1        static    scan enable, 1 in shift and 0 in capture
 ``scan_in``                         in   37                 chain inputs, south edge
 ``scan_out``                        out  37                 chain outputs, south edge
 ==================================  ===  =======  ========  ==============================================================
@@ -71,7 +71,7 @@ Ports                             Budget                                        
 ``write_bus_*``                   830 ps input and output delay on ``clk_wr``         requirement
 APB                               4500 ps input and output delay on ``pclk``          requirement
 ``phase_west``, ``phase_east``    due 555 ps before the capturing ``clk_ch`` edge     half a period
-every port in shift               3000 ps input and output delay at 100 MHz           30% of the test clock
+every port in shift and capture   3000 ps input and output delay on its test clock    30% of the test clock
 test and scan ports in func       333 ps input and output delay on ``clk_ch``         30% of a period
 ================================  ==================================================  =================
 
@@ -118,7 +118,8 @@ exactly one ``clk_ch`` cycle in four, the cycle that ends with a common rising
 edge of ``clk_d2`` and ``clk_d4``. A neighbour's ``clk_d4`` rises on the
 ``clk_ch`` edge that ends such a cycle, and its ``clk_d2`` rises on that edge and
 on the second ``clk_ch`` edge after it. Both outputs are 0 while the dividers
-are held and in the shift mode.
+are held. In the shift and capture modes their registers are scan flops and
+the outputs show scan data.
 
 3.4 Write bus
 ^^^^^^^^^^^^^
