@@ -22,6 +22,8 @@ set_clock_uncertainty -hold  8   [get_clocks {clk_ch clk_wr pclk}]
 set_case_analysis 1 [get_ports test_mode]
 
 # In the capture mode every scan flop takes its functional input.
+# OpenSTA still times the scan flops' SI checks, and the shift mode times
+# their D checks, so both test modes time the same paths.
 set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================================
@@ -48,8 +50,9 @@ set_load 10 [all_outputs]
 # ============================================================================
 #  Port budgets
 # ============================================================================
-# The tester forces inputs and strobes outputs 3000 ps from the edge of the
-# port's test clock, the scan budget of the specification, as in shift.
+# Every port has the scan budget of the specification, 3000 ps of input and
+# output delay, as in shift. Each delay counts from the mean arrival of the
+# port's test clock at the registers, not from the clock pin's edge.
 source /opt/signoff/sdc.tcl
 set ch_arrival [at_mean_arrival clk_ch]
 set wr_arrival [at_mean_arrival clk_wr]
@@ -123,9 +126,10 @@ set_false_path -hold -from [get_ports presetn]
 # check, which compares launch and capture on the same edge, describes a
 # capture that pulses both clocks at once, and the procedure never runs one.
 # The only such paths are the configuration and status handshakes between
-# pclk and clk_ch, which in this mode also clocks the clk_d4 registers.
+# pclk and clk_ch, which in this mode also clocks the clk_d4 registers, and
+# the APB reset into its synchronizer on the clk_d4 side.
 
-# Configuration request and held word into the clk_ch side, hold not checked
+# Configuration request, held word and APB reset into the clk_ch side, hold not checked
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_ch]
 
 # Acknowledges and status snapshot into the pclk side, hold not checked

@@ -26,6 +26,8 @@ if {![info exists ::engine_test_mode_free] || !$::engine_test_mode_free} {
 }
 
 # Capture mode: every scan flop takes its functional input.
+# OpenSTA still times the scan flops' SI checks, and the shift mode times
+# their D checks, so both test modes time the same paths.
 set_case_analysis 0 [get_ports scan_en]
 
 source $engine_sdc_dir/det_engine_electrical.sdc
@@ -37,7 +39,7 @@ source /opt/signoff/sdc.tcl
 
 # The top drives the engine's inputs and takes its outputs on the same test
 # clock. Each side gets the scan budget of the specification, 3000 ps from
-# the test clock edge, as in the shift mode.
+# the mean arrival of clk_ch at the engine's registers, as in the shift mode.
 set test_outside 3000
 set test_arrival [at_mean_arrival clk_ch]
 set_input_delay  {*}$test_arrival -max $test_outside [all_inputs -no_clocks]

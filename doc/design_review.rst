@@ -517,7 +517,107 @@ findings are listed below in the same form.
      - Four-state reset simulation, divider phase report, and the top
        testbench's reset runs.
 
-6 Status
+6 Findings of the review of the capture mode
+--------------------------------------------
+
+Release 1.1 adds the scan capture mode at both levels. The requirements, the
+new capture section of the specification, the scan and constraints sections
+of the integration notes and both capture constraint files were given to one
+further reviewer, who also read the RTL. The reviewer worked a capture with
+each test clock, the ``pclk`` to ``clk_ch`` synchronizers and handshakes, the
+engine boundary and the gate enables at FF, the write bus, and resets during
+capture. No high-severity fault was found. The findings are listed below in
+the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DR-40
+     - The procedure had no exit step. An unload can leave the top's ``div2``
+       at 1 and an engine's at 0 with the reset sequence idle, so once
+       ``test_mode`` falls the two ``clk_d2`` branches rise on alternate
+       ``clk_ch`` edges until a channel reset. If ``test_mode`` falls while
+       ``clk_ch`` is high and ``div2`` is low, the test mux also cuts a
+       ``clk_d2`` pulse short.
+     - minor
+     - Specification 7.4 now stops the three test clocks low before
+       ``test_mode`` falls, changes ``test_mode`` only while they are low,
+       and asserts ``rst_n`` and ``presetn`` for their minimum lengths before
+       any transfer, as section 7.3 already required.
+     - Divider phase report, which starts all nine dividers from a random
+       state and finds them aligned after the channel reset.
+   * - DR-41
+     - No force or strobe times were given. The port delays of both test
+       modes count from the mean arrival at the registers, not from the pin
+       edge, so a tester forcing ``write_bus_in`` at the ``clk_wr`` pin edge
+       would miss hold by about 137 ps at FF (reference at 145.5 ps, 8.5 ps
+       of slack), and a ``scan_out`` strobe at the falling edge lies before
+       the 7267.7 ps from which ``llr_data`` is signed off valid at SS.
+     - minor
+     - Specification 7.4 gives both test modes' windows against the pin edge
+       of each port's own test clock: inputs change from 600 ps to 3100 ps,
+       outputs are strobed from 7500 ps to 10000 ps. The scan shift
+       simulation has no delays, so its strobe time models no tester.
+     - Sign-off ``slack`` of the shift and capture modes at both levels,
+       whose port paths are timed against the 3000 ps budgets.
+   * - DR-42
+     - Section 7.4 put the ``clk_ch`` registers about 300 ps after the
+       ``pclk`` registers, and the shift exception about 400 ps. Measured,
+       the offset is 324 ps to 342 ps at SS and 167 ps to 201 ps at FF, and
+       only a ``clk_ch`` register taking ``pclk`` data would race.
+     - minor
+     - The figures and the direction of the race are corrected in the
+       specification and the integration notes. The shift constraints
+       file of release 1.0 keeps its comment.
+     - Flow timing reports of the capture mode on run 17 at SS and FF.
+   * - DR-43
+     - The capture figures were missing from the integration notes, and
+       flat timing in the capture mode was not stated as run, although the
+       capture mode is the first test mode whose own constraints time the
+       functional paths across the engine edge.
+     - minor
+     - Flat timing runs in the capture mode at SS and FF in ``make
+       signoff``, and its figures are given in the integration notes and
+       the README from the release 1.1 run.
+     - Flat timing script in the capture mode at SS and FF.
+   * - DR-44
+     - The crossings table of the integration notes left out
+       ``config_valid`` into its synchronizer on the ``pclk`` side.
+     - minor
+     - The row is added.
+     - Sign-off ``crossings``, whose synchronizer entry names
+       ``u_apb_regs.config_valid``.
+   * - DR-45
+     - The integration notes gave the engine view's early share as at least
+       0.855, the top's constraints as 0.853, each from another run.
+     - minor
+     - Both figures are given with their runs. The constraints stay as in
+       release 1.0.
+     - Early clock-to-output check of the engine's view stage, in every
+       view that it writes.
+   * - DR-46
+     - ``clock_reset.sv`` registers ``engine_ch_reset`` and
+       ``engine_divider_hold`` as eight copies under a keep attribute, one
+       for each engine pin, but the routed top holds one register of each,
+       merged with ``reset_stage2`` and ``hold_stage2``, that drives all
+       eight engines through buffers. The attribute on the procedural block
+       did not reach the registers.
+     - minor
+     - None in release 1.1, which changes nothing but the test mode, and
+       the RTL is frozen. Both signals meet setup and hold at every corner
+       with the merged register, and the engines still leave reset on one
+       edge. A later RTL change would put the attribute on the registers
+       themselves. Listed as open in the README.
+     - Sign-off ``slack`` at both levels, the divider phase report and the
+       four-state reset simulation.
+
+7 Status
 --------
 
 The top testbench passes all twelve runs, gate simulation passes at both
