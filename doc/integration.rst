@@ -371,11 +371,19 @@ Every flip-flop of both levels is a scan flip-flop. In the shift mode
 ``clk_ch``, ``clk_wr`` and ``pclk``. ``test_mode`` makes the clock muxes
 pass ``clk_ch`` to the divided branches, so the dividers reach no clock pin,
 and it opens every engine clock gate, so shifting does not depend on which
-engines are enabled. Every port has 3000 ps of input and output delay against
-the test clock (interface, section 2). In the scan simulation ``scan_in``
-changes a quarter period after the rising edge and ``scan_out`` is sampled at
-the falling edge, so a bit entered in cycle ``t`` leaves a chain of ``n``
-flops in cycle ``t + n``.
+engines are enabled.
+
+The tester changes every input from 600 ps to 3100 ps after the test clock
+edge at the port's own clock pin, and strobes every output from 7500 ps to
+10000 ps after it, in every shift and capture cycle. These windows follow
+from the port budget of the interface description (section 2), which counts
+from the clock's arrival at the registers and not from the pin
+(specification, section 7.4). A bit forced in cycle ``t`` leaves a chain of
+``n`` flops in the strobe window of cycle ``t + n``. The scan shift
+simulation (section 6.2) runs the netlists without delays. It changes
+``scan_in`` a quarter period after the rising edge and samples ``scan_out``
+at the falling edge, so it checks the order of the bits but does not model
+the tester's times.
 
 A scan pattern is loaded in the shift mode, captured in the capture mode
 (section 6.3) and unloaded in the shift mode while the next pattern is
@@ -415,15 +423,18 @@ the routed top with engine 5 disabled and the others idle
 ^^^^^^^^^^^^^^^^
 
 A capture follows the procedure of the specification, section 7.4.
-``test_mode`` stays 1 from before the first shift cycle
-until after the last unload cycle, and ``rst_n`` and ``presetn`` are held at
-1 throughout shift and capture. ``scan_en`` falls to 0 in a test cycle in
-which no test clock pulses, one cycle ahead of the capture pulse, and rises
-again in a cycle without a pulse after it. The flow times its tree within
-one period of each clock that it reaches, so it settles within that cycle.
-In the capture cycle exactly one of ``clk_ch``, ``clk_wr`` and ``pclk``
-gives one pulse, and the other two stay low. The ports keep the 3000 ps
-budget of the shift mode, each against its own test clock.
+``test_mode`` stays 1 from before the first shift cycle until after the last
+unload cycle, and ``rst_n`` and ``presetn`` are held at 1 throughout shift
+and capture. After the last unload cycle the three test clocks are stopped
+low before ``test_mode`` falls, and both resets are then applied for their
+minimum lengths before any transfer. ``scan_en`` falls to 0 in a test cycle
+in which no test clock pulses, one cycle ahead of the capture pulse, and
+rises again in a cycle without a pulse after it. The flow times its tree
+within one period of each clock that it reaches, so it settles within that
+cycle. In the capture cycle exactly one of ``clk_ch``, ``clk_wr`` and
+``pclk`` gives one pulse, and the other two stay low. The ports keep the
+budget and the tester windows of the shift mode (section 6.1), each against
+its own test clock.
 
 The three kinds of capture cycle are listed below with the chains whose flops
 they can change (section 6.2).
@@ -481,6 +492,19 @@ The engine has a file for each mode as well. Its capture file
 (``det_engine_capture.sdc``) has the one test clock ``clk_ch`` at 10000 ps,
 the same case analysis as the top's and no exception.
 
+OpenSTA times the setup and hold checks of a scan flop's D and SI inputs
+whatever ``scan_en`` holds. On the routed engine of run 16 at FF, with
+``scan_en`` held at 0 the SI check of
+``g_state[3].u_interpolator.target_q[12]`` is still timed (12.49 ps of hold
+slack), and with ``scan_en`` at 1 the D check is still timed. The capture
+and shift files differ only in the value of ``scan_en``, so the two modes
+time the same paths and give the same slack at every corner. The flat timing
+of the release 1.0 databases gives equal figures in both modes at SS and FF,
+with the worst hold slack +6.3 ps at FF and +15.5 ps at SS (runs 16 and 17).
+The shift-mode sign-off of release 1.0 therefore already timed every capture
+path. The capture mode adds the procedure of the specification (section
+7.4), its own constraints files and its hand-off views.
+
 The flow uses a further file, which leaves ``test_mode`` and ``scan_en`` free
 so that the shift paths get their hold repair together with the functional
 paths. It is not a mode and is not meant for the chip.
@@ -502,7 +526,9 @@ No.   Mode            Exception                                        Reason
 3     all             early cell derate of 0.82 on the engine          The engine's view has one clock-to-output table, the latest path
                       instances while they are read as views           with the engine's own late derate. 0.82 of it stands for the
                                                                        earliest arrival. The engine's view stage checks every output
-                                                                       against it, and the views of run 16 give at least 0.855.
+                                                                       against it. The five views of run 16 give at least 0.855, and
+                                                                       the constraints file's comment quotes 0.853 from the five views
+                                                                       of run 8.
 4     all             ``set_max_delay 1111 -ignore_clock_latency``     ``rst_n`` is asynchronous and reaches only the first stage of its
                       and no hold check from ``rst_n``                 synchronizer. The path is bounded by one ``clk_ch`` period, and
                                                                        hold is not checked because the synchronizer samples at any time.
@@ -520,14 +546,17 @@ No.   Mode            Exception                                        Reason
 8     shift           no hold check between ``pclk`` and ``clk_ch``,   In shift every flop takes its scan input and no chain crosses
                       both ways                                        between the two clocks, so these paths are the functional
                                                                        handshake alone, whose hold the handshake keeps as in row 7.
-                                                                       The two trees are built apart, with the ``clk_ch`` registers
-                                                                       about 400 ps after the ``pclk`` registers. Setup stays timed.
+                                                                       The two trees are built apart, and the ``clk_ch`` registers of
+                                                                       these paths sit about 330 ps at SS and 190 ps at FF after the
+                                                                       ``pclk`` registers (run 17). The constraints file's comment
+                                                                       gives an older estimate of about 400 ps. Setup stays timed.
 9     capture         no hold check between ``pclk`` and ``clk_ch``,   A capture pulses exactly one test clock, so a path between the
                       both ways                                        two starts at a register that last changed at the final load
                                                                        pulse. Its hold check stands for a capture that pulses both
                                                                        clocks, which the procedure never runs (specification, section
-                                                                       7.4). With the trees of row 8 such a capture would race at every
-                                                                       flop that samples the other clock. Setup stays timed at 10 ns.
+                                                                       7.4). With the trees of row 8 such a capture would fail hold
+                                                                       where a ``clk_ch`` register takes data from a ``pclk`` register.
+                                                                       Setup stays timed at 10 ns.
 ====  ==============  ===============================================  ==================================================================
 
 The engine's own constraints add the exceptions below, which are built into
@@ -559,9 +588,9 @@ because the sign-off command takes one Liberty view per corner for a
 hardened block, and every mode takes the derate of row 3 from one shared
 file. The engine boundary in the test modes is also judged by the flat
 timing across both levels, which passes at SS and FF in the functional and
-shift modes (``make measure-flat-timing``, runs 16 and 17). The capture mode
-is the first test mode in which the boundary's functional paths are timed,
-and its figures are given in section 6.3.
+shift modes (``make measure-flat-timing``, runs 16 and 17). Both test modes
+time the boundary's functional paths (section 7.1), and the capture figures
+are given in section 6.3.
 
 7.3 Crossings
 ^^^^^^^^^^^^^
@@ -582,6 +611,9 @@ synchronized APB reset                   reset          reaches the ``clk_d4`` s
                                                         status acknowledge
 ``config_hold_q``                        qualified      taken on ``clk_d4`` only after the synchronized
                                                         configuration request
+``config_valid``, inverted               synchronizer   through ``u_sync_config_resend`` into ``pclk``, so
+                                                        that the configuration is sent again after a
+                                                        reset of the ``clk_d4`` side
 =======================================  =============  ===================================================
 
 8 Views

@@ -75,6 +75,11 @@ every port in shift and capture   3000 ps input and output delay on its test clo
 test and scan ports in func       333 ps input and output delay on ``clk_ch``         30% of a period
 ================================  ==================================================  =================
 
+In the shift and capture modes the budget also counts from the test clock's
+arrival at the registers, not from its pin. The tester's windows, which are
+measured from the test clock edge at the port's own clock pin, follow from
+it and are given in the specification, section 7.4.
+
 3 Transfers
 -----------
 

@@ -539,10 +539,46 @@ unload           1               ``clk_ch``, ``clk_wr`` and ``pclk`` together
 ===============  ==============  ===============================================
 
 The ``scan_en`` tree is timed within one period of each clock that it
-reaches, so ``scan_en`` settles within the test cycle in which it changes. In
-the capture cycle the inputs are forced and the outputs strobed with the
-3000 ps budget of the shift mode, each against its own test clock (interface
-description, section 2).
+reaches, so ``scan_en`` settles within the test cycle in which it changes.
+
+A port's test clock is ``clk_ch`` for the ``ingest_*``, ``llr_*`` and phase
+ports and for bits 0 to 34 of ``scan_in`` and ``scan_out``, ``clk_wr`` for
+the write bus and bit 35, and ``pclk`` for the APB ports and bit 36. The
+3000 ps input and output delay of both test modes (interface description,
+section 2) counts from the arrival of that clock at a reference register
+near the mean arrival of its registers, as every port budget does, and not
+from the edge at the clock pin. The reference arrivals of the release 1.0
+top are listed below in ps from the clock pin (run 17, the flow's capture
+timing reports). The SS column holds the latest arrivals and bounds the time
+after which an input may change, and the FF column bounds the time by which
+it must be stable.
+
+==========  ======  ======
+Clock       SS      FF
+==========  ======  ======
+``clk_ch``  567.7   340.4
+``clk_wr``  257.7   145.5
+``pclk``    232.8   145.8
+==========  ======  ======
+
+An input may therefore change only after the latest reference arrival and
+must be stable by the earliest reference arrival plus 3000 ps. An output is
+valid from the latest reference arrival plus 7000 ps, less the 300 ps setup
+uncertainty (7267.7 ps for ``llr_data`` at SS), until the reference arrival
+of the next edge. The tester's windows below follow from these bounds. They
+apply to every shift and capture cycle and are measured from the test clock
+edge at the port's own clock pin.
+
+=======  =========  =====================
+Ports    Action     Window
+=======  =========  =====================
+inputs   change     600 ps to 3100 ps
+outputs  strobe     7500 ps to 10000 ps
+=======  =========  =====================
+
+A tester that forced the inputs at the pin edge would fail hold by about
+137 ps on the write bus at FF, where ``write_bus_in[188]`` has 8.5 ps of hold
+slack against the reference arrival of 145.5 ps.
 
 With ``test_mode`` at 1 every test mux, in the top and in each engine, passes
 ``clk_ch`` to its divided branches. The divider flops then reach no clock pin
@@ -582,9 +618,13 @@ input. Its setup check at 10 ns therefore stays. Its hold check compares a
 launch and a capture on the same edge, which only a capture that pulses both
 clocks would run. The procedure never runs one, so that check is dropped. It
 could not be kept in any case, because the ``pclk`` and ``clk_ch`` trees are
-built apart and the ``clk_ch`` registers sit about 300 ps after the ``pclk``
-registers (integration notes, section 3.2). A capture that pulsed both clocks
-would race at every flop that samples the other clock.
+built apart, and the ``clk_ch`` registers of these paths sit about 330 ps at
+SS and 190 ps at FF after the ``pclk`` registers (run 17). In a capture that
+pulsed both clocks, a ``clk_ch`` register that takes data from a ``pclk``
+register would fail hold, because the ``pclk`` register's new value arrives
+before the late ``clk_ch`` edge. A ``pclk`` register that takes ``clk_ch``
+data samples before that data is launched, so it takes the value held
+before the pulse.
 
 The paths between test clocks are listed below. No functional path joins
 ``clk_wr`` to another clock, and no chain crosses between clocks.
@@ -607,11 +647,36 @@ and ``presetn`` keep their functional bounds of one ``clk_ch`` and one
 ``pclk`` period. The engine's capture mode has the one test clock ``clk_ch``
 and no exception.
 
+OpenSTA times the setup and hold checks of a scan flop's functional input
+and of its scan input whatever ``scan_en`` holds. The capture and shift
+constraints differ only in the value of ``scan_en``, so the two modes time
+the same paths and give the same slack at every corner (integration notes,
+section 7.1). The shift-mode sign-off of release 1.0 therefore already timed
+every capture path. The capture mode adds the procedure of this section,
+its own constraints and its hand-off views.
+
 A ``clk_ch`` capture also clocks the register-file macros, whose two ports
 are on ``clk_d2``. The macros are not scanned, and in shift their enables
 follow the chain data, so their contents and read data are unknown to pattern
 generation. The registers that load the read data (``sample_data`` and
 ``carry_q`` of each input buffer) capture an unknown value whenever they load.
+
+A test ends with the steps that section 7.3 requires before functional
+operation. After the last unload cycle ``clk_ch``, ``clk_wr`` and ``pclk``
+are stopped low, and then ``test_mode`` falls. ``rst_n`` and ``presetn`` are
+then asserted for at least their minimum lengths (sections 7.1 and 7.2),
+with ``clk_ch`` and ``pclk`` running, and no transfer starts before both
+resets have ended. ``test_mode`` changes only while all three test clocks
+are low.
+
+The test mux is an AND-OR gate, so ``test_mode`` falling while ``clk_ch`` is
+high and ``div2`` is low would cut a high pulse of ``clk_d2`` short. The last
+unload leaves scan data in every divider. It can leave the top's ``div2`` at
+1 and an engine's ``div2`` at 0 with ``sequence_active`` at 0, and once
+``test_mode`` has fallen the top's and that engine's ``clk_d2`` then rise on
+alternate ``clk_ch`` edges. Only the channel reset realigns all nine
+dividers, because its sequence (section 7.1) holds them at 0 and starts them
+on one ``clk_ch`` edge.
 
 A test at speed, with launch and capture at the functional frequencies, is not
 defined.
@@ -722,10 +787,11 @@ constraints without a driving cell on the clock port. The top's flow and its
 sign-off read one view for each corner, the functional one, in every mode,
 because the sign-off command takes one Liberty view per corner for a hardened
 block. The top's sign-off in the shift and capture modes therefore times the
-engine boundary with the functional engine views. The capture mode is the
-first in which the boundary's functional paths are timed against a test
-clock. The check that covers the boundary in both test modes is the flat
-timing across the hierarchy, which reads both levels' netlists and SPEF and
+engine boundary with the functional engine views. Both test modes time the
+boundary's functional paths against a test clock, because the timer checks
+a scan flop's functional input whatever ``scan_en`` holds (section 7.4).
+The check that covers the boundary in both test modes is the flat timing
+across the hierarchy, which reads both levels' netlists and SPEF and
 times the three modes at SS and FF. The top's constraints take the earliest
 clock-to-output of an engine output as 0.82 of the view's latest, and the
 engine's view stage checks that share against every view it writes.
