@@ -674,9 +674,11 @@ high and ``div2`` is low would cut a high pulse of ``clk_d2`` short. The last
 unload leaves scan data in every divider. It can leave the top's ``div2`` at
 1 and an engine's ``div2`` at 0 with ``sequence_active`` at 0, and once
 ``test_mode`` has fallen the top's and that engine's ``clk_d2`` then rise on
-alternate ``clk_ch`` edges. Only the channel reset realigns all nine
-dividers, because its sequence (section 7.1) holds them at 0 and starts them
-on one ``clk_ch`` edge.
+alternate ``clk_ch`` edges. A divider left at 1 also gives its branch one
+rising edge when ``test_mode`` falls with the clocks low, which moves only
+scan data. Only the channel reset realigns all nine dividers, because its
+sequence (section 7.1) holds them at 0 and starts them on one ``clk_ch``
+edge, and the resets clear whatever that edge loaded.
 
 A test at speed, with launch and capture at the functional frequencies, is not
 defined.
