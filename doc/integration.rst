@@ -534,18 +534,19 @@ SPEF                top     SS, TT, FF              extraction of the top's wire
                                                     extraction rules, so the three files carry the same
                                                     parasitics.
 LEF abstract        top     n/a                     the top's final layout, with the bump pins of section 5.2
-Liberty             top     func and shift at       the top's final netlist and SPEF with the engine's views,
-                            SS, TT and FF           carrying the insertion from ``clk_ch``, ``clk_wr`` and
-                                                    ``pclk``. An estimate at SS and FF, as explained below.
-SDC                 top     func, shift             the constraints of section 7, written out by the session
+Liberty             top     func, shift and         the top's final netlist and SPEF with the engine's views,
+                            capture at SS, TT       carrying the insertion from ``clk_ch``, ``clk_wr`` and
+                            and FF                  ``pclk``. An estimate at SS and FF, as explained below.
+SDC                 top     func, shift, capture    the constraints of section 7, written out by the session
                                                     that reads them against the hand-off netlist, with each
                                                     port budget's reference register named. The project's
                                                     own files are in ``constraints/source/`` beside them and
                                                     need the sign-off installation's clock arrival
                                                     procedures.
 LEF abstract        engine  n/a                     the engine's final layout
-Liberty             engine  func and shift at       the engine's final netlist and SPEF, written without a
-                            SS, TT and FF           driving cell on ``clk_ch``
+Liberty             engine  func, shift and         the engine's final netlist and SPEF, written without a
+                            capture at SS, TT       driving cell on ``clk_ch``
+                            and FF
 GDS, netlist        engine  n/a                     the engine's final layout
 SPEF                engine  SS, TT, FF              extraction of the engine's wires
 ==================  ======  ======================  ==========================================================

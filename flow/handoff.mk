@@ -21,7 +21,7 @@ HANDOFF_ENGINE_BUILD := $(CURDIR)/build/det_engine
 HANDOFF_TOP_BUILD    := $(CURDIR)/build/ceanothus_det
 HANDOFF_ENGINE_VIEWS := $(HANDOFF_ENGINE_BUILD)/views
 
-HANDOFF_MODES   := func shift
+HANDOFF_MODES   := func shift capture
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_VIEWS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
@@ -50,9 +50,9 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_ENGINE)/,det_engine.lef det_engine.gds de
                    ceanothus_det_physical_cells.txt $(foreach corner,$(HANDOFF_CORNERS),ceanothus_det_$(corner).spef) \
                    $(foreach view,$(HANDOFF_VIEWS),ceanothus_det_$(view).lib) \
                    $(foreach corner,$(HANDOFF_CORNERS),ceanothus_det_insertion_$(corner).txt) \
-                   constraints/ceanothus_det_func.sdc constraints/ceanothus_det_shift.sdc \
-                   $(addprefix constraints/source/,ceanothus_det_func.sdc ceanothus_det.sdc \
-                     ceanothus_det_engines.sdc ceanothus_det_shift.sdc)) \
+                   $(foreach mode,$(HANDOFF_MODES),constraints/ceanothus_det_$(mode).sdc) \
+                   $(addprefix constraints/source/,ceanothus_det.sdc ceanothus_det_engines.sdc \
+                     $(foreach mode,$(HANDOFF_MODES),ceanothus_det_$(mode).sdc))) \
                  $(HANDOFF)/notes.txt
 
 .PHONY: handoff
@@ -106,8 +106,8 @@ handoff:
 	@# written out with every reference register named, then read back in a
 	@# session without the sign-off installation's procedures
 	mkdir -p $(HANDOFF_TOP)/constraints/source
-	cp constraints/ceanothus_det_func.sdc constraints/ceanothus_det.sdc constraints/ceanothus_det_engines.sdc \
-	  constraints/ceanothus_det_shift.sdc $(HANDOFF_TOP)/constraints/source/
+	cp constraints/ceanothus_det.sdc constraints/ceanothus_det_engines.sdc \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/ceanothus_det_$(mode).sdc) $(HANDOFF_TOP)/constraints/source/
 	for mode in $(HANDOFF_MODES); do \
 	  $(call HANDOFF_RUN,constraints_$$mode,$(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/constraints/ceanothus_det_$$mode.sdc \
 	    HANDOFF_SDC_OUT=$(HANDOFF_TOP)/constraints/ceanothus_det_$$mode.sdc $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/sdc_check.tcl); \
@@ -116,8 +116,22 @@ handoff:
 	  grep -h "^worst slack:" $(HANDOFF_LOGS)/constraints_$$mode.log $(HANDOFF_LOGS)/constraints_$${mode}_written.log \
 	    | uniq | awk -v mode=$$mode 'END { if (NR != 1) { print "handoff: " mode " constraints time differently once written out"; exit 1 } }' || exit 1; \
 	done
-	! grep -n "/opt/signoff\|at_mean_arrival" $(HANDOFF_TOP)/constraints/ceanothus_det_func.sdc $(HANDOFF_TOP)/constraints/ceanothus_det_shift.sdc
+	! grep -n "/opt/signoff\|at_mean_arrival" $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/constraints/ceanothus_det_$(mode).sdc)
+
+	@# Capture models against the shift models of the same level and
+	@# corner, from the line after the library name
+	for level in det_engine ceanothus_det; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    capture_lib=$(HANDOFF)/$$level/$${level}_capture_$$corner.lib; \
+	    shift_lib=$(HANDOFF)/$$level/$${level}_shift_$$corner.lib; \
+	    [ -s $$capture_lib ] && [ -s $$shift_lib ] || { echo "handoff: $$capture_lib or $$shift_lib is missing" >&2; exit 1; }; \
+	    if cmp -s <(sed '0,/^library (/d' $$capture_lib) <(sed '0,/^library (/d' $$shift_lib); \
+	    then state=same; else state=differs; fi; \
+	    echo "$$(basename $$capture_lib) $$state"; \
+	  done; \
+	done > $(HANDOFF_WORK)/capture_compared.txt
 
 	@# Notes and manifest
-	bash $(HANDOFF_SCRIPTS)/manifest.sh $(HANDOFF) $(HANDOFF_WORK)/engine_views_compared.txt $(HANDOFF_FILES)
+	bash $(HANDOFF_SCRIPTS)/manifest.sh $(HANDOFF) $(HANDOFF_WORK)/engine_views_compared.txt \
+	  $(HANDOFF_WORK)/capture_compared.txt $(HANDOFF_FILES)
 	@cat $(HANDOFF_LOGS)/run_times.txt

@@ -6,12 +6,14 @@ set -euo pipefail
 
 folder=$1
 compared=$2
-shift 2
+capture_compared=$3
+shift 3
 
 # ============================================================================
 #  Notes
 # ============================================================================
 engine_views=$(awk '{ printf "  %-26s %s\n", $1, $2 }' "$compared")
+capture_views=$(awk '{ printf "  %-30s %s\n", $1, $2 }' "$capture_compared")
 engine_cells=$(sed 's/^/  /' "$folder/det_engine/det_engine_physical_cells.txt")
 top_cells=$(sed 's/^/  /' "$folder/ceanothus_det/ceanothus_det_physical_cells.txt")
 insertion=$(sed -n '/^clock /,$p' "$folder/ceanothus_det/ceanothus_det_insertion_ss.txt" | sed 's/^/  /')
@@ -25,9 +27,10 @@ build/det_engine/6_final.odb and build/ceanothus_det/6_final.odb.
 1 Contents
 
 det_engine/ holds the engine's abstract, GDS, netlists, SPEF and a timing
-model for each mode (func, shift) and corner (ss, tt, ff). ceanothus_det/
-holds the same views of the top, an insertion report for each corner and,
-in constraints/, the constraints of both modes as signed off.
+model for each mode (func, shift, capture) and corner (ss, tt, ff).
+ceanothus_det/ holds the same views of the top, an insertion report for each
+corner and, in constraints/, the constraints of the three modes as signed
+off.
 
 2 Parasitics
 
@@ -44,6 +47,9 @@ models that the top was built with compare as follows:
 
 $engine_views
 
+The top was built with the models listed above only, so the engine's
+capture models are first written here.
+
 The top's models read the engine's model of the same mode and corner. The
 register-file banks (fakeregfile_128x64) have a typical view only, so every
 top model rests on that typical view for the arcs through a bank, whatever
@@ -56,6 +62,16 @@ report_clock_latency and the paths that write_timing_model wrote itself.
 The flat insertion at SS, from ceanothus_det_insertion_ss.txt, is:
 
 $insertion
+
+The constraints of the capture and shift modes differ only in the value
+held on scan_en, which selects between D and SI inside each scan flip-flop.
+The kit's scan flip-flops keep their setup and hold checks on both pins
+whatever scan_en holds, so the two modes time the same paths and their
+models can be equal. Each capture model, from the line after its library
+name, compares with the shift model of the same level and corner as
+follows:
+
+$capture_views
 
 4 Netlists
 
@@ -70,14 +86,15 @@ $top_cells
 
 5 Constraints
 
-ceanothus_det_func.sdc and ceanothus_det_shift.sdc hold the constraints of
-each mode as the top's sign-off read them, written out by the session that
-read them against ceanothus_det.v. Each port budget there names the register
-whose clock arrival is nearest its clock's mean as the reference pin. Each
-file reads back against ceanothus_det.v without a warning. source/ holds the
-project's constraint files themselves, which find those registers with the
-clock arrival procedures of the sign-off installation and read only where
-that is installed.
+ceanothus_det_func.sdc, ceanothus_det_shift.sdc and
+ceanothus_det_capture.sdc hold the constraints of each mode as the top's
+sign-off read them, written out by the session that read them against
+ceanothus_det.v. Each port budget there names the register whose clock
+arrival is nearest its clock's mean as the reference pin. Each file reads
+back against ceanothus_det.v without a warning. source/ holds the project's
+constraint files themselves, which find those registers with the clock
+arrival procedures of the sign-off installation and read only where that is
+installed.
 NOTES
 
 # ============================================================================

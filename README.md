@@ -166,8 +166,8 @@ Other targets:
 `make handoff` reads the final databases of both levels and starts no flow
 stage. It writes into `build/handoff/` the GDS, LEF abstract, netlists with
 and without physical cells, SPEF of each corner and a timing model of each
-mode and corner for the engine and the top, the top's constraints of both
-modes as signed off and as written out with every reference register named,
+mode and corner for the engine and the top, the top's constraints of each
+mode as signed off and as written out with every reference register named,
 and a clock insertion report of the flat design for each corner.
 Each model is written in a session of its own. The top's models carry the
 insertion from `clk_ch`, `clk_wr` and `pclk` to the top's flip-flops as clock
