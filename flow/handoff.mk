@@ -118,20 +118,6 @@ handoff:
 	done
 	! grep -n "/opt/signoff\|at_mean_arrival" $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/constraints/ceanothus_det_$(mode).sdc)
 
-	@# Capture models against the shift models of the same level and
-	@# corner, from the line after the library name
-	for level in det_engine ceanothus_det; do \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    capture_lib=$(HANDOFF)/$$level/$${level}_capture_$$corner.lib; \
-	    shift_lib=$(HANDOFF)/$$level/$${level}_shift_$$corner.lib; \
-	    [ -s $$capture_lib ] && [ -s $$shift_lib ] || { echo "handoff: $$capture_lib or $$shift_lib is missing" >&2; exit 1; }; \
-	    if cmp -s <(sed '0,/^library (/d' $$capture_lib) <(sed '0,/^library (/d' $$shift_lib); \
-	    then state=same; else state=differs; fi; \
-	    echo "$$(basename $$capture_lib) $$state"; \
-	  done; \
-	done > $(HANDOFF_WORK)/capture_compared.txt
-
 	@# Notes and manifest
-	bash $(HANDOFF_SCRIPTS)/manifest.sh $(HANDOFF) $(HANDOFF_WORK)/engine_views_compared.txt \
-	  $(HANDOFF_WORK)/capture_compared.txt $(HANDOFF_FILES)
+	bash $(HANDOFF_SCRIPTS)/manifest.sh $(HANDOFF) $(HANDOFF_WORK)/engine_views_compared.txt $(HANDOFF_FILES)
 	@cat $(HANDOFF_LOGS)/run_times.txt

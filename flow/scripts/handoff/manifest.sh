@@ -6,14 +6,60 @@ set -euo pipefail
 
 folder=$1
 compared=$2
-capture_compared=$3
-shift 3
+shift 2
+
+# ============================================================================
+#  Capture models against shift models
+# ============================================================================
+# Each pair is compared from the line after the library name. Lines that
+# differ only in the numbers of a values() table, which are all times in ps,
+# count as a difference in value, and any other difference as one in
+# content.
+capture_views=$(for level in det_engine ceanothus_det; do
+  for corner in ss tt ff; do
+    capture_lib=$folder/$level/${level}_capture_$corner.lib
+    shift_lib=$folder/$level/${level}_shift_$corner.lib
+    if [ ! -s "$capture_lib" ] || [ ! -s "$shift_lib" ]; then
+      echo "handoff: $capture_lib or $shift_lib is missing" >&2
+      exit 1
+    fi
+    state=$(awk '
+      function skeleton(text) { gsub(/-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?/, "#", text); return text }
+      function numbers(text, list,   count) {
+        count = 0
+        while (match(text, /-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?/)) {
+          list[++count] = substr(text, RSTART, RLENGTH)
+          text = substr(text, RSTART + RLENGTH)
+        }
+        return count
+      }
+      FILENAME == ARGV[1] { shift_lines[FNR] = $0; shift_count = FNR; next }
+      { capture_count = FNR }
+      $0 == shift_lines[FNR] { next }
+      !/values\(/ || skeleton($0) != skeleton(shift_lines[FNR]) { content++; next }
+      {
+        count = numbers($0, capture_values)
+        numbers(shift_lines[FNR], shift_values)
+        for (i = 1; i <= count; i++) {
+          difference = capture_values[i] - shift_values[i]
+          if (difference < 0) difference = -difference
+          if (difference > 0) { values++; if (difference > largest) largest = difference }
+        }
+      }
+      END {
+        if (capture_count != shift_count) content++
+        if (content) print "differs in content"
+        else if (values) printf "%d %s, by at most %.4f ps\n", values, values == 1 ? "value differs" : "values differ", largest
+        else print "same"
+      }' <(sed '0,/^library (/d' "$shift_lib") <(sed '0,/^library (/d' "$capture_lib"))
+    printf '  %-30s %s\n' "$(basename "$capture_lib")" "$state"
+  done
+done)
 
 # ============================================================================
 #  Notes
 # ============================================================================
 engine_views=$(awk '{ printf "  %-26s %s\n", $1, $2 }' "$compared")
-capture_views=$(awk '{ printf "  %-30s %s\n", $1, $2 }' "$capture_compared")
 engine_cells=$(sed 's/^/  /' "$folder/det_engine/det_engine_physical_cells.txt")
 top_cells=$(sed 's/^/  /' "$folder/ceanothus_det/ceanothus_det_physical_cells.txt")
 insertion=$(sed -n '/^clock /,$p' "$folder/ceanothus_det/ceanothus_det_insertion_ss.txt" | sed 's/^/  /')
@@ -65,11 +111,10 @@ $insertion
 
 The constraints of the capture and shift modes differ only in the value
 held on scan_en, which selects between D and SI inside each scan flip-flop.
-The kit's scan flip-flops keep their setup and hold checks on both pins
-whatever scan_en holds, so the two modes time the same paths and their
-models can be equal. Each capture model, from the line after its library
-name, compares with the shift model of the same level and corner as
-follows:
+The kit's scan flip-flops keep setup and hold checks on both pins whatever
+scan_en holds, so the two modes time the same paths. Each capture model,
+from the line after its library name, compares with the shift model of the
+same level and corner as follows:
 
 $capture_views
 
