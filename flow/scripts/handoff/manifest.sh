@@ -9,6 +9,54 @@ compared=$2
 shift 2
 
 # ============================================================================
+#  Capture models against shift models
+# ============================================================================
+# Each pair is compared from the line after the library name. Lines that
+# differ only in the numbers of a values() table, which are all times in ps,
+# count as a difference in value, and any other difference as one in
+# content.
+capture_views=$(for level in det_engine ceanothus_det; do
+  for corner in ss tt ff; do
+    capture_lib=$folder/$level/${level}_capture_$corner.lib
+    shift_lib=$folder/$level/${level}_shift_$corner.lib
+    if [ ! -s "$capture_lib" ] || [ ! -s "$shift_lib" ]; then
+      echo "handoff: $capture_lib or $shift_lib is missing" >&2
+      exit 1
+    fi
+    state=$(awk '
+      function skeleton(text) { gsub(/-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?/, "#", text); return text }
+      function numbers(text, list,   count) {
+        count = 0
+        while (match(text, /-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?/)) {
+          list[++count] = substr(text, RSTART, RLENGTH)
+          text = substr(text, RSTART + RLENGTH)
+        }
+        return count
+      }
+      FILENAME == ARGV[1] { shift_lines[FNR] = $0; shift_count = FNR; next }
+      { capture_count = FNR }
+      $0 == shift_lines[FNR] { next }
+      !/values\(/ || skeleton($0) != skeleton(shift_lines[FNR]) { content++; next }
+      {
+        count = numbers($0, capture_values)
+        numbers(shift_lines[FNR], shift_values)
+        for (i = 1; i <= count; i++) {
+          difference = capture_values[i] - shift_values[i]
+          if (difference < 0) difference = -difference
+          if (difference > 0) { values++; if (difference > largest) largest = difference }
+        }
+      }
+      END {
+        if (capture_count != shift_count) content++
+        if (content) print "differs in content"
+        else if (values) printf "%d %s, by at most %.4f ps\n", values, values == 1 ? "value differs" : "values differ", largest
+        else print "same"
+      }' <(sed '0,/^library (/d' "$shift_lib") <(sed '0,/^library (/d' "$capture_lib"))
+    printf '  %-30s %s\n' "$(basename "$capture_lib")" "$state"
+  done
+done)
+
+# ============================================================================
 #  Notes
 # ============================================================================
 engine_views=$(awk '{ printf "  %-26s %s\n", $1, $2 }' "$compared")
@@ -25,9 +73,10 @@ build/det_engine/6_final.odb and build/ceanothus_det/6_final.odb.
 1 Contents
 
 det_engine/ holds the engine's abstract, GDS, netlists, SPEF and a timing
-model for each mode (func, shift) and corner (ss, tt, ff). ceanothus_det/
-holds the same views of the top, an insertion report for each corner and,
-in constraints/, the constraints of both modes as signed off.
+model for each mode (func, shift, capture) and corner (ss, tt, ff).
+ceanothus_det/ holds the same views of the top, an insertion report for each
+corner and, in constraints/, the constraints of the three modes as signed
+off.
 
 2 Parasitics
 
@@ -44,6 +93,9 @@ models that the top was built with compare as follows:
 
 $engine_views
 
+The top was built with the models listed above only, so the engine's
+capture models are first written here.
+
 The top's models read the engine's model of the same mode and corner. The
 register-file banks (fakeregfile_128x64) have a typical view only, so every
 top model rests on that typical view for the arcs through a bank, whatever
@@ -56,6 +108,15 @@ report_clock_latency and the paths that write_timing_model wrote itself.
 The flat insertion at SS, from ceanothus_det_insertion_ss.txt, is:
 
 $insertion
+
+The constraints of the capture and shift modes differ only in the value
+held on scan_en, which selects between D and SI inside each scan flip-flop.
+The kit's scan flip-flops keep setup and hold checks on both pins whatever
+scan_en holds, so the two modes time the same paths. Each capture model,
+from the line after its library name, compares with the shift model of the
+same level and corner as follows:
+
+$capture_views
 
 4 Netlists
 
@@ -70,14 +131,15 @@ $top_cells
 
 5 Constraints
 
-ceanothus_det_func.sdc and ceanothus_det_shift.sdc hold the constraints of
-each mode as the top's sign-off read them, written out by the session that
-read them against ceanothus_det.v. Each port budget there names the register
-whose clock arrival is nearest its clock's mean as the reference pin. Each
-file reads back against ceanothus_det.v without a warning. source/ holds the
-project's constraint files themselves, which find those registers with the
-clock arrival procedures of the sign-off installation and read only where
-that is installed.
+ceanothus_det_func.sdc, ceanothus_det_shift.sdc and
+ceanothus_det_capture.sdc hold the constraints of each mode as the top's
+sign-off read them, written out by the session that read them against
+ceanothus_det.v. Each port budget there names the register whose clock
+arrival is nearest its clock's mean as the reference pin. Each file reads
+back against ceanothus_det.v without a warning. source/ holds the project's
+constraint files themselves, which find those registers with the clock
+arrival procedures of the sign-off installation and read only where that is
+installed.
 NOTES
 
 # ============================================================================
