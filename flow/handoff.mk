@@ -113,8 +113,10 @@ handoff:
 	    HANDOFF_SDC_OUT=$(HANDOFF_TOP)/constraints/ceanothus_det_$$mode.sdc $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/sdc_check.tcl); \
 	  $(call HANDOFF_RUN,constraints_$${mode}_written,$(HANDOFF_ENV) HANDOFF_MODE=$$mode \
 	    HANDOFF_SDC=$(HANDOFF_TOP)/constraints/ceanothus_det_$$mode.sdc $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/sdc_check.tcl); \
-	  grep -h "^worst slack:" $(HANDOFF_LOGS)/constraints_$$mode.log $(HANDOFF_LOGS)/constraints_$${mode}_written.log \
-	    | uniq | awk -v mode=$$mode 'END { if (NR != 1) { print "handoff: " mode " constraints time differently once written out"; exit 1 } }' || exit 1; \
+	  cmp -s <(grep "^worst slack:\|^clock:" $(HANDOFF_LOGS)/constraints_$$mode.log) \
+	    <(grep "^worst slack:\|^clock:" $(HANDOFF_LOGS)/constraints_$${mode}_written.log) \
+	    && grep -q "^clock:" $(HANDOFF_LOGS)/constraints_$$mode.log && grep -q "^worst slack:" $(HANDOFF_LOGS)/constraints_$$mode.log \
+	    || { echo "handoff: $$mode constraints time differently once written out"; exit 1; }; \
 	done
 	! grep -n "/opt/signoff\|at_mean_arrival" $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/constraints/ceanothus_det_$(mode).sdc)
 

@@ -43,6 +43,12 @@ if {[llength $warnings]} {
 puts "[file tail $sdc]: read without a warning, [llength [all_clocks]] clocks"
 puts [format "worst slack: setup %.2f ps, hold %.2f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+# Clock periods, since the worst setup path of a test mode is a reset bound
+# that does not depend on the period
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  puts "clock: $clock period [get_property [get_clocks $clock] period]"
+}
+
 # ============================================================================
 #  Written constraints
 # ============================================================================
