@@ -43,9 +43,13 @@ HANDOFF_ENV := env TOP_SETTINGS=$(CURDIR)/flow/ceanothus_det/settings.tcl HANDOF
 #  Views
 # ============================================================================
 # Every file that the hand-off must hold, each listed in the manifest
+HANDOFF_ENGINE_SOURCES := $(foreach mode,$(HANDOFF_MODES),det_engine_$(mode).sdc) \
+                          det_engine_clocks.sdc det_engine_electrical.sdc det_engine_ports.sdc
 HANDOFF_FILES := $(addprefix $(HANDOFF_ENGINE)/,det_engine.lef det_engine.gds det_engine.v det_engine_physical.v \
                    det_engine_physical_cells.txt $(foreach corner,$(HANDOFF_CORNERS),det_engine_$(corner).spef) \
                    $(foreach view,$(HANDOFF_VIEWS),det_engine_$(view).lib)) \
+                 $(addprefix $(HANDOFF_ENGINE)/,$(foreach mode,$(HANDOFF_MODES),constraints/det_engine_$(mode).sdc) \
+                   $(addprefix constraints/source/,$(HANDOFF_ENGINE_SOURCES))) \
                  $(addprefix $(HANDOFF_TOP)/,ceanothus_det.lef ceanothus_det.gds ceanothus_det.v ceanothus_det_physical.v \
                    ceanothus_det_physical_cells.txt $(foreach corner,$(HANDOFF_CORNERS),ceanothus_det_$(corner).spef) \
                    $(foreach view,$(HANDOFF_VIEWS),ceanothus_det_$(view).lib) \
@@ -118,7 +122,21 @@ handoff:
 	    && grep -q "^clock:" $(HANDOFF_LOGS)/constraints_$$mode.log && grep -q "^worst slack:" $(HANDOFF_LOGS)/constraints_$$mode.log \
 	    || { echo "handoff: $$mode constraints time differently once written out"; exit 1; }; \
 	done
-	! grep -n "/opt/signoff\|at_mean_arrival" $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/constraints/ceanothus_det_$(mode).sdc)
+	mkdir -p $(HANDOFF_ENGINE)/constraints/source
+	cp $(addprefix constraints/,$(HANDOFF_ENGINE_SOURCES)) $(HANDOFF_ENGINE)/constraints/source/
+	for mode in $(HANDOFF_MODES); do \
+	  $(call HANDOFF_RUN,engine_constraints_$$mode,$(HANDOFF_ENV) HANDOFF_LEVEL=det_engine HANDOFF_FOLDER=$(HANDOFF_ENGINE) \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/constraints/det_engine_$$mode.sdc \
+	    HANDOFF_SDC_OUT=$(HANDOFF_ENGINE)/constraints/det_engine_$$mode.sdc $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/sdc_check.tcl); \
+	  $(call HANDOFF_RUN,engine_constraints_$${mode}_written,$(HANDOFF_ENV) HANDOFF_LEVEL=det_engine HANDOFF_FOLDER=$(HANDOFF_ENGINE) \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_ENGINE)/constraints/det_engine_$$mode.sdc $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/sdc_check.tcl); \
+	  cmp -s <(grep "^worst slack:\|^clock:" $(HANDOFF_LOGS)/engine_constraints_$$mode.log) \
+	    <(grep "^worst slack:\|^clock:" $(HANDOFF_LOGS)/engine_constraints_$${mode}_written.log) \
+	    && grep -q "^clock:" $(HANDOFF_LOGS)/engine_constraints_$$mode.log && grep -q "^worst slack:" $(HANDOFF_LOGS)/engine_constraints_$$mode.log \
+	    || { echo "handoff: engine $$mode constraints time differently once written out"; exit 1; }; \
+	done
+	! grep -n "/opt/signoff\|at_mean_arrival" $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/constraints/ceanothus_det_$(mode).sdc \
+	    $(HANDOFF_ENGINE)/constraints/det_engine_$(mode).sdc)
 
 	@# Notes and manifest
 	bash $(HANDOFF_SCRIPTS)/manifest.sh $(HANDOFF) $(HANDOFF_WORK)/engine_views_compared.txt $(HANDOFF_FILES)

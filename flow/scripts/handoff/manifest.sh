@@ -74,9 +74,9 @@ build/det_engine/6_final.odb and build/ceanothus_det/6_final.odb.
 
 det_engine/ holds the engine's abstract, GDS, netlists, SPEF and a timing
 model for each mode (func, shift, capture) and corner (ss, tt, ff).
-ceanothus_det/ holds the same views of the top, an insertion report for each
-corner and, in constraints/, the constraints of the three modes as signed
-off.
+ceanothus_det/ holds the same views of the top and an insertion report for
+each corner. The constraints/ folder of each level holds its constraints of
+the three modes as signed off.
 
 2 Parasitics
 
@@ -140,6 +140,14 @@ back against ceanothus_det.v without a warning. source/ holds the project's
 constraint files themselves, which find those registers with the clock
 arrival procedures of the sign-off installation and read only where that is
 installed.
+
+det_engine/constraints/ holds det_engine_func.sdc, det_engine_shift.sdc and
+det_engine_capture.sdc, written out in the same way by a session that read
+the engine's own constraints against det_engine.v, with source/ alike. In
+the shift and capture modes that session times only the engine's registers
+ahead of its clock gates, because OpenSTA passes no clock edge through a
+clock gate whose test enable is held at 1. The written file of each mode is
+compared with the engine's own file under the same limitation.
 NOTES
 
 # ============================================================================

@@ -6,23 +6,27 @@ set mode $::env(HANDOFF_MODE)
 set folder $::env(HANDOFF_FOLDER)
 set engine_folder $::env(HANDOFF_ENGINE_FOLDER)
 set sdc $::env(HANDOFF_SDC)
+set level [expr {[info exists ::env(HANDOFF_LEVEL)] ? $::env(HANDOFF_LEVEL) : "ceanothus_det"}]
+if {$level ni {ceanothus_det det_engine}} { error "sdc_check: unknown level $level" }
 
 # ============================================================================
 #  Libraries and netlist
 # ============================================================================
 suppress_msg 1212
 set lib_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib.gz
   }
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $engine_folder/det_engine_${mode}_ss.lib
-read_verilog $folder/ceanothus_det.v
-link_design ceanothus_det
-read_spef $folder/ceanothus_det_ss.spef
+if {$level eq "ceanothus_det"} {
+  read_liberty $lib_dir/fakeregfile_128x64.lib
+  read_liberty $engine_folder/det_engine_${mode}_ss.lib
+}
+read_verilog $folder/$level.v
+link_design $level
+read_spef $folder/${level}_ss.spef
 
 # ============================================================================
 #  Constraints
