@@ -194,7 +194,10 @@ shift        ``clk_ch``  521.5   390.8   315.6
 The capture mode has the clock network of the shift mode, since the two
 differ only in ``scan_en``, which reaches no clock pin.
 
-.. capture figures: to be filled from the release 1.1 run
+The capture mode's reference arrivals equal the shift mode's at every corner
+(run 19, sign-off timing): ``clk_ch`` 521.5, 390.8 and 315.5 ps, ``clk_wr``
+257.5, 200.9 and 171.5 ps, and ``pclk`` 214.4, 160.4 and 133.4 ps at SS, TT
+and FF.
 
 The chip's tree must therefore clock each neighbour's port registers at
 the same time as the block's reference register, which is the arrival at the
@@ -458,7 +461,21 @@ the APB reset's synchronizer on the ``clk_d4`` side. No functional path joins
 ``clk_wr`` to another clock. Patterns that need two test clocks in one
 capture are not supported.
 
-.. capture figures: to be filled from the release 1.1 run
+The capture mode was signed off at both levels in the release 1.1 build
+(runs 18 and 19, one ``make signoff`` from a fresh clone). Its slack, in ps
+with extracted parasitics and 5% OCV, is listed below. It equals the shift
+mode's at every corner, because the two modes time the same paths (section
+7.1).
+
+==========  ========  ========  ========  =======  =======  =======
+Level       Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+==========  ========  ========  ========  =======  =======  =======
+engine      +6406.5   +6510.6   +6566.6   +19.2    +13.3    +6.3
+top         +413.6    +595.9    +699.9    +14.3    +8.6     +7.6
+==========  ========  ========  ========  =======  =======  =======
+
+The flat timing across both levels in the capture mode, between registers,
+gives FLAT_CAPTURE (``make measure-flat-timing``, runs 18 and 19).
 
 The register-file macros are clocked by every ``clk_ch`` pulse in both test
 modes and are not scanned. In shift their enables follow the chain data, so
@@ -651,6 +668,9 @@ Liberty             engine  func, shift and         the engine's final netlist a
                             and FF
 GDS, netlist        engine  n/a                     the engine's final layout
 SPEF                engine  SS, TT, FF              extraction of the engine's wires
+SDC                 engine  func, shift, capture    the engine's constraints, written out in the same way
+                                                    against the engine's netlist, with the project's own
+                                                    files in ``constraints/source/``
 ==================  ======  ======================  ==========================================================
 
 The register-file macro has a typical view only, and no port path of the
@@ -692,6 +712,7 @@ and are open at release.
   measure-flat-timing``, runs 16 and 17). The input hold slack of section 3.3
   limits how early the chip may clock the neighbours.
 
-  .. capture figures: to be filled from the release 1.1 run
+  In the capture mode the top keeps +7.6 ps and the engine +6.3 ps at FF
+  (runs 18 and 19, sign-off), as in the shift mode.
 
 * Current density in the grid and at the bump pins is not checked.

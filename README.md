@@ -11,16 +11,20 @@ is hardened once and placed eight times in the top (`ceanothus_det`).
 
 ![Top level, final layout](runs/images/ceanothus_det_final.png)
 
-Release 1.0 is commit 0be6bef. One uninterrupted `make signoff` from a fresh
+Release 1.1 is commit f36e81e. It adds the scan capture mode (`test_mode` 1,
+`scan_en` 0) as the third mode of both levels, beside the functional and
+shift modes of release 1.0. One uninterrupted `make signoff` from a fresh
 clone of that commit, with an empty build folder, built both levels to GDS
-(engine run 16, top run 17) and gave SIGNOFF PASS at both levels with every
-own script passing: flat timing across the hierarchy in both modes at SS and
-FF, insertion delay, the skew at exchanging registers and of `clk_ch`
-against the divided clocks, hold-buffer area, SLVT share, summed IR drop, the
-outline, scan shift through every chain at both levels, the four-state reset
-simulation and the divider phase report. `signoff/pending` lists nothing.
-The design is signed off on that run. Section "Release 1.0" below gives the
-hand-off and the release runs, and the run records are in `runs/runs.rst`.
+(engine run 18, top run 19) and gave SIGNOFF PASS at both levels in all three
+modes at SS, TT and FF. In the same run the scan shift simulation through
+every chain at both levels, the four-state reset simulation and the divider
+phase report passed. The eight measurements (flat timing across the
+hierarchy in the three modes at SS and FF, insertion delay, the skews,
+hold-buffer area, SLVT share, summed IR drop and the outline) were still
+running when this was written. `signoff/pending` lists nothing. The capture mode needed no repair, so no ECO
+was made, and runs 18 and 19 wrote the same final layouts as release 1.0.
+Section "Release 1.1" below gives what changed, the hand-off and the release
+runs, and the run records are in `runs/runs.rst`.
 
 The RTL is frozen at commit e774592. A later RTL change needs a reason from a
 report, a review or a failing test. One change has been made since, on the
@@ -32,7 +36,9 @@ reader B targets on its own clock (DR-32, commit 4dabecf).
 The table below gives each target against the latest measured figure, with the
 run that made it. Runs 16 and 17 are the engine and the top of the release
 build, one `make signoff` from a fresh clone of commit 0be6bef. The engine
-of run 16 is equal to that of run 14 at every stage. The register-file macro
+of run 16 is equal to that of run 14 at every stage. Runs 18 and 19, the
+release 1.1 build, wrote final layouts equal to runs 16 and 17, and their
+sign-off figures in the functional and shift modes are the same. The register-file macro
 has a typical view only, so the top's figures around the banks are
 estimates.
 
@@ -46,6 +52,8 @@ estimates.
 | Engine hold, worst mode and corner | 0 ps | +5.8 ps (func FF) | run 16, sign-off |
 | Top setup, func SS | 0 ps | +99.0 ps | run 17, sign-off |
 | Top hold, worst mode and corner | 0 ps | +7.6 ps (shift FF) | run 17, sign-off |
+| Engine capture mode, setup and hold, SS to FF | 0 ps | setup +6406.5 ps; hold +19.2, +13.3, +6.3 ps | run 18, sign-off |
+| Top capture mode, setup and hold, SS to FF | 0 ps | setup +413.6 ps; hold +14.3, +8.6, +7.6 ps | run 19, sign-off |
 | Flat timing across the hierarchy, between registers | 0 ps | setup +5.6 ps; hold +15.5 ps at SS, +6.3 ps at FF | `make measure-flat-timing` on runs 16 and 17 |
 | DRC violations | 0 | 0 at both levels | runs 16 and 17, sign-off |
 | Engine cells | 52,000 (size ratio on synthesized cells) | 48,938 synthesized, 52,233 final | run 16 |
@@ -62,6 +70,74 @@ estimates.
 | Scan shift | every chain flushes | engine 8 of 8, top 37 of 37 | `make scan-sim` on run 16, `make scan-sim-top` on run 17 |
 | Four-state reset simulation | no unknown control output | RESET PASS | `make reset-sim` in the release build at 0be6bef |
 | Divider phase report | nine dividers and both phase outputs | PHASE PASS in all four phases | `make phase-report` in the release build at 0be6bef |
+
+## Release 1.1
+
+Release 1.1 adds the scan capture mode and changes nothing else. A capture
+cycle pulses exactly one of `clk_ch`, `clk_wr` and `pclk` once, with
+`test_mode` at 1 (test muxes on `clk_ch`, every engine clock gate open,
+dividers off the clock pins) and `scan_en` at 0, between loads and unloads in
+the shift mode (specification, section 7.4). The changes from release 1.0
+are listed below.
+
+| Part | Change |
+|---|---|
+| Constraints | `constraints/det_engine_capture.sdc` and `constraints/ceanothus_det_capture.sdc`, test clocks of 100 MHz with the shift mode's 3000 ps port budgets |
+| Exceptions | top only: no hold check between `pclk` and `clk_ch` in either direction, since no capture pulses both clocks; setup stays timed at 10 ns |
+| Sign-off | `[[mode]] capture` and its port budgets in both configurations; locked limits with the test clock entry for shift and capture; recorded endpoints and exceptions of the third mode |
+| Own scripts | flat timing across the hierarchy in the capture mode at SS and FF |
+| Hand-off | engine and top Liberty models in the capture mode at SS, TT and FF, and the top's capture SDC written out |
+| Documents | specification 7.4 (procedure, tester windows, exit), integration notes 6.3 and 7, design review section 6 (DR-40 to DR-46) |
+
+The two test modes differ only in the value of `scan_en`, and OpenSTA times
+the setup and hold checks of both the D and the SI input of a scan flop
+whatever `scan_en` holds. The capture mode therefore times the same paths as
+the shift mode and gives the same slack at every corner at both levels, so
+the shift sign-off of release 1.0 had already timed every capture path (run
+record 4.17). The flow, the RTL and the layouts are those of release 1.0.
+Release 1.0 is rebuilt from its commit, 0be6bef, by `make signoff` in a clone
+that has no locked limits beside it, since the locked limits now name the
+capture mode. Its lock check then reads not applicable, as in the release
+1.0 build.
+
+Release 1.1 was made in three steps, in fresh clones with one build folder.
+
+1. `make -j2 signoff` at commit f36e81e (runs 18 and 19), SIGNOFF PASS at
+   both levels. The measurements were still running when this was written.
+2. `make handoff` at commit 7adbcdb, which adds hand-off scripts and
+   documents to f36e81e and changes no input of a flow stage or of the
+   sign-off configurations, reading the final databases of step 1. It ended
+   with exit 0 after 1,770 s and wrote 55 files, among them the capture
+   models and constraints of both levels.
+3. `signoff run --release` at both levels at commit f36e81e, with the locked
+   limits beside the clone so that the lock check compares them.
+
+| Level | `make signoff` verdict | Release verdict |
+|---|---|---|
+| `det_engine` | SIGNOFF PASS, 28 passed (lock among them) | SIGNOFF PASS, 28 passed (lock among them), 1,322 s |
+| `ceanothus_det` | SIGNOFF PASS, 30 passed (lock among them) | running when this was written |
+
+The slack of each mode and corner is given below, from the sign-off runs of
+runs 18 and 19 with extracted parasitics and 5% OCV, in ps.
+
+| Level | Mode | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
+|---|---|---|---|---|---|---|---|
+| `det_engine` | func | +5.6 | +163.9 | +199.1 | +22.2 | +11.7 | +5.8 |
+| `det_engine` | shift | +6406.5 | +6510.6 | +6566.6 | +19.2 | +13.3 | +6.3 |
+| `det_engine` | capture | +6406.5 | +6510.6 | +6566.6 | +19.2 | +13.3 | +6.3 |
+| `ceanothus_det` | func | +99.0 | +234.9 | +303.5 | +18.5 | +11.4 | +8.0 |
+| `ceanothus_det` | shift | +413.6 | +595.9 | +699.9 | +14.3 | +8.6 | +7.6 |
+| `ceanothus_det` | capture | +413.6 | +595.9 | +699.9 | +14.3 | +8.6 | +7.6 |
+
+Open at release 1.1, and not part of the sign-off: a test at speed is not
+defined, and patterns that pulse two test clocks in one capture are not
+supported; the register-file macro has no layout in the kit and a typical
+view only, so the banks' figures are estimates and the chip must supply the
+macro's layout; current density in the grid is not checked; hold at FF keeps
++7.6 ps at the top and +5.8 ps in the engine; the eight engine-stage copies
+of `ch_reset` and `divider_hold` in `clock_reset.sv` were merged by synthesis
+into one register that drives all eight engines (DR-46), which meets timing
+and stays as in release 1.0 under the RTL freeze.
 
 ## Release 1.0
 
@@ -136,13 +212,13 @@ the stage times in the run records it takes about four hours on 15 cores.
 levels, with every own script passing, signs the design off.
 
 The `signoff` command reads one Liberty view per corner for a hardened block,
-so the top's sign-off in the shift mode times the engine boundary with the
-functional engine views. The check that covers that boundary in the shift mode
-is the project's flat timing (`make measure-flat-timing`), which reads both
-levels' netlists and SPEF and times both modes at SS and FF. The top's
-constraints take an engine output's earliest clock-to-output as 0.82 of the
-view's latest, and the engine's view stage checks that share against every
-view that it writes.
+so the top's sign-off in the shift and capture modes times the engine
+boundary with the functional engine views. The check that covers that
+boundary in the test modes is the project's flat timing (`make
+measure-flat-timing`), which reads both levels' netlists and SPEF and times
+all three modes at SS and FF. The top's constraints take an engine output's
+earliest clock-to-output as 0.82 of the view's latest, and the engine's view
+stage checks that share against every view that it writes.
 
 Other targets:
 
