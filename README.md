@@ -115,7 +115,7 @@ Release 1.1 was made in three steps, in fresh clones with one build folder.
 | Level | `make signoff` verdict | Release verdict |
 |---|---|---|
 | `det_engine` | SIGNOFF PASS, 28 passed (lock among them) | SIGNOFF PASS, 28 passed (lock among them), 1,322 s |
-| `ceanothus_det` | SIGNOFF PASS, 30 passed (lock among them) | running when this was written |
+| `ceanothus_det` | SIGNOFF PASS, 30 passed (lock among them) | SIGNOFF PASS, 30 passed (lock among them), 3,588 s |
 
 The slack of each mode and corner is given below, from the sign-off runs of
 runs 18 and 19 with extracted parasitics and 5% OCV, in ps.
