@@ -475,7 +475,8 @@ top         +413.6    +595.9    +699.9    +14.3    +8.6     +7.6
 ==========  ========  ========  ========  =======  =======  =======
 
 The flat timing across both levels in the capture mode, between registers,
-gives FLAT_CAPTURE (``make measure-flat-timing``, runs 18 and 19).
+gives setup +8484.3 ps at SS and hold +15.5 ps at SS and +6.3 ps at FF
+(``make measure-flat-timing``, runs 18 and 19), as in the shift mode.
 
 The register-file macros are clocked by every ``clk_ch`` pulse in both test
 modes and are not scanned. In shift their enables follow the chain data, so

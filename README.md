@@ -16,12 +16,12 @@ Release 1.1 is commit f36e81e. It adds the scan capture mode (`test_mode` 1,
 shift modes of release 1.0. One uninterrupted `make signoff` from a fresh
 clone of that commit, with an empty build folder, built both levels to GDS
 (engine run 18, top run 19) and gave SIGNOFF PASS at both levels in all three
-modes at SS, TT and FF. In the same run the scan shift simulation through
-every chain at both levels, the four-state reset simulation and the divider
-phase report passed. The eight measurements (flat timing across the
-hierarchy in the three modes at SS and FF, insertion delay, the skews,
-hold-buffer area, SLVT share, summed IR drop and the outline) were still
-running when this was written. `signoff/pending` lists nothing. The capture mode needed no repair, so no ECO
+modes at SS, TT and FF, with every own script passing: flat timing across the
+hierarchy in the three modes at SS and FF, insertion delay, the skew at
+exchanging registers and of `clk_ch` against the divided clocks, hold-buffer
+area, SLVT share, summed IR drop, the outline, scan shift through every chain
+at both levels, the four-state reset simulation and the divider phase report.
+`signoff/pending` lists nothing. The design is signed off on that run. The capture mode needed no repair, so no ECO
 was made, and runs 18 and 19 wrote the same final layouts as release 1.0.
 Section "Release 1.1" below gives what changed, the hand-off and the release
 runs, and the run records are in `runs/runs.rst`.
@@ -54,7 +54,7 @@ estimates.
 | Top hold, worst mode and corner | 0 ps | +7.6 ps (shift FF) | run 17, sign-off |
 | Engine capture mode, setup and hold, SS to FF | 0 ps | setup +6406.5 ps; hold +19.2, +13.3, +6.3 ps | run 18, sign-off |
 | Top capture mode, setup and hold, SS to FF | 0 ps | setup +413.6 ps; hold +14.3, +8.6, +7.6 ps | run 19, sign-off |
-| Flat timing across the hierarchy, between registers | 0 ps | setup +5.6 ps; hold +15.5 ps at SS, +6.3 ps at FF | `make measure-flat-timing` on runs 16 and 17 |
+| Flat timing across the hierarchy, between registers | 0 ps | setup +5.6 ps; hold +15.5 ps at SS, +6.3 ps at FF, the same in the capture mode | `make measure-flat-timing` on runs 18 and 19 |
 | DRC violations | 0 | 0 at both levels | runs 16 and 17, sign-off |
 | Engine cells | 52,000 (size ratio on synthesized cells) | 48,938 synthesized, 52,233 final | run 16 |
 | Engine outline | square at 58% start | 101.25 um die, 99.09 um core | run 16, `make measure-outline` |
@@ -102,8 +102,8 @@ capture mode. Its lock check then reads not applicable, as in the release
 
 Release 1.1 was made in three steps, in fresh clones with one build folder.
 
-1. `make -j2 signoff` at commit f36e81e (runs 18 and 19), SIGNOFF PASS at
-   both levels. The measurements were still running when this was written.
+1. `make -j2 signoff` at commit f36e81e (runs 18 and 19), exit 0 after
+   4 h 46 min, SIGNOFF PASS at both levels and every own script passing.
 2. `make handoff` at commit 7adbcdb, which adds hand-off scripts and
    documents to f36e81e and changes no input of a flow stage or of the
    sign-off configurations, reading the final databases of step 1. It ended
