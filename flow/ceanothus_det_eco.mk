@@ -1,0 +1,78 @@
+# ---------------------------------------------------------------------------
+# ceanothus_det_eco.mk : release 1.2 ECO on the routed top
+# ---------------------------------------------------------------------------
+
+# ============================================================================
+#  Paths and tools
+# ============================================================================
+# The ECO starts from the release 1.1 top in build/ceanothus_det, which the
+# stages of ceanothus_det.mk rebuild from the frozen RTL and scripts. The
+# patched sources live in build/eco_source and nowhere else.
+ECO_SOURCE   := $(CURDIR)/build/eco_source
+ECO_BUILD    := $(CURDIR)/build/ceanothus_det_eco
+ECO_STAMPS   := $(ECO_BUILD)/stamps
+ECO_LOGS     := $(ECO_BUILD)/logs
+ECO_SCRIPTS  := $(CURDIR)/flow/scripts/eco
+ECO_THREADS  ?= 4
+ECO_OPENROAD := openroad -exit -no_init -no_splash -threads $(ECO_THREADS)
+ECO_TIME      = /usr/bin/time -f "$(1) %e s" -a -o $(ECO_LOGS)/run_times.txt
+
+ECO_RTL_PATCHES := $(sort $(wildcard eco/rtl/*.patch))
+ECO_TB_PATCHES  := $(sort $(wildcard eco/tb/*.patch))
+ECO_RTL_FILES   := $(sort $(wildcard rtl/*/*.sv))
+ECO_TB_FILES    := $(sort $(wildcard tb/*.sv))
+
+# A stamp holds the hashes of its stage's inputs, as in ceanothus_det.mk.
+# $(1) stamp, $(2) input files, $(3) settings that are not in a file
+define eco_stamp
+$(ECO_STAMPS)/$(1): $(2) top_always
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "ceanothus_det_eco: $(1) inputs changed"; fi
+endef
+
+# ============================================================================
+#  Patched sources
+# ============================================================================
+# rtl/ and tb/ are copied whole and the patches applied in name order. A
+# patch that does not apply exactly stops the build.
+$(eval $(call eco_stamp,source,$(ECO_RTL_FILES) $(ECO_TB_FILES) $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES)))
+
+$(ECO_SOURCE)/applied: $(ECO_STAMPS)/source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/applied
+
+# ============================================================================
+#  Synthesis of the patched RTL
+# ============================================================================
+# Same settings as the top's synthesis, on the patched copy. The result is
+# the ECO's reference netlist for equivalence, never a layout's start.
+ECO_ORFS := $(ECO_BUILD)/orfs
+ECO_SYNTH_FILES = $(sort $(wildcard $(ECO_SOURCE)/rtl/engine/*_pkg.sv)) \
+                  $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/engine/*.sv))) \
+                  $(sort $(wildcard $(ECO_SOURCE)/rtl/lib/*.sv)) $(sort $(wildcard $(ECO_SOURCE)/rtl/top/*.sv))
+
+$(eval $(call eco_stamp,synth,$(ECO_STAMPS)/source flow/ceanothus_det/config.mk $(TOP_CONSTRAINTS),$(TOP_DONT_USE)))
+
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth | $(ECO_SOURCE)/applied
+	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
+	rm -rf $(ECO_ORFS)
+	$(call ECO_TIME,synth) $(MAKE) -C $(TOP_FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ceanothus_det/config.mk \
+	  WORK_HOME=$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	  VERILOG_FILES='$(ECO_SYNTH_FILES)' $(ECO_ORFS)/results/asap7/ceanothus_det/base/1_2_yosys.v \
+	  > $(ECO_LOGS)/1_synth.log 2>&1 || { tail -30 $(ECO_LOGS)/1_synth.log; exit 1; }
+	perl -0pe 's/det_engine #\((?:[^()]|\([^()]*\))*\)/det_engine/g' \
+	  $(ECO_ORFS)/results/asap7/ceanothus_det/base/1_2_yosys.v > $@
+	cp $(ECO_ORFS)/reports/asap7/ceanothus_det/base/synth_stat.txt $(ECO_BUILD)/reports/synth_stat.txt
+
+.PHONY: ceanothus_det_eco_synth
+ceanothus_det_eco_synth: $(ECO_BUILD)/1_synth.v
