@@ -76,3 +76,60 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth | $(ECO_SOURCE)/applied
 
 .PHONY: ceanothus_det_eco_synth
 ceanothus_det_eco_synth: $(ECO_BUILD)/1_synth.v
+
+# ============================================================================
+#  Layout stages
+# ============================================================================
+ECO_ENV := env TOP_SETTINGS=$(TOP_SETTINGS) TOP_BUILD=$(ECO_BUILD) TOP_THREADS=$(ECO_THREADS) \
+           TOP_ENGINE_LEF=$(TOP_ENGINE_LEF) TOP_ENGINE_LIB_SLOW=$(TOP_ENGINE_LIB_SLOW) \
+           TOP_ENGINE_LIB_FAST=$(TOP_ENGINE_LIB_FAST) TOP_ENGINE_CLOCK_REPORT=$(TOP_ENGINE_CLOCK_REPORT)
+ECO_START := $(TOP_BUILD)/6_final.odb
+ECO_START_SPEF := $(TOP_BUILD)/6_final.spef
+ECO_COMMON := $(TOP_COMMON) $(TOP_VIEWS) $(TOP_ENGINE_LEF)
+
+$(eval $(call eco_stamp,patch,$(ECO_START) $(ECO_START_SPEF) $(ECO_COMMON) $(TOP_CONSTRAINTS) constraints/ceanothus_det_func.sdc $(ECO_SCRIPTS)/patch.tcl))
+$(eval $(call eco_stamp,route,$(ECO_STAMPS)/patch $(ECO_COMMON) $(ECO_SCRIPTS)/route.tcl flow/scripts/common/detailed_route.tcl))
+$(eval $(call eco_stamp,repair,$(ECO_STAMPS)/route $(ECO_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(ECO_SCRIPTS)/repair.tcl $(ECO_SCRIPTS)/route.tcl flow/scripts/common/detailed_route.tcl))
+$(eval $(call eco_stamp,final,$(ECO_STAMPS)/repair $(ECO_COMMON) $(ECO_SCRIPTS)/final.tcl))
+$(eval $(call eco_stamp,gds,$(ECO_STAMPS)/final $(TOP_ENGINE_LEF) $(TOP_ENGINE_GDS) $(TOP_SCRIPTS)/gds.py))
+
+# $(1) log name, $(2) settings, $(3) script
+ECO_RUN = $(call ECO_TIME,$(1)) $(ECO_ENV) $(2) $(ECO_OPENROAD) $(3) > $(ECO_LOGS)/$(1).log 2>&1 \
+          || { tail -30 $(ECO_LOGS)/$(1).log; exit 1; }
+
+# The patch: bypass cells at the banks and stage copies at the engines,
+# legalized with every release 1.1 cell locked, and routed globally.
+$(ECO_BUILD)/7_patch.odb: $(ECO_STAMPS)/patch | $(ECO_START)
+	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
+	rm -f $@
+	$(call ECO_RUN,7_patch,ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF),$(ECO_SCRIPTS)/patch.tcl)
+
+$(ECO_BUILD)/7_route.odb: $(ECO_STAMPS)/route | $(ECO_BUILD)/7_patch.odb
+	rm -f $@
+	$(call ECO_RUN,7_route,ECO_FROM=7_patch ECO_TO=7_route,$(ECO_SCRIPTS)/route.tcl)
+
+# Repair in each mode at each corner, a session each, on the routed patch's
+# parasitics, then one detailed route for all of them.
+ECO_REPAIR = $(call ECO_RUN,7_repair_$(1)_$(2),TOP_MODE=$(1) TOP_CORNERS=$(2) ECO_FROM=$(3) ECO_TO=$(4) ECO_SPEF=$(5) ECO_ROUND=$(6),$(ECO_SCRIPTS)/repair.tcl)
+
+$(ECO_BUILD)/7_eco.odb: $(ECO_STAMPS)/repair | $(ECO_BUILD)/7_route.odb
+	rm -f $@
+	$(call ECO_REPAIR,func,slow,7_route,7_repair_1,7_route,r1)
+	$(call ECO_REPAIR,shift,slow,7_repair_1,7_repair_2,7_route,r1)
+	$(call ECO_REPAIR,func,fast,7_repair_2,7_repair_3,7_route,r1)
+	$(call ECO_REPAIR,shift,fast,7_repair_3,7_repair_4,7_route,r1)
+	$(call ECO_RUN,7_eco,ECO_FROM=7_repair_4 ECO_TO=7_eco,$(ECO_SCRIPTS)/route.tcl)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/final | $(ECO_BUILD)/7_eco.odb
+	rm -f $@
+	$(call ECO_RUN,6_final,ECO_FROM=7_eco,$(ECO_SCRIPTS)/final.tcl)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/gds | $(ECO_BUILD)/6_final.odb
+	$(call ECO_TIME,gds) $(ECO_ENV) TOP_ENGINE_GDS=$(TOP_ENGINE_GDS) $(TOP_PYTHON) $(TOP_SCRIPTS)/gds.py \
+	  > $(ECO_LOGS)/6_gds.log 2>&1 || { rm -f $@; tail -30 $(ECO_LOGS)/6_gds.log; exit 1; }
+
+.PHONY: ceanothus_det_eco_patch ceanothus_det_eco_route ceanothus_det_eco_repair ceanothus_det_eco_final
+ceanothus_det_eco_patch:  $(ECO_BUILD)/7_patch.odb
+ceanothus_det_eco_route:  $(ECO_BUILD)/7_route.odb
+ceanothus_det_eco_repair: $(ECO_BUILD)/7_eco.odb
+ceanothus_det_eco_final:  $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds

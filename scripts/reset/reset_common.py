@@ -35,13 +35,15 @@ def require_tools(*tools):
 
 
 def design_sources():
-    # Packages first, because the modules import them
-    packages = sorted((ROOT / "rtl" / "engine").glob("*_pkg.sv"))
+    # Packages first, because the modules import them. RESET_RTL names
+    # another copy of the RTL, such as the ECO's patched one.
+    rtl = ROOT / os.environ.get("RESET_RTL", "rtl")
+    packages = sorted((rtl / "engine").glob("*_pkg.sv"))
     modules = []
     for folder in ("engine", "lib", "models", "top"):
-        modules += sorted(path for path in (ROOT / "rtl" / folder).glob("*.sv") if path not in packages)
+        modules += sorted(path for path in (rtl / folder).glob("*.sv") if path not in packages)
     if not packages or not modules:
-        fail("no RTL found under rtl/")
+        fail(f"no RTL found under {rtl}")
     cells = [CELL_FOLDER / name for name in CELL_FILES]
     for path in cells:
         if not path.is_file():

@@ -1,0 +1,99 @@
+# ---------------------------------------------------------------------------
+# repair.tcl : ECO repair on the routed top, one mode and corner
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. top setup.tcl]
+
+set mode $::env(TOP_MODE)
+set corner [lindex $top_corners 0]
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set round $::env(ECO_ROUND)
+
+read_db $top_build/$from.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/ceanothus_det_$mode.sdc
+top_wire_rc
+set_wire_rc -clock -layer M5
+set_dont_use $top_dont_use
+set_propagated_clock [all_clocks]
+read_spef $top_build/$::env(ECO_SPEF).spef
+
+# Cells of release 1.1 are never sized, moved or removed. Repair may only
+# add buffers and size the cells that the ECO added, whose names start with
+# eco_, and the engine-stage copies. The flag is cleared again before the
+# database is written.
+set released {}
+set before [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set before $name [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[string match eco_* $name] || [string match {u_clock_reset.engine_*\\\[[1-7]\\\]*} $name]} continue
+  if {[$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend released $inst
+}
+puts "eco: [llength $released] cells of release 1.1 kept as they are"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ============================================================================
+#  Repair
+# ============================================================================
+set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_min_clock_layer-$top_max_layer
+set_global_routing_layer_adjustment $top_min_layer-$top_max_layer $top_layer_adjustment
+global_route -start_incremental
+
+# Hold aims a few ps high, as in the release flow, because a rerouted net
+# reads a few ps worse once extracted.
+if {$corner eq "slow"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup
+}
+repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+report_worst_slack -max
+report_worst_slack -min
+
+# New cells take the round's prefix, so that every cell of the ECO is
+# named eco_ in the final database.
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} continue
+  $inst rename eco_${round}_$name
+  incr count
+}
+puts "eco: $count cells added by repair in round $round, $mode at $corner"
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $changed] nets routed again"
+global_route -end_incremental
+foreach inst $released { $inst setDoNotTouch 0 }
+write_db $top_build/$to.odb
