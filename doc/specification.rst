@@ -490,6 +490,27 @@ until the sequence ends. A second ``rst_n`` during the sequence restarts it at t
 phase. Before the first hold nothing resets the dividers, so in a four-state
 simulation they and the gates are unknown until the hold sets them. The phase outputs are 0 while the dividers are held.
 
+The registers of the ``divider_hold`` and ``ch_reset`` pipelines are listed
+below. All of them are clocked by ``clk_ch``.
+
+==============  ====================  ===============================  ======================================
+Pipeline        Shared stage          Second stage                     Third stage
+==============  ====================  ===============================  ======================================
+top             ``hold_stage1``,      ``hold_stage2``,                 ``hold_stage3``, ``reset_stage3``
+                ``reset_stage1``      ``reset_stage2``
+engine ``e``    ``hold_stage1``,      ``engine_divider_hold[e]``,      the engine's ``divider_hold_q`` and
+                ``reset_stage1``      ``engine_ch_reset[e]``           ``ch_reset_q``
+==============  ====================  ===============================  ======================================
+
+The second stage of an engine's pipeline is that engine's engine-stage copy,
+which drives only its own engine's ``divider_hold`` or ``ch_reset`` pin.
+Synthesis merges copy 0 of each signal with the top's second stage, so that
+register stays in the spine and also feeds the top's third stage. Copies 1
+to 7 are placed beside their engines' pins (section 9.5). Every stage is
+timed as a single-cycle path on ``clk_ch``, so the depth, and with it the
+edge on which each divider starts, does not depend on where a copy is placed
+or clocked.
+
 A channel reset alone clears ingest, the buffer banks, the scheduler, the
 engines, the LLR collection and the ``clk_d4`` half of the configuration
 handshake, and discards every pair and LLR in flight. The APB registers keep
@@ -657,9 +678,23 @@ its own constraints and its hand-off views.
 
 A ``clk_ch`` capture also clocks the register-file macros, whose two ports
 are on ``clk_d2``. The macros are not scanned, and in shift their enables
-follow the chain data, so their contents and read data are unknown to pattern
-generation. The registers that load the read data (``sample_data`` and
-``carry_q`` of each input buffer) capture an unknown value whenever they load.
+follow the chain data, so their contents are unknown to pattern generation.
+Each bank wrapper (``buffer_ram``) therefore bypasses its macro in the test
+modes. With ``test_mode`` at 1 its read data are its own write data pins,
+and with ``test_mode`` at 0 they are the macro's read data, as in functional
+operation. The registers that load a bank's read data (``sample_data`` and
+``carry_q`` of each input buffer) thus capture a known value whenever they
+load. The word that the reader takes is bits 59 to 0 of the write data
+presented to its bank at the capture edge, and bits 63 to 60 are not used.
+Both banks of an input buffer share their write data, so the bank select
+register ``bank_q`` has no effect in a capture.
+
+The bypass makes the write data logic of ``ingest`` observable, which in
+functional operation reaches only the macros. The macros' enables and
+addresses, which reach nothing but the macros, and the macros themselves are
+still not observed, and no memory test is defined. A macro can still take a
+write in any ``clk_ch`` cycle of both test modes, so its contents remain
+unknown after a test (section 7.3).
 
 A test ends with the steps that section 7.3 requires before functional
 operation. After the last unload cycle ``clk_ch``, ``clk_wr`` and ``pclk``
