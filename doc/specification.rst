@@ -396,9 +396,12 @@ about 960 ps of the ``clk_ch`` period before their gating check at SS.
 The top's trunk brings ``clk_ch`` to the eight engine pins. The top's
 registers that exchange data with an engine, on every clock, aim at the
 engine pin's mean arrival plus the engine's register latency behind its pin
-for that clock, as the routed engine's clock report gives it. The banks take
-their own tree from the ``clk_d2`` mux and lead the top's ``clk_d2``
-registers.
+for that clock, as the routed engine's clock report gives it. The
+engine-stage copies 1 to 7, which release 1.2 adds, are the exception. They
+are clocked from the trunk net at their engine's pin, ahead of both the
+registers that they take data from and the engine registers that they feed
+(section 11.4). The banks take their own tree from the ``clk_d2`` mux and
+lead the top's ``clk_d2`` registers.
 
 The spread of the engine pins follows from the two targets that it feeds.
 An engine flop is reached through its pin, so the latest pin may stand 20 ps
@@ -680,7 +683,7 @@ A ``clk_ch`` capture also clocks the register-file macros, whose two ports
 are on ``clk_d2``. The macros are not scanned, and in shift their enables
 follow the chain data, so their contents are unknown to pattern generation.
 Each bank wrapper (``buffer_ram``) therefore bypasses its macro in the test
-modes. With ``test_mode`` at 1 its read data are its own write data pins,
+modes (section 9.5). With ``test_mode`` at 1 its read data are its own write data pins,
 and with ``test_mode`` at 0 they are the macro's read data, as in functional
 operation. The registers that load a bank's read data (``sample_data`` and
 ``carry_q`` of each input buffer) thus capture a known value whenever they
@@ -815,6 +818,35 @@ top, APB, clocks, reset, test, chains  M5     0.096 um and 0.192 um
 top, write bus in and out              M7     1.664 um or 1.728 um
 =====================================  =====  ===========================
 
+9.5 Bank bypass and engine-stage copies
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The cells that release 1.2 adds to the routed top stand beside the pins that
+they serve. Each bank's bypass sits at its macro's read data pins, in the
+logic channel that the macro's pin edge faces (section 9.2). Each of the 60
+read data bits that the reader uses gets one AO22x1 gate. One input pair
+takes the macro's read data bit and the inverted ``test_mode``, the other the
+net at the macro's write data pin of the same bit and ``test_mode``, and the
+output drives the old read data net. One inverter of ``test_mode`` serves
+each bank. Read data bits 63 to 60 reach no logic and get no gate.
+
+The bypass is placed behind the wrapper, at the macro's pins, so that it is
+a pure insertion on the signed-off layout. It removes or resizes no existing
+cell, and the reader's logic keeps its cells. A
+bypass in the input buffer, after the bank select, would take 60 gates per
+input buffer in place of 120, but synthesis merges the bank select into the
+reader's logic, so the ECO would then have to replace the reader's cones.
+
+Each of the engine-stage copies 1 to 7 (section 7.1) is a scan flop
+(SDFHx1) placed beside its engine's ``ch_reset`` or ``divider_hold`` pin.
+Both pins sit on the spine edge next to the engine's ``clk_ch`` pin
+(integration notes, section 2.3). A copy is clocked from the trunk net that
+drives that engine's ``clk_ch`` pin, the nearest leaf of the ``clk_ch``
+tree, and drives the engine pin through an inverter, because the kit's scan
+flop has only a QN output. The copies are stitched into the top's ``clk_ch``
+chain, each at the link nearest to it. Copy 0 of each signal stays where it
+is in the spine, since it also feeds the top's third stage and divider.
+
 10 Views
 --------
 
@@ -832,3 +864,121 @@ across the hierarchy, which reads both levels' netlists and SPEF and
 times the three modes at SS and FF. The top's constraints take the earliest
 clock-to-output of an engine output as 0.82 of the view's latest, and the
 engine's view stage checks that share against every view it writes.
+Release 1.2 changes the top alone, and its ECO reads the engine views of
+release 1.1.
+
+11 Release 1.2
+--------------
+
+11.1 Changes
+^^^^^^^^^^^^
+
+Release 1.2 is an ECO on the routed top of release 1.1 (commit f36e81e),
+which is signed off. The engine is not changed, and its database and views
+stay those of release 1.1. The RTL stays frozen, so the build still makes
+the release 1.1 top from it, and the two changes listed below are patches
+that the build applies to a copy of the RTL.
+
+===================  ===============================================  ==========
+Change               Reason                                           Sections
+===================  ===============================================  ==========
+bank test bypass     A four-state simulation of a scan capture on     7.4, 9.5
+                     the release 1.1 gate netlists unloads unknown
+                     bits from ``sample_data`` and ``carry_q`` of
+                     every input buffer (run records, section 4.19).
+engine-stage copies  Design review, finding DR-46.                    7.1, 9.5
+===================  ===============================================  ==========
+
+In release 1.1 synthesis merged the eight copies of ``engine_ch_reset`` and
+of ``engine_divider_hold`` into one register each, together with the top's
+second stage, and that register drove all eight engines through buffers.
+The keep attribute sat on one procedural block for an 8-bit register, and
+synthesis merges equal bits inside one register. The patch writes each copy
+as a register of its own, in its own block with the attribute, and
+synthesis of the patched RTL keeps all sixteen.
+
+Neither change alters the function. With ``test_mode`` at 0 the bypass
+passes the macro's read data, and each copy holds the value of the register
+that it replaces, so the channel reset of section 7.1 is unchanged and every
+divider still starts on one ``clk_ch`` edge. The ECO's netlist is checked
+for equivalence against the patched RTL.
+
+11.2 Method
+^^^^^^^^^^^
+
+The released top has no spare cells, so the change cannot be made in metal
+alone. The ECO places each new cell in free sites next to what it drives,
+with every existing cell locked, and then routes the touched nets
+incrementally, fills and extracts. Buffers come only from the repair of
+touched nets. No existing cell moves or changes size except by that repair.
+
+11.3 Planned changes
+^^^^^^^^^^^^^^^^^^^^
+
+The planned changes are stated here ahead of the ECO, and the release 1.2
+run is compared with them in the run records. The cells that the change adds
+are listed below.
+
+============================================  =============  ====================
+Cells                                         Count          Added by
+============================================  =============  ====================
+AO22x1 bypass gates, 60 per bank              960            bank bypass patch
+``test_mode`` inverters, one per bank         16             bank bypass patch
+SDFHx1 engine-stage copies 1 to 7             14             engine-stage patch
+inverters from the copies to the engine pins  14             engine-stage patch
+buffers on ``test_mode`` and the inverters'   at most 100    repair
+nets
+hold buffers, about 6 per copy                at most 120    repair
+other buffers                                 at most 50     repair
+total                                         at most 1,274
+============================================  =============  ====================
+
+At most 5 cells are removed. They are buffers of the old engine-stage tree
+that are left without load, such as the one that fed engines 5 to 7. The
+nets that the ECO routes, about 2,600 in all, are listed below.
+
+=====================================================  ==================
+Nets                                                   Count
+=====================================================  ==================
+macro read data pins to the bypass gates               960
+read data nets, now driven by the bypass gates         960
+write data nets, each with two new loads               480
+bank inverter outputs, and the ``test_mode`` tree      16, and the tree
+engine-stage copies: D, QN, engine pins, clock, scan   about 90
+enable and chain
+=====================================================  ==================
+
+11.4 Timing
+^^^^^^^^^^^
+
+The bypass adds one AO22 gate to each path from a macro's read data to the
+reader. In the release 1.1 top (runs 17 and 19, whose layouts are equal)
+these paths keep about 1.64 ns of setup slack and about 120 ps of hold slack
+at SS. The top's worst functional path, +99.0 ps at SS (run 17), runs from
+``llr_valid`` of ``u_engine_6`` into ``u_llr_collect`` on ``clk_d4`` and
+passes no bank. In the functional mode ``test_mode`` is held at 0 by case
+analysis, so the new paths from the write data through the bypass are timed
+only in the shift and capture modes, at the 10 ns test period.
+
+Each engine-stage copy is clocked from the trunk net at its engine's pin.
+At SS the engine pins are reached 258.4 ps to 285.9 ps after the top's
+``clk_ch`` pin, the top's ``clk_ch`` registers 570.0 ps to 577.0 ps after it
+(run 17), and the engine's port registers about 289 ps after the engine pin
+(section 6.4). A copy is therefore clocked about 270 ps to 300 ps ahead of
+both ``hold_stage1`` or ``reset_stage1``, which feed it, and the engine's
+``divider_hold_q`` or ``ch_reset_q``, which it feeds. The path into a copy
+gives up that time from its ``clk_ch`` period. On the path out of it, the
+engine's views require the data to be held after the engine's ``clk_ch`` pin
+for 154 ps to 156 ps at ``ch_reset`` and 145 ps to 149 ps at
+``divider_hold`` at SS, and for 101 ps to 109 ps and 97 ps to 106 ps at FF
+(run 16). The copy's clock-to-output delay and its inverter cover only part
+of that, so repair adds hold buffers, about 6 per copy in the count of
+section 11.3. The chain link out of each copy ends at a flop clocked at the
+top's leaves, so it needs hold delay of nearly the whole offset, and these
+links may need more buffers than that count allows.
+
+These pairs also count toward the skew target of section 6.4, and at about
+300 ps they lie outside the 100 ps that it allows within one clock across
+the hierarchy. The release 1.2 run gives their measured skew. The copies add
+two clock pins to each of seven trunk nets, so the release 1.2 run also
+gives the new arrivals at the engine pins.
