@@ -600,6 +600,12 @@ inputs   change     600 ps to 3100 ps
 outputs  strobe     7500 ps to 10000 ps
 =======  =========  =====================
 
+The engine-stage copies of release 1.2 are ``clk_ch`` registers clocked at
+the engine pins (section 11.4), so they lower the mean arrival of
+``clk_ch`` and can move its reference register. The windows hold as long as
+every reference arrival stays at or below 600 ps at SS and at or above
+100 ps at FF. The release 1.2 run gives the new ``clk_ch`` figures.
+
 A tester that forced the inputs at the pin edge would fail hold by about
 137 ps on the write bus at FF, where ``write_bus_in[188]`` has 8.5 ps of hold
 slack against the reference arrival of 145.5 ps.
