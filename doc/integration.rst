@@ -21,6 +21,13 @@ its top is run 17, built on the views of run 16. Both levels give SIGNOFF
 PASS in the functional and shift modes. Timing is at SS (0.63 V, 100 C) with 5% OCV unless another corner is
 named.
 
+Release 1.2 is an ECO on the routed top of release 1.1 (specification,
+section 11). It adds a test bypass at each of the sixteen register-file banks
+and gives each engine its own engine-stage registers for ``ch_reset`` and
+``divider_hold``. The engine and its views are those of release 1.1. The top's
+figures below describe the layout of releases 1.0 and 1.1, which is the same,
+unless a section names the release 1.2 run.
+
 2 Outline and pins
 ------------------
 
@@ -131,7 +138,9 @@ spine's centre and runs as a balanced trunk to the eight engine pins. The
 engine pins are reached at 258.4 to 285.9 ps (mean 274.8 ps) at SS and at
 165.5 to 183.7 ps (mean 176.2 ps) at FF (run 17, flow clock report on the
 extracted layout). The budget of this segment is given in the
-specification, section 6.4.
+specification, section 6.4. In release 1.2 the trunk net at each of engines
+1 to 7 also clocks that engine's two engine-stage copies, and the release 1.2
+run gives the pin arrivals with that load.
 
 3.2 Insertion delay
 ^^^^^^^^^^^^^^^^^^^
@@ -164,6 +173,11 @@ engine flops   ``clk_d2``  352        537.9 / 555.1 / 567.2  403.7 / 417.5 / 427
 engine flops   ``clk_d4``  2,912      499.1 / 524.6 / 542.3  378.2 / 400.2 / 415.4  311.7 / 331.7 / 345.6
 =============  ==========  =========  =====================  =====================  =====================
 
+In release 1.2 the top's ``clk_ch`` registers also include the fourteen
+engine-stage copies, which are clocked at the engine pins (section 3.1),
+about 300 ps at SS ahead of the other top ``clk_ch`` registers. The release
+1.2 run gives that row with them.
+
 The targets of 595 ps on ``clk_ch`` and 714 ps on the divided clocks hold at
 SS at the latest engine flop. In the shift and capture modes the test muxes
 pass ``clk_ch`` to the divided branches behind delay buffers that match the
@@ -192,7 +206,10 @@ shift        ``clk_ch``  521.5   390.8   315.6
 ===========  ==========  ======  ======  ======
 
 The capture mode has the clock network of the shift mode, since the two
-differ only in ``scan_en``, which reaches no clock pin.
+differ only in ``scan_en``, which reaches no clock pin. The engine-stage
+copies of release 1.2 lower the mean arrival of ``clk_ch`` and can move its
+reference register in every mode, so the release 1.2 run gives the
+``clk_ch`` rows of release 1.2.
 
 The capture mode's reference arrivals equal the shift mode's at every corner
 (run 19, sign-off timing): ``clk_ch`` 521.5, 390.8 and 315.5 ps, ``clk_wr``
@@ -395,9 +412,12 @@ loaded. No test at speed is defined.
 6.2 Chains
 ^^^^^^^^^^
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The 37 chains are
-listed below, with engine ``e`` taking bits ``4e`` to ``4e+3`` (run 16 and
-run 17, flow scan reports).
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The 37 chains of
+release 1.2 are listed below, with engine ``e`` taking bits ``4e`` to
+``4e+3``. The counts are those of runs 16 and 17 (flow scan reports), except
+for chain 32, to which the ECO of release 1.2 adds the fourteen engine-stage
+copies, each at the link of the chain nearest to it. Chain 32 held 36 flops
+in releases 1.0 and 1.1.
 
 ==================  =========================================================  ======
 Bit                 Chain                                                      Flops
@@ -407,20 +427,22 @@ Bit                 Chain                                                      F
 ``4e+1``            engine ``e``, gated ``clk_ch``                             1,772
 ``4e+2``            engine ``e``, ``clk_d2``                                   44
 ``4e+3``            engine ``e``, ``clk_d4``                                   364
-32                  top, ``clk_ch``, with the top's divider                    36
+32                  top, ``clk_ch``, with the top's divider and the            50
+                    engine-stage copies
 33                  top, ``clk_d2``                                            1,571
 34                  top, ``clk_d4``                                            1,556
 35                  top, ``clk_wr``                                            512
 36                  top, ``pclk``                                              373
 ==================  =========================================================  ======
 
-The block holds 21,552 scan flops, 2,188 in each engine and 4,048 in the
+The block holds 21,566 scan flops, 2,188 in each engine and 4,062 in the
 top. The longest chain has 1,772 flops, so one load takes 1,772 shift cycles,
 17.72 us at 100 MHz. The order of the flops inside a chain follows placement
 and is given only by the netlist. The scan shift simulation flushes all 8
 chains of the routed engine (``make scan-sim``, run 16) and all 37 chains of
 the routed top with engine 5 disabled and the others idle
-(``make scan-sim-top``, run 17).
+(``make scan-sim-top``, run 17). The flush of the release 1.2 top, with
+chain 32 at 50 flops, is part of the release 1.2 run.
 
 6.3 Capture mode
 ^^^^^^^^^^^^^^^^
@@ -445,13 +467,16 @@ they can change (section 6.2).
 ==========  ==========  ======  ==========================================================
 Pulse       Chains      Flops   Registers
 ==========  ==========  ======  ==========================================================
-``clk_ch``  0 to 34     20,667  every engine register and the top's ``clk_ch``, ``clk_d2``
+``clk_ch``  0 to 34     20,681  every engine register and the top's ``clk_ch``, ``clk_d2``
                                 and ``clk_d4`` registers. A register-file macro can take
                                 a write.
 ``clk_wr``  35          512     the two write bus stages
 ``pclk``    36          373     the APB registers, the ``pclk`` half of both handshakes
                                 and the ``presetn`` synchronizer
 ==========  ==========  ======  ==========================================================
+
+The ``clk_ch`` row counts the fourteen engine-stage copies of release 1.2,
+without which it holds 20,667 flops.
 
 Within one test clock every path is timed in full. Between two test clocks
 the setup check stays at 10 ns and the hold check is dropped (section 7.2,
@@ -478,11 +503,24 @@ The flat timing across both levels in the capture mode, between registers,
 gives setup +8484.3 ps at SS and hold +15.5 ps at SS and +6.3 ps at FF
 (``make measure-flat-timing``, runs 18 and 19), as in the shift mode.
 
+For release 1.2 the engine's row stands, and the top's row and the flat
+timing are taken again in the release 1.2 run.
+
 The register-file macros are clocked by every ``clk_ch`` pulse in both test
 modes and are not scanned. In shift their enables follow the chain data, so
-their contents and read data are unknown to pattern generation, and the
-input buffers' ``sample_data`` and ``carry_q`` registers capture an unknown
-value whenever they load.
+their contents are unknown to pattern generation. In release 1.2 each bank
+passes its own write data to its read data while ``test_mode`` is 1
+(specification, section 7.4). In a ``clk_ch`` capture the input buffers'
+``sample_data`` and ``carry_q`` registers, when they load, therefore load
+the write data at their bank's pins, which the loaded pattern sets through
+``ingest``. The bank select ``bank_q`` has no effect, since both banks of an
+input buffer see the same write data. These registers need no mask, whereas
+release 1.1 had to mask them in every pattern.
+
+The macros can still take writes in both test modes, their contents stay
+unknown, and they are not tested. Their enables and addresses reach only the
+macros and are not observed. After a test both resets are needed before
+functional operation (section 4).
 
 7 Constraints
 -------------
@@ -505,6 +543,11 @@ shift    ``ceanothus_det_shift.sdc``     ``clk_ch``, ``clk_wr`` and ``pclk`` at 
 capture  ``ceanothus_det_capture.sdc``   ``clk_ch``, ``clk_wr`` and ``pclk`` at 10000 ps,       ``test_mode`` 1,
                                          timed as synchronous clocks, one pulsed in a capture   ``scan_en`` 0
 =======  ==============================  =====================================================  ===========================
+
+Neither change of release 1.2 adds a constraint or an exception. The
+functional file holds ``test_mode`` at 0, so the bank bypass adds only one
+gate to each macro read path there, and the paths from the write data
+through the bypass are timed in the shift and capture modes at 10 ns.
 
 The engine has a file for each mode as well. Its capture file
 (``det_engine_capture.sdc``) has the one test clock ``clk_ch`` at 10000 ps,
@@ -707,6 +750,9 @@ and are open at release.
 * A test at speed is not defined. The scan test runs every capture at the
   100 MHz test clock, the chain order is given only by the netlist, and no
   test protocol file is handed over.
+* No memory test of the register-file macros is defined. From release 1.2
+  the bank bypass makes the write data observable in a scan capture, but the
+  macros themselves and their enables and addresses are not observed.
 * The hold margins at FF are small. The top keeps +8.0 ps in the functional
   mode and +7.6 ps in the shift mode (run 17, sign-off), and the flat timing
   across both levels +6.3 ps in the functional and shift modes (``make
