@@ -689,17 +689,17 @@ A ``clk_ch`` capture also clocks the register-file macros, whose two ports
 are on ``clk_d2``. The macros are not scanned, and in shift their enables
 follow the chain data, so their contents are unknown to pattern generation.
 Each bank wrapper (``buffer_ram``) therefore bypasses its macro in the test
-modes (section 9.5). With ``test_mode`` at 1 its read data are its own write data pins,
-and with ``test_mode`` at 0 they are the macro's read data, as in functional
-operation. The registers that load a bank's read data (``sample_data`` and
+modes (section 9.5). With ``test_mode`` at 1 its read data are its own write
+data pins, and with ``test_mode`` at 0 they are the macro's read data, as in
+functional operation. The registers that load a bank's read data (``sample_data`` and
 ``carry_q`` of each input buffer) thus capture a known value whenever they
 load. The word that the reader takes is bits 59 to 0 of the write data
 presented to its bank at the capture edge, and bits 63 to 60 are not used.
 Both banks of an input buffer share their write data, so the bank select
 register ``bank_q`` has no effect in a capture.
 
-The bypass makes the write data logic of ``ingest`` observable, which in
-functional operation reaches only the macros. The macros' enables and
+Through the bypass, the write data logic of ``ingest``, which in functional
+operation reaches only the macros, is observed. The macros' enables and
 addresses, which reach nothing but the macros, and the macros themselves are
 still not observed, and no memory test is defined. A macro can still take a
 write in any ``clk_ch`` cycle of both test modes, so its contents remain
