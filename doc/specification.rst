@@ -691,12 +691,12 @@ follow the chain data, so their contents are unknown to pattern generation.
 Each bank wrapper (``buffer_ram``) therefore bypasses its macro in the test
 modes (section 9.5). With ``test_mode`` at 1 its read data are its own write
 data pins, and with ``test_mode`` at 0 they are the macro's read data, as in
-functional operation. The registers that load a bank's read data (``sample_data`` and
-``carry_q`` of each input buffer) thus capture a known value whenever they
-load. The word that the reader takes is bits 59 to 0 of the write data
-presented to its bank at the capture edge, and bits 63 to 60 are not used.
-Both banks of an input buffer share their write data, so the bank select
-register ``bank_q`` has no effect in a capture.
+functional operation. The registers that load a bank's read data
+(``sample_data`` and ``carry_q`` of each input buffer) thus capture a known
+value whenever they load. The word that the reader takes is bits 59 to 0 of
+the write data presented to its bank at the capture edge, and bits 63 to 60
+are not used. Both banks of an input buffer share their write data, so the
+bank select register ``bank_q`` has no effect in a capture.
 
 Through the bypass, the write data logic of ``ingest``, which in functional
 operation reaches only the macros, is observed. The macros' enables and
