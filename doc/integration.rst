@@ -139,8 +139,8 @@ engine pins are reached at 258.4 to 285.9 ps (mean 274.8 ps) at SS and at
 165.5 to 183.7 ps (mean 176.2 ps) at FF (run 17, flow clock report on the
 extracted layout). The budget of this segment is given in the
 specification, section 6.4. In release 1.2 the trunk net at each of engines
-1 to 7 also clocks that engine's two engine-stage copies, and the release 1.2
-run gives the pin arrivals with that load.
+1 to 7 also drives the delay branch of that engine's two engine-stage
+copies, and the release 1.2 run gives the pin arrivals with that load.
 
 3.2 Insertion delay
 ^^^^^^^^^^^^^^^^^^^
@@ -174,8 +174,8 @@ engine flops   ``clk_d4``  2,912      499.1 / 524.6 / 542.3  378.2 / 400.2 / 415
 =============  ==========  =========  =====================  =====================  =====================
 
 In release 1.2 the top's ``clk_ch`` registers also include the fourteen
-engine-stage copies, which are clocked at the engine pins (section 3.1),
-about 300 ps at SS ahead of the other top ``clk_ch`` registers. The release
+engine-stage copies, whose delay branches bring them to the arrival of the
+other top ``clk_ch`` registers (specification, section 11.4). The release
 1.2 run gives that row with them.
 
 The targets of 595 ps on ``clk_ch`` and 714 ps on the divided clocks hold at
@@ -207,9 +207,8 @@ shift        ``clk_ch``  521.5   390.8   315.6
 
 The capture mode has the clock network of the shift mode, since the two
 differ only in ``scan_en``, which reaches no clock pin. The engine-stage
-copies of release 1.2 lower the mean arrival of ``clk_ch`` and can move its
-reference register in every mode, so the release 1.2 run gives the
-``clk_ch`` rows of release 1.2.
+copies of release 1.2 add fourteen registers to the ``clk_ch`` mean, so the
+release 1.2 run gives the ``clk_ch`` rows of release 1.2.
 
 The capture mode's reference arrivals equal the shift mode's at every corner
 (run 19, sign-off timing): ``clk_ch`` 521.5, 390.8 and 315.5 ps, ``clk_wr``

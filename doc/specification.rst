@@ -397,10 +397,9 @@ The top's trunk brings ``clk_ch`` to the eight engine pins. The top's
 registers that exchange data with an engine, on every clock, aim at the
 engine pin's mean arrival plus the engine's register latency behind its pin
 for that clock, as the routed engine's clock report gives it. The
-engine-stage copies 1 to 7, which release 1.2 adds, are the exception. They
-are clocked from the trunk net at their engine's pin, ahead of both the
-registers that they take data from and the engine registers that they feed
-(section 11.4). The banks take their own tree from the ``clk_d2`` mux and
+engine-stage copies 1 to 7, which release 1.2 adds, take their clock from
+the trunk net at their engine's pin through a delay branch that brings them
+to the arrival of copy 0 (section 11.4). The banks take their own tree from the ``clk_d2`` mux and
 lead the top's ``clk_d2`` registers.
 
 The spread of the engine pins follows from the two targets that it feeds.
@@ -600,11 +599,11 @@ inputs   change     600 ps to 3100 ps
 outputs  strobe     7500 ps to 10000 ps
 =======  =========  =====================
 
-The engine-stage copies of release 1.2 are ``clk_ch`` registers clocked at
-the engine pins (section 11.4), so they lower the mean arrival of
-``clk_ch`` and can move its reference register. The windows hold as long as
-every reference arrival stays at or below 600 ps at SS and at or above
-100 ps at FF. The release 1.2 run gives the new ``clk_ch`` figures.
+The windows hold as long as every reference arrival stays at or below
+600 ps at SS and at or above 100 ps at FF. The engine-stage copies of
+release 1.2 are clocked at the arrival of the other top ``clk_ch``
+registers (section 11.4), and the release 1.2 run gives the ``clk_ch``
+figures with them.
 
 A tester that forced the inputs at the pin edge would fail hold by about
 137 ps on the write bus at FF, where ``write_bus_in[188]`` has 8.5 ps of hold
@@ -847,9 +846,10 @@ Each of the engine-stage copies 1 to 7 (section 7.1) is a scan flop
 (SDFHx1) placed beside its engine's ``ch_reset`` or ``divider_hold`` pin.
 Both pins sit on the spine edge next to the engine's ``clk_ch`` pin
 (integration notes, section 2.3). A copy is clocked from the trunk net that
-drives that engine's ``clk_ch`` pin, the nearest leaf of the ``clk_ch``
-tree, and drives the engine pin through an inverter, because the kit's scan
-flop has only a QN output. The copies are stitched into the top's ``clk_ch``
+drives that engine's ``clk_ch`` pin, the nearest point of the ``clk_ch``
+tree, through a branch of BUFx2 cells beside the pin that both copies of the
+engine share. It drives the engine pin through an inverter, because the
+kit's scan flop has only a QN output. The copies are stitched into the top's ``clk_ch``
 chain, each at the link nearest to it. Copy 0 of each signal stays where it
 is in the spine, since it also feeds the top's third stage and divider.
 
@@ -929,19 +929,19 @@ are listed below.
 Cells                                         Count          Added by
 ============================================  =============  ====================
 AO22x1 bypass gates, 60 per bank              960            bank bypass patch
-``test_mode`` inverters, one per bank         16             bank bypass patch
+``test_mode`` buffers and inverters, one      32             bank bypass patch
+each per bank
 SDFHx1 engine-stage copies 1 to 7             14             engine-stage patch
 inverters from the copies to the engine pins  14             engine-stage patch
-buffers on ``test_mode`` and the inverters'   at most 100    repair
-nets
-hold buffers, about 6 per copy                at most 120    repair
-other buffers                                 at most 50     repair
-total                                         at most 1,274
+BUFx2 clock branches, 12 or 13 per engine     86             engine-stage patch
+repair buffers (hold, slew)                   at most 150    repair
+total                                         at most 1,256
 ============================================  =============  ====================
 
 At most 5 cells are removed. They are buffers of the old engine-stage tree
 that are left without load, such as the one that fed engines 5 to 7. The
-nets that the ECO routes, about 2,600 in all, are listed below.
+nets that the ECO routes, about 2,600 in all and at most 2,800 with the
+nets of repair buffers, are listed below.
 
 =====================================================  ==================
 Nets                                                   Count
@@ -949,9 +949,9 @@ Nets                                                   Count
 macro read data pins to the bypass gates               960
 read data nets, now driven by the bypass gates         960
 write data nets, each with two new loads               480
-bank inverter outputs, and the ``test_mode`` tree      16, and the tree
-engine-stage copies: D, QN, engine pins, clock, scan   about 90
-enable and chain
+bank select nets and the ``test_mode`` net             33
+engine-stage copies: D, QN, engine pins, clock         about 180
+branches, scan enable and chain
 =====================================================  ==================
 
 11.4 Timing
@@ -966,25 +966,29 @@ passes no bank. In the functional mode ``test_mode`` is held at 0 by case
 analysis, so the new paths from the write data through the bypass are timed
 only in the shift and capture modes, at the 10 ns test period.
 
-Each engine-stage copy is clocked from the trunk net at its engine's pin.
-At SS the engine pins are reached 258.4 ps to 285.9 ps after the top's
-``clk_ch`` pin, the top's ``clk_ch`` registers 570.0 ps to 577.0 ps after it
-(run 17), and the engine's port registers about 289 ps after the engine pin
-(section 6.4). A copy is therefore clocked about 270 ps to 300 ps ahead of
-both ``hold_stage1`` or ``reset_stage1``, which feed it, and the engine's
-``divider_hold_q`` or ``ch_reset_q``, which it feeds. The path into a copy
-gives up that time from its ``clk_ch`` period. On the path out of it, the
-engine's views require the data to be held after the engine's ``clk_ch`` pin
-for 154 ps to 156 ps at ``ch_reset`` and 145 ps to 149 ps at
-``divider_hold`` at SS, and for 101 ps to 109 ps and 97 ps to 106 ps at FF
-(run 16). The copy's clock-to-output delay and its inverter cover only part
-of that, so repair adds hold buffers, about 6 per copy in the count of
-section 11.3. The chain link out of each copy ends at a flop clocked at the
-top's leaves, so it needs hold delay of nearly the whole offset, and these
-links may need more buffers than that count allows.
+The nearest point of the ``clk_ch`` tree to an engine's pins is the trunk
+net that drives its ``clk_ch`` pin. At SS the engine pins are reached
+258.4 ps to 285.9 ps after the top's ``clk_ch`` pin, and copy 0, whose
+sources ``hold_stage1`` and ``reset_stage1`` sit beside it, at 575.5 ps
+(release 1.1 top at SS). The engine's port registers follow their pin by
+about 289 ps (section 6.4). A copy clocked on the trunk net would launch
+about 300 ps ahead of both the register that feeds it and the register that
+it feeds. That lies outside the 100 ps skew target within one clock across
+the hierarchy (section 6.4), and it would take about that much hold delay on
+the path into the engine and on the scan link out of the copy. Each engine's
+two copies are therefore clocked through a branch of BUFx2 cells from the
+trunk net. The ECO counts its stages from the release 1.1 arrivals at SS as
+the difference between copy 0 and the engine pin, at 25 ps a stage, which
+gives 12 stages for engines 1 to 4 and 6 and 13 for engines 5 and 7. The
+copies then launch close to copy 0 at every corner, since the branch and the
+engine's own tree are built from the same buffers.
 
-These pairs also count toward the skew target of section 6.4, and at about
-300 ps they lie outside the 100 ps that it allows within one clock across
-the hierarchy. The release 1.2 run gives their measured skew. The copies add
-two clock pins to each of seven trunk nets, so the release 1.2 run also
-gives the new arrivals at the engine pins.
+On the path out of a copy, the engine's views require the data to be held
+after the engine's ``clk_ch`` pin for 154 ps to 156 ps at ``ch_reset`` and
+145 ps to 149 ps at ``divider_hold`` at SS, and for 101 ps to 109 ps and
+97 ps to 106 ps at FF (run 16). The branch delays the copy's launch beyond
+that, so the path needs no hold buffer, and the 1.111 ns setup check into the
+engine keeps the margin of the release 1.1 path from copy 0. The release 1.2
+run gives the slack and the skew of these pairs. The first buffer of each
+branch adds one input pin of about 0.5 fF to each of seven trunk nets, so
+the engine pin arrivals barely move.
