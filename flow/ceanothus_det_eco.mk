@@ -13,7 +13,7 @@ ECO_BUILD    := $(CURDIR)/build/ceanothus_det_eco
 ECO_STAMPS   := $(ECO_BUILD)/stamps
 ECO_LOGS     := $(ECO_BUILD)/logs
 ECO_SCRIPTS  := $(CURDIR)/flow/scripts/eco
-ECO_THREADS  ?= 4
+ECO_THREADS  ?= 8
 ECO_OPENROAD := openroad -exit -no_init -no_splash -threads $(ECO_THREADS)
 ECO_TIME      = /usr/bin/time -f "$(1) %e s" -a -o $(ECO_LOGS)/run_times.txt
 
@@ -110,15 +110,18 @@ $(ECO_BUILD)/7_route.odb: $(ECO_STAMPS)/route | $(ECO_BUILD)/7_patch.odb
 
 # Repair in each mode at each corner, a session each, on the routed patch's
 # parasitics, then one detailed route for all of them.
-ECO_REPAIR = $(call ECO_RUN,7_repair_$(1)_$(2),TOP_MODE=$(1) TOP_CORNERS=$(2) ECO_FROM=$(3) ECO_TO=$(4) ECO_SPEF=$(5) ECO_ROUND=$(6),$(ECO_SCRIPTS)/repair.tcl)
+# The first session repairs slew and capacitance with the flow constraints,
+# which leave test_mode free.
+ECO_REPAIR = $(call ECO_RUN,$(4),TOP_MODE=$(1) TOP_CORNERS=$(2) ECO_FROM=$(3) ECO_TO=$(4) ECO_SPEF=$(5),$(ECO_SCRIPTS)/repair.tcl)
 
 $(ECO_BUILD)/7_eco.odb: $(ECO_STAMPS)/repair | $(ECO_BUILD)/7_route.odb
 	rm -f $@
-	$(call ECO_REPAIR,func,slow,7_route,7_repair_1,7_route,r1)
-	$(call ECO_REPAIR,shift,slow,7_repair_1,7_repair_2,7_route,r1)
-	$(call ECO_REPAIR,func,fast,7_repair_2,7_repair_3,7_route,r1)
-	$(call ECO_REPAIR,shift,fast,7_repair_3,7_repair_4,7_route,r1)
-	$(call ECO_RUN,7_eco,ECO_FROM=7_repair_4 ECO_TO=7_eco,$(ECO_SCRIPTS)/route.tcl)
+	$(call ECO_REPAIR,flow,slow,7_route,7_repair_1,7_route)
+	$(call ECO_REPAIR,func,slow,7_repair_1,7_repair_2,7_route)
+	$(call ECO_REPAIR,shift,slow,7_repair_2,7_repair_3,7_route)
+	$(call ECO_REPAIR,func,fast,7_repair_3,7_repair_4,7_route)
+	$(call ECO_REPAIR,shift,fast,7_repair_4,7_repair_5,7_route)
+	$(call ECO_RUN,7_eco,ECO_FROM=7_repair_5 ECO_TO=7_eco,$(ECO_SCRIPTS)/route.tcl)
 
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/final | $(ECO_BUILD)/7_eco.odb
 	rm -f $@

@@ -15,7 +15,7 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set covered [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match eco_* $name] && ![string match {u_clock_reset.engine_*\\\[[1-7]\\\]*} $name]} continue
+  if {![string match eco12_* $name] && ![string match {u_clock_reset.engine_*\\\[[1-7]\\\]*} $name]} continue
   set box [$inst getBBox]
   for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
     dict set covered "[$box yMin] [expr {$x / $site_width}]" 1
@@ -42,7 +42,7 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 puts "eco: $restored fillers of release 1.1 in place, $dropped under new cells"
-filler_placement -prefix eco_fill_ $top_fill_cells
+filler_placement -prefix eco12_fill_ $top_fill_cells
 global_connect
 check_placement -verbose
 

@@ -93,7 +93,17 @@ proc port_net {port} {
 # on the old read data net. The write data is the net on the macro's own
 # write pin of the same bit. A buffer and an inverter of test_mode beside
 # the macro drive the bank's 60 select pins.
-set test_mode_net [port_net test_mode]
+#
+# The select cells hang on a buffer of their own beside test_mode's port
+# buffer, so that repair can build their tree without touching the
+# released net.
+set released_test_mode [port_net test_mode]
+lassign [[[$released_test_mode getFirstOutput] getInst] getLocation] x y
+set test_mode_root [add_cell BUFx6f_ASAP7_75t_R eco12_test_mode $x [expr {$y + 1080}]]
+set test_mode_net [add_net eco12_test_mode]
+attach $test_mode_root A $released_test_mode
+attach $test_mode_root Y $test_mode_net
+
 set bypass_cells 0
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -119,10 +129,10 @@ foreach inst [$block getInsts] {
   set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
   set select_x [expr {$edge + $side * 6000}]
 
-  set select_buffer [add_cell BUFx4f_ASAP7_75t_R eco_select_$tag $select_x $pin_y]
-  set select_inverter [add_cell INVx3_ASAP7_75t_R eco_select_n_$tag $select_x [expr {$pin_y + 540}]]
-  set select [add_net eco_select_$tag]
-  set select_n [add_net eco_select_n_$tag]
+  set select_buffer [add_cell BUFx4f_ASAP7_75t_R eco12_select_$tag $select_x $pin_y]
+  set select_inverter [add_cell INVx3_ASAP7_75t_R eco12_select_n_$tag $select_x [expr {$pin_y + 540}]]
+  set select [add_net eco12_select_$tag]
+  set select_n [add_net eco12_select_n_$tag]
   attach $select_buffer A $test_mode_net
   attach $select_buffer Y $select
   attach $select_inverter A $test_mode_net
@@ -135,8 +145,8 @@ foreach inst [$block getInsts] {
     set write_net [$write getNet]
     if {$write_net eq "NULL"} { error "$bank write data bit $bit has no net" }
     lassign [pin_xy $read] x y
-    set bypass [add_cell AO22x1_ASAP7_75t_R eco_bypass_${tag}_$bit [expr {$edge + $side * 2500}] $y]
-    set macro_net [add_net eco_macro_data_${tag}_$bit]
+    set bypass [add_cell AO22x1_ASAP7_75t_R eco12_bypass_${tag}_$bit [expr {$edge + $side * 2500}] $y]
+    set macro_net [add_net eco12_macro_data_${tag}_$bit]
     attach $inst "rdata_out\[$bit\]" $macro_net
     attach $bypass A1 $macro_net
     attach $bypass A2 $select_n
@@ -185,21 +195,28 @@ for {set engine 1} {$engine < 8} {incr engine} {
   set inward [expr {$y <= [$engine_box yMin] + 1000 ? -1 : 1}]
   set net [$clock_pin getNet]
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [add_cell BUFx2_ASAP7_75t_R eco_stage_clock_${engine}_$stage \
+    set buffer [add_cell BUFx2_ASAP7_75t_R eco12_stage_clock_${engine}_$stage \
       [expr {$x + ($stage - $stages / 2) * 1500}] [expr {$y + $inward * 6000}]]
     attach $buffer A $net
-    set net [add_net eco_stage_clock_${engine}_$stage]
+    set net [add_net eco12_stage_clock_${engine}_$stage]
     attach $buffer Y $net
   }
   dict set stage_clocks $engine $net
   puts "eco: engine $engine clock pin at [format %.1f $pin_arrival] ps, $stages buffers to its copies"
 }
 
+# The copies take their D input from a buffer beside copy 0, whose net
+# repair then buffers across the die, since the inverter that feeds copy 0
+# is sized for it and its own second-stage load alone.
 foreach {register pin} {engine_ch_reset ch_reset engine_divider_hold divider_hold} {
   set first [$block findInst [stage_register $register 0]]
   if {$first eq "NULL"} { error "no register [stage_register $register 0]" }
-  set data_net [[$first findITerm D] getNet]
   set first_master [[$first getMaster] getName]
+  lassign [$first getLocation] x y
+  set tap [add_cell BUFx4f_ASAP7_75t_R eco12_stage_data_$register $x [expr {$y + 1080}]]
+  set data_net [add_net eco12_stage_data_$register]
+  attach $tap A [[$first findITerm D] getNet]
+  attach $tap Y $data_net
   for {set engine 1} {$engine < 8} {incr engine} {
     if {[$block findInst [stage_register $register $engine]] ne "NULL"} { error "[stage_register $register $engine] exists already" }
     set macro [$block findInst u_engine_$engine]
@@ -209,9 +226,9 @@ foreach {register pin} {engine_ch_reset ch_reset engine_divider_hold divider_hol
     set inward [expr {$y <= [$engine_box yMin] + 1000 ? -1 : 1}]
 
     set flop [add_cell $first_master [stage_register $register $engine] $x [expr {$y + $inward * 3000}]]
-    set inverter [add_cell INVx2_ASAP7_75t_R eco_stage_${register}_$engine $x [expr {$y + $inward * 1500}]]
-    set output [add_net eco_stage_${register}_qn_$engine]
-    set engine_net [add_net eco_stage_${register}_$engine]
+    set inverter [add_cell INVx2_ASAP7_75t_R eco12_stage_${register}_$engine $x [expr {$y + $inward * 1500}]]
+    set output [add_net eco12_stage_${register}_qn_$engine]
+    set engine_net [add_net eco12_stage_${register}_$engine]
     dict set changed_nets [[$engine_pin getNet] getName] [$engine_pin getNet]
     if {[lsearch -exact $old_stage_nets [$engine_pin getNet]] < 0} { lappend old_stage_nets [$engine_pin getNet] }
     attach $flop D $data_net
@@ -285,13 +302,20 @@ proc trace_chain {chain} {
   }
 }
 
+proc location {object} {
+  if {![catch {$object getLocation} point]} { return $point }
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
+  lassign [location $a] ax ay
+  lassign [location $b] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
 set chain [trace_chain 32]
+set chain_start [$block findBTerm "scan_in\[32\]"]
 puts "eco: chain 32 holds [llength $chain] flops before the copies"
 
 foreach flop $copies {
@@ -309,11 +333,8 @@ foreach flop $copies {
   set best_cost 0
   for {set index 0} {$index < [llength $chain]} {incr index} {
     lassign [lindex $chain $index] next si_net
-    set cost [distance $flop $next]
-    if {$index > 0} {
-      set previous [lindex [lindex $chain [expr {$index - 1}]] 0]
-      set cost [expr {$cost + [distance $previous $flop] - [distance $previous $next]}]
-    }
+    set previous [expr {$index > 0 ? [lindex [lindex $chain [expr {$index - 1}]] 0] : $chain_start}]
+    set cost [expr {[distance $previous $flop] + [distance $flop $next] - [distance $previous $next]}]
     if {$best_index < 0 || $cost < $best_cost} { set best_index $index; set best_cost $cost }
   }
   lassign [lindex $chain $best_index] next si_net

@@ -8,12 +8,13 @@ set mode $::env(TOP_MODE)
 set corner [lindex $top_corners 0]
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
-set round $::env(ECO_ROUND)
 
 read_db $top_build/$from.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/ceanothus_det_$mode.sdc
+# The flow constraints leave test_mode free, so that repair_design sees the
+# slew on its new tree, which both modes hold constant.
+read_sdc [expr {$mode eq "flow" ? $top_sdc : "constraints/ceanothus_det_$mode.sdc"}]
 top_wire_rc
 set_wire_rc -clock -layer M5
 set_dont_use $top_dont_use
@@ -22,14 +23,15 @@ read_spef $top_build/$::env(ECO_SPEF).spef
 
 # Cells of release 1.1 are never sized, moved or removed. Repair may only
 # add buffers and size the cells that the ECO added, whose names start with
-# eco_, and the engine-stage copies. The flag is cleared again before the
+# eco12_ (release 1.1 has cells named eco_ from its own repair), and the
+# engine-stage copies. The flag is cleared again before the
 # database is written.
 set released {}
 set before [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set before $name [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[string match eco_* $name] || [string match {u_clock_reset.engine_*\\\[[1-7]\\\]*} $name]} continue
+  if {[string match eco12_* $name] || [string match {u_clock_reset.engine_*\\\[[1-7]\\\]*} $name]} continue
   if {[$inst isDoNotTouch]} continue
   $inst setDoNotTouch 1
   lappend released $inst
@@ -56,16 +58,16 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 report_worst_slack -max
 report_worst_slack -min
 
-# New cells take the round's prefix, so that every cell of the ECO is
-# named eco_ in the final database.
+# New cells take the session's prefix, so that every cell of the ECO is
+# named eco12_ in the final database and no two sessions give one name.
 set count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} continue
-  $inst rename eco_${round}_$name
+  if {![$inst rename eco12_${to}_$name]} { error "cannot rename $name to eco12_${to}_$name" }
   incr count
 }
-puts "eco: $count cells added by repair in round $round, $mode at $corner"
+puts "eco: $count cells added by repair, $mode at $corner"
 
 set locked {}
 foreach inst [$block getInsts] {
