@@ -617,7 +617,184 @@ the same form.
      - Sign-off ``slack`` at both levels, the divider phase report and the
        four-state reset simulation.
 
-7 Status
+7 Findings of the review of release 1.2
+---------------------------------------
+
+Release 1.2 changes the released top by an ECO, with a test bypass at each
+register-file bank and a register of its own for each engine's stage of
+``ch_reset`` and ``divider_hold`` (specification, section 11). The
+requirements, the changed sections of the specification, the integration
+notes and the interface, the two RTL patches and the ECO scripts were given to
+one further reviewer. The reviewer worked a functional read and a ``clk_ch``
+capture through the bypass, shift with the banks enabled by chain data, the
+new fanout of ``test_mode`` in each mode, the reset release and the timing into
+and out of the engine-stage copies at SS and FF, their scan treatment and the
+ECO's own stages. The timing figures come from the patch stage of a trial ECO
+on the top of run 19, timed with placement parasitics, and are estimates. The
+findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DR-47
+     - Copies 1 to 7 take their D input from the net that fed copy 0, so the
+       INVx1 behind ``reset_stage1``, and the one behind ``hold_stage1``, now
+       drives eight D pins across the spine and both engine rows. On the patch
+       stage it carries 94.3 fF against the cell's limit of 46.08 fF, the slew
+       at the far copies reaches 1583 ps against 320 ps at SS, and the setup
+       into ``engine_ch_reset[6]`` keeps +7.4 ps. The ECO's repair cannot mend
+       it. Copy 0 is a release 1.1 cell and is marked don't-touch, so
+       ``repair_design`` stops with RSZ-3006, since it cannot put a buffer
+       ahead of copy 0's D pin.
+     - serious
+     - ``patch.tcl`` gives copies 1 to 7 of each signal buffers of their own.
+       One new buffer beside copy 0 takes the stage-1 net, so the release 1.1
+       inverter gains one load and copy 0 is not touched, and further buffers
+       along the spine feed each engine row. Section 11.3 counts them. With
+       the net buffered in a trial, the setup into every copy is at least
+       +582 ps at SS.
+     - The ECO's repair logs, which must end without an RSZ error, and the
+       ECO top's sign-off ``electrical`` and ``slack`` at SS and FF.
+   * - DR-48
+     - The 32 select cells hang on the net of the ``test_mode`` port buffer
+       (BUFx8), which grows from 6 to 38 loads and 121 fF over a box of
+       325 um by 59 um. At SS its slew reaches 605 ps at the select pins of
+       the top's clock muxes and 761 ps at the farthest select cells, and
+       each select inverter (INVx3) gives 333 ps to 353 ps at its 60 AO22
+       pins, against the limit of 320 ps. The top of run 19 has no
+       violation on the same parasitics. ``test_mode`` is a constant in both
+       constraint files that the ECO's repair reads, and a trial
+       ``repair_design`` left every one of these pins as it was, even with
+       the release 1.1 cells free. No sign-off mode times a path from
+       ``test_mode``, so its functional input budget of 0.333 ns constrains
+       nothing, as before.
+     - serious
+     - ``patch.tcl`` builds the banks' ``test_mode`` branch from buffers of
+       its own, one beside the port buffer and one for each engine column in
+       the spine, and gives each bank's select nets drivers that keep the
+       slew under 320 ps. The ECO's repair also runs once with the flow
+       constraints, which leave ``test_mode`` free, as the release 1.1 flow
+       did. Those constraints time the new paths to ``sample_data`` with
+       +503 ps of setup at SS on the patch stage.
+     - Sign-off ``electrical`` of the ECO top at SS, TT and FF.
+   * - DR-49
+     - Equivalence and the RTL check compare the ECO's netlist with
+       ``test_mode`` held at 0, as the top's configuration holds it for the
+       inserted scan, and every bench and gate-level run keeps it at 0. None
+       of them sees the write data half of the bypass. A bypass gate wired to
+       another write data bit, or to another input buffer, passes all of
+       them, and a mutant that replaces ``write_data`` in the bypass survives
+       the bench. ``make signoff`` calls ``capture-sim`` and
+       ``capture-sim-top``, which no makefile defines at this commit.
+     - minor
+     - A capture simulation of the ECO's netlist loads known words, gives one
+       ``clk_ch`` capture in each reader state (``FORM_FIRST``,
+       ``FORM_SPLIT`` and ``FORM_LAST``) and compares ``sample_data`` and
+       ``carry_q`` with the write data bits that section 7.4 names. An
+       unknown bit fails it. It must be seen to fail on a copy of the netlist
+       with two bypass inputs swapped.
+     - That capture simulation in ``make signoff``, and its broken copy.
+   * - DR-50
+     - The ECO tells its own cells from those of release 1.1 by the prefix
+       ``eco_``. The top of run 19 already holds 51 cells with that prefix
+       from its routed repair (45 ``eco_slew_6_route_*``, 5 clock buffers
+       ``eco_clock_6_route_*`` and one ``eco_slew_6_eco_4_*``), so
+       ``repair.tcl`` leaves them free to be sized and moved, and
+       ``final.tcl`` takes them as new. All four repair rounds also take the
+       tag ``r1``, and the rename is not checked. The resizer numbers new
+       cells from 1 in every session and takes the first free name, and
+       ``hold1`` is free in the released top. When both FF rounds add a hold
+       buffer, each names its first one ``hold1``, so the second rename
+       fails, that buffer keeps its name, and ``final.tcl`` puts a release
+       1.1 filler back over it.
+     - minor
+     - Each round takes its own tag, a failed rename stops the stage, and
+       the cells of release 1.1 are told by the instance names of the start
+       database, not by a prefix.
+     - Sign-off ``frozen`` of the ECO top against the top of run 19, and
+       ``check_placement`` in the ECO's final stage.
+   * - DR-51
+     - The stitching puts each copy at the link of chain 32 where it adds the
+       least wire, but at the first link it counts only the wire to the next
+       flop and leaves out the wire from ``scan_in[32]``. The copy
+       ``engine_divider_hold[1]`` beside engine 1 therefore became the first
+       flop of the chain, 169 um west and 111 um north of the port pin, in
+       place of copy 0, 9 um and 134 um from it. The port's hold buffer then
+       drives 36.6 fF with 434 ps of slew at that scan input at SS, and the
+       port path ends at a copy clocked through its delay branch. The
+       integration notes (section 6.2) say that each copy sits at the link
+       nearest to it.
+     - minor
+     - At the first link the cost adds the wire from the port to the copy and
+       takes off the wire from the port to the old first flop, as at every
+       other link.
+     - The ECO's patch log, which lists the link of each copy, the scan shift
+       simulation of the ECO top, and its sign-off ``electrical``.
+   * - DR-52
+     - Section 11.4 says that the copies launch close to copy 0 at every
+       corner, because the branch and the engine's own tree are built from
+       the same buffers. The branch is of BUFx2_ASAP7_75t_R, and the engine's
+       delay chain of SLVT buffers (section 6.4). A branch stage takes 22 ps
+       to 26 ps at SS with the derates, and the last, which drives both
+       copies, 29 ps to 34 ps, so 12 stages take 317 ps and 13 take 344 ps.
+       With the engine pin arrivals of run 19 the copies are clocked 14 ps to
+       31 ps after copy 0 at SS, and 28 ps to 42 ps after it at FF. The branch
+       slows by 2.0 times from FF to SS and the engine's chain by 1.7 times.
+       The copies follow copy 0 because its own padding is a chain of 15 of
+       the same RVT buffers.
+     - minor
+     - The section gives these arrivals and their reason. The layout needs
+       no change, since every pair stays within the 100 ps target and the
+       hold into the engine pins keeps at least +60 ps at FF.
+     - The skew script over exchanging register pairs on the ECO top, with
+       each copy paired with ``reset_stage1``, ``hold_stage1`` and its
+       engine's port registers.
+   * - DR-53
+     - Section 11.3 allows at most 5 removed cells, and the patch removes one
+       buffer (``place7420``). The new cells of the patch stage also cover
+       9,684 sites that release 1.1 had filled, so ``final.tcl`` leaves out
+       5,185 of its 1,095,090 fillers, and the repair's buffers displace
+       more. The plan counts none of them.
+     - minor
+     - Section 11.3 gives the fillers that the new cells displace, and the
+       ECO's frozen table names them with that reason.
+     - Sign-off ``frozen`` of the ECO top, whose removed-cell figure is
+       compared with section 11.3.
+
+The other cases showed no fault. They are listed below with their figures
+from the same trial.
+
+=====================================  ================================================================
+Case                                   Result
+=====================================  ================================================================
+Functional read through the bypass     The macro read paths lose 42 ps of setup at SS (AO22x1 35 ps),
+                                       from 1638 ps to 1596 ps, and gain 31 ps of hold. The top's
+                                       worst functional paths pass no bank and move by 1.5 ps at most.
+Capture through the bypass             ``sample_data`` and ``carry_q`` load bits of the write data in
+                                       every reader state, and these come from ``ingest`` registers.
+                                       The macros drive nothing else, and bits 63 to 60 have no load.
+Shift with the banks enabled           Every scan flop takes its scan input, so no macro output reaches
+                                       a chain. The write data pins lose 10 ps of setup at SS and gain
+                                       4 ps of hold at FF. The new paths through the bypass keep at
+                                       least +80.6 ps of hold at FF in the test modes.
+Reset release and divider start        Every stage is one ``clk_ch`` cycle. From the copies to the
+                                       engine pins setup keeps at least +648 ps at SS and hold +60 ps
+                                       at FF, so all nine dividers start on one edge once DR-47 is fixed.
+Scan treatment and counts              Each copy takes ``scan_en`` from a nearby top flop, chain 32
+                                       holds 50 flops, and the links between copies keep at least
+                                       +17 ps of hold at FF. The patch adds 1,106 cells with 86 branch
+                                       buffers, as section 11.3 plans.
+Engine pin arrivals                    The first buffer of each branch moves the pins of engines 1 to 7
+                                       by 1.4 ps to 1.6 ps.
+=====================================  ================================================================
+
+8 Status
 --------
 
 The top testbench passes all twelve runs, gate simulation passes at both
