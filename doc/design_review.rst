@@ -653,12 +653,12 @@ findings are listed below in the same form.
        ``repair_design`` stops with RSZ-3006, since it cannot put a buffer
        ahead of copy 0's D pin.
      - serious
-     - ``patch.tcl`` gives copies 1 to 7 of each signal buffers of their own.
-       One new buffer beside copy 0 takes the stage-1 net, so the release 1.1
-       inverter gains one load and copy 0 is not touched, and further buffers
-       along the spine feed each engine row. Section 11.3 counts them. With
-       the net buffered in a trial, the setup into every copy is at least
-       +582 ps at SS.
+     - Copies 1 to 7 of each signal take their D input from a new buffer
+       beside copy 0 on the stage-1 net, so the release 1.1 inverter gains
+       one load and copy 0 is not touched. The ECO's first repair session
+       buffers the new net across the spine, since its driver is a cell of
+       the ECO. Section 11.3 counts both. With the net buffered in a trial,
+       the setup into every copy is at least +582 ps at SS.
      - The ECO's repair logs, which must end without an RSZ error, and the
        ECO top's sign-off ``electrical`` and ``slack`` at SS and FF.
    * - DR-48
@@ -675,13 +675,12 @@ findings are listed below in the same form.
        ``test_mode``, so its functional input budget of 0.333 ns constrains
        nothing, as before.
      - serious
-     - ``patch.tcl`` builds the banks' ``test_mode`` branch from buffers of
-       its own, one beside the port buffer and one for each engine column in
-       the spine, and gives each bank's select nets drivers that keep the
-       slew under 320 ps. The ECO's repair also runs once with the flow
-       constraints, which leave ``test_mode`` free, as the release 1.1 flow
-       did. Those constraints time the new paths to ``sample_data`` with
-       +503 ps of setup at SS on the patch stage.
+     - The select cells hang on a new buffer beside the port buffer, so the
+       release 1.1 net gains one load. The ECO's first repair session runs
+       with the flow constraints, which leave ``test_mode`` free as the
+       release 1.1 flow did, so that ``repair_design`` sees the slew of the
+       new branch and buffers it. Those constraints time the new paths to
+       ``sample_data`` with +503 ps of setup at SS on the patch stage.
      - Sign-off ``electrical`` of the ECO top at SS, TT and FF.
    * - DR-49
      - Equivalence and the RTL check compare the ECO's netlist with
@@ -714,9 +713,10 @@ findings are listed below in the same form.
        fails, that buffer keeps its name, and ``final.tcl`` puts a release
        1.1 filler back over it.
      - minor
-     - Each round takes its own tag, a failed rename stops the stage, and
-       the cells of release 1.1 are told by the instance names of the start
-       database, not by a prefix.
+     - The ECO's cells take the prefix ``eco12_``, which release 1.1 never
+       used, so its ``eco_`` cells are kept as they are. Each repair session
+       puts its own stage name after the prefix of the cells that it adds,
+       and a failed rename stops the stage.
      - Sign-off ``frozen`` of the ECO top against the top of run 19, and
        ``check_placement`` in the ECO's final stage.
    * - DR-51

@@ -929,17 +929,24 @@ are listed below.
 Cells                                         Count          Added by
 ============================================  =============  ====================
 AO22x1 bypass gates, 60 per bank              960            bank bypass patch
-``test_mode`` buffers and inverters, one      32             bank bypass patch
-each per bank
+``test_mode`` buffers and inverters, one      33             bank bypass patch
+each per bank, and one beside the port
+buffer
 SDFHx1 engine-stage copies 1 to 7             14             engine-stage patch
 inverters from the copies to the engine pins  14             engine-stage patch
+D buffers beside copy 0, one per signal       2              engine-stage patch
 BUFx2 clock branches, 12 or 13 per engine     86             engine-stage patch
 repair buffers (hold, slew)                   at most 150    repair
-total                                         at most 1,256
+total                                         at most 1,259
 ============================================  =============  ====================
 
-At most 5 cells are removed. They are buffers of the old engine-stage tree
-that are left without load, such as the one that fed engines 5 to 7. The
+At most 5 logic cells are removed. They are buffers of the old engine-stage
+tree that are left without load, such as the one that fed engines 5 to 7.
+The new cells also take sites that release 1.1 had filled. The ECO removes
+the fill while it works and puts back every filler of release 1.1 that no
+new cell covers, under its own name and in its own place, so about 5,200 of
+the 1,095,090 fillers give way (5,185 at the patch stage, more for the repair
+buffers), and new fillers close the gaps. The
 nets that the ECO routes, about 2,600 in all and at most 2,800 with the
 nets of repair buffers, are listed below.
 
@@ -979,9 +986,14 @@ the path into the engine and on the scan link out of the copy. Each engine's
 two copies are therefore clocked through a branch of BUFx2 cells from the
 trunk net. The ECO counts its stages from the release 1.1 arrivals at SS as
 the difference between copy 0 and the engine pin, at 25 ps a stage, which
-gives 12 stages for engines 1 to 4 and 6 and 13 for engines 5 and 7. The
-copies then launch close to copy 0 at every corner, since the branch and the
-engine's own tree are built from the same buffers.
+gives 12 stages for engines 1 to 4 and 6 and 13 for engines 5 and 7. A stage
+takes 22 ps to 26 ps at SS and the last, which drives both copies, 29 ps to
+34 ps, so the copies are clocked 14 ps to 31 ps after copy 0 at SS and 28 ps
+to 42 ps after it at FF (patch stage, placement parasitics). The branch is
+of RVT BUFx2 cells and the engine's own delay chain of SLVT buffers, so the
+branch does not track the engine's tree. It tracks copy 0, whose own clock
+padding is a chain of the same RVT buffers, and every pair stays within the
+100 ps target.
 
 On the path out of a copy, the engine's views require the data to be held
 after the engine's ``clk_ch`` pin for 154 ps to 156 ps at ``ch_reset`` and
