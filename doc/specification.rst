@@ -832,8 +832,14 @@ logic channel that the macro's pin edge faces (section 9.2). Each of the 60
 read data bits that the reader uses gets one AO22x1 gate. One input pair
 takes the macro's read data bit and the inverted ``test_mode``, the other the
 net at the macro's write data pin of the same bit and ``test_mode``, and the
-output drives the old read data net. One inverter of ``test_mode`` serves
-each bank. Read data bits 63 to 60 reach no logic and get no gate.
+output drives the old read data net. The 60 gates are spread over the
+macro's height, and each group of 15 takes its two select inputs from a
+BUFx2 and an INVx2 of its own. All 128 select cells hang on one BUFx6f
+beside the ``test_mode`` port buffer, whose net the ECO buffers across the
+spine. Read data bits 63 to 60 reach no logic and get no gate. With the gates
+at the read pins alone, or with one select pair for all 60 gates of a bank,
+the router left 753 and 360 violations in the channels between the banks
+(run record 4.20).
 
 The bypass is placed behind the wrapper, at the macro's pins, so that it is
 a pure insertion on the signed-off layout. It removes or resizes no existing
@@ -929,15 +935,15 @@ are listed below.
 Cells                                         Count          Added by
 ============================================  =============  ====================
 AO22x1 bypass gates, 60 per bank              960            bank bypass patch
-``test_mode`` buffers and inverters, one      33             bank bypass patch
-each per bank, and one beside the port
-buffer
+``test_mode`` buffers and inverters, one      129            bank bypass patch
+pair per group of 15 gates, and one
+buffer beside the port buffer
 SDFHx1 engine-stage copies 1 to 7             14             engine-stage patch
 inverters from the copies to the engine pins  14             engine-stage patch
 D buffers beside copy 0, one per signal       2              engine-stage patch
 BUFx2 clock branches, 12 or 13 per engine     86             engine-stage patch
 repair buffers (hold, slew)                   at most 150    repair
-total                                         at most 1,259
+total                                         at most 1,355
 ============================================  =============  ====================
 
 At most 5 logic cells are removed. They are buffers of the old engine-stage
@@ -947,7 +953,7 @@ the fill while it works and puts back every filler of release 1.1 that no
 new cell covers, under its own name and in its own place, so about 5,200 of
 the 1,095,090 fillers give way (5,185 at the patch stage, more for the repair
 buffers), and new fillers close the gaps. The
-nets that the ECO routes, about 2,600 in all and at most 2,800 with the
+nets that the ECO routes, about 2,700 in all and at most 2,900 with the
 nets of repair buffers, are listed below.
 
 =====================================================  ==================
@@ -956,7 +962,7 @@ Nets                                                   Count
 macro read data pins to the bypass gates               960
 read data nets, now driven by the bypass gates         960
 write data nets, each with two new loads               480
-bank select nets and the ``test_mode`` net             33
+select nets, two per group, and the ``test_mode`` tree  129, and the tree
 engine-stage copies: D, QN, engine pins, clock         about 180
 branches, scan enable and chain
 =====================================================  ==================

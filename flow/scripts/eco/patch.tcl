@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] .. top setup.tcl]
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/ceanothus_det_func.sdc
+read_sdc $top_sdc
 top_wire_rc
 set_wire_rc -clock -layer M5
 set_dont_use $top_dont_use
@@ -52,7 +52,10 @@ proc add_cell {master_name name x y} {
   return $inst
 }
 
+# A net never takes an instance's name, because a SPEF node net:N would
+# then read as a pin of that instance.
 proc add_net {name} {
+  set name ${name}_net
   set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net eq "NULL"} { error "cannot create net $name" }
   dict set ::changed_nets $name $net
@@ -91,8 +94,8 @@ proc port_net {port} {
 # For each bank, read data bit i leaves the macro on a net of its own into
 # an AO22 that gives (read data & ~test_mode) | (write data & test_mode)
 # on the old read data net. The write data is the net on the macro's own
-# write pin of the same bit. A buffer and an inverter of test_mode beside
-# the macro drive the bank's 60 select pins.
+# write pin of the same bit. A buffer and an inverter of test_mode drive
+# the select pins of each group of 15 gates.
 #
 # The select cells hang on a buffer of their own beside test_mode's port
 # buffer, so that repair can build their tree without touching the
@@ -122,29 +125,37 @@ foreach inst [$block getInsts] {
   }
   if {[llength $bits] != 60} { error "$bank has [llength $bits] read data bits in use, expected 60" }
 
-  # The select cells stand beside the middle of the read pins.
-  set middle [$inst findITerm "rdata_out\[[lindex $bits 30]\]"]
-  lassign [pin_xy $middle] pin_x pin_y
-  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  set side [expr {[lindex [pin_xy [$inst findITerm "rdata_out\[[lindex $bits 0]\]"]] 0] < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
   set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
-  set select_x [expr {$edge + $side * 6000}]
 
-  set select_buffer [add_cell BUFx4f_ASAP7_75t_R eco12_select_$tag $select_x $pin_y]
-  set select_inverter [add_cell INVx3_ASAP7_75t_R eco12_select_n_$tag $select_x [expr {$pin_y + 540}]]
-  set select [add_net eco12_select_$tag]
-  set select_n [add_net eco12_select_n_$tag]
-  attach $select_buffer A $test_mode_net
-  attach $select_buffer Y $select
-  attach $select_inverter A $test_mode_net
-  attach $select_inverter Y $select_n
-
+  # The gates are spread over the macro's height in the channel that its pin
+  # edge faces, because at the read pins alone the 60 gates and the reader's
+  # own cells left 753 routing violations that the router could not clear.
+  # With one select pair for all 60, the two select nets still held most of
+  # the 360 violations left, so each group of 15 gates has its own pair.
+  set pitch [expr {([$box yMax] - [$box yMin]) / [llength $bits]}]
+  set group_size 15
+  set index 0
   foreach bit $bits {
+    if {$index % $group_size == 0} {
+      set group [expr {$index / $group_size}]
+      set group_y [expr {[$box yMin] + ($index + $group_size / 2.0) * $pitch}]
+      set select_buffer [add_cell BUFx2_ASAP7_75t_R eco12_select_${tag}_$group [expr {$edge + $side * 5000}] $group_y]
+      set select_inverter [add_cell INVx2_ASAP7_75t_R eco12_select_n_${tag}_$group [expr {$edge + $side * 5000}] [expr {$group_y + 540}]]
+      set select [add_net eco12_select_${tag}_$group]
+      set select_n [add_net eco12_select_n_${tag}_$group]
+      attach $select_buffer A $test_mode_net
+      attach $select_buffer Y $select
+      attach $select_inverter A $test_mode_net
+      attach $select_inverter Y $select_n
+    }
     set read [$inst findITerm "rdata_out\[$bit\]"]
     set write [$inst findITerm "wdata_in\[$bit\]"]
     set read_net [$read getNet]
     set write_net [$write getNet]
     if {$write_net eq "NULL"} { error "$bank write data bit $bit has no net" }
-    lassign [pin_xy $read] x y
+    set y [expr {[$box yMin] + ($index + 0.5) * $pitch}]
+    incr index
     set bypass [add_cell AO22x1_ASAP7_75t_R eco12_bypass_${tag}_$bit [expr {$edge + $side * 2500}] $y]
     set macro_net [add_net eco12_macro_data_${tag}_$bit]
     attach $inst "rdata_out\[$bit\]" $macro_net
@@ -358,7 +369,57 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# One free site on each side of every new cell keeps room for pin access.
+set_placement_padding -instances [get_cells [lmap inst $added_cells { $inst getName }]] -left 1 -right 1
 global_connect
+detailed_placement
+set_placement_padding -instances [get_cells [lmap inst $added_cells { $inst getName }]] -left 0 -right 0
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ============================================================================
+#  Nets of the ECO
+# ============================================================================
+# The nets that join only cells of the ECO (the test_mode tree, the select
+# nets, the copies' data net and clock branches) are repaired for slew and
+# capacitance on placement parasitics, before the first route, because the
+# flow constraints leave test_mode free. Every net of release 1.1, with or
+# without new pins, is held as it is.
+set own_cells [dict create]
+foreach inst $added_cells { dict set own_cells [$inst getName] 1 }
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+  set own 1
+  foreach iterm [$net getITerms] {
+    if {![dict exists $own_cells [[$iterm getInst] getName]]} { set own 0; break }
+  }
+  if {$own && [llength [$net getBTerms]] == 0} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+foreach net $held { $net setDoNotTouch 0 }
+
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] || [dict exists $own_cells $name]} continue
+  if {![$inst rename eco12_patch_$name]} { error "cannot rename $name to eco12_patch_$name" }
+  lappend added_cells $inst
+  incr repaired
+}
+puts "eco: $repaired buffers on the ECO's own nets"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose

@@ -21,22 +21,10 @@ set_dont_use $top_dont_use
 set_propagated_clock [all_clocks]
 read_spef $top_build/$::env(ECO_SPEF).spef
 
-# Cells of release 1.1 are never sized, moved or removed. Repair may only
-# add buffers and size the cells that the ECO added, whose names start with
-# eco12_ (release 1.1 has cells named eco_ from its own repair), and the
-# engine-stage copies. The flag is cleared again before the
-# database is written.
-set released {}
 set before [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set before $name [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[string match eco12_* $name] || [string match {u_clock_reset.engine_*\\\[[1-7]\\\]*} $name]} continue
-  if {[$inst isDoNotTouch]} continue
-  $inst setDoNotTouch 1
-  lappend released $inst
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-puts "eco: [llength $released] cells of release 1.1 kept as they are"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -49,10 +37,12 @@ set_global_routing_layer_adjustment $top_min_layer-$top_max_layer $top_layer_adj
 global_route -start_incremental
 
 # Hold aims a few ps high, as in the release flow, because a rerouted net
-# reads a few ps worse once extracted.
+# reads a few ps worse once extracted. Setup is not repaired: the ECO's paths
+# have more than 500 ps to spare at SS, and setup repair would size cells of
+# release 1.1. Every net carries extracted parasitics, so repair_design
+# finds only the ECO's own nets over a limit.
 if {$corner eq "slow"} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup
 }
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 report_worst_slack -max
@@ -83,6 +73,17 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
+# A cell of release 1.1 that repair sized or moved stops the stage.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match eco12_* $name] || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] && ![string match {u_clock_reset.engine_*\\\[[1-7]\\\]*} $name]} {
+    lappend touched $name
+  }
+}
+if {[llength $touched]} { error "repair changed [llength $touched] cells of release 1.1: [lrange $touched 0 9]" }
+
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -97,5 +98,4 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets routed again"
 global_route -end_incremental
-foreach inst $released { $inst setDoNotTouch 0 }
 write_db $top_build/$to.odb
