@@ -1,13 +1,13 @@
 # ---------------------------------------------------------------------------
 # 01_bypass_run.patch : bank bypass checked in the sector_idle run
 # ---------------------------------------------------------------------------
-# Reason: the bank test bypass of 01_bank_bypass.patch must be seen at the
-# ports. The sector_idle run keeps its checks and then runs sectors with
-# test_mode at 1 and scan_en at 0. Sets read while the west port is idle,
-# one in each bank, must give exactly the LLRs of zero pairs, whatever the
-# banks hold, and a set read while the next sector is written must differ
-# from them. The reference is a zero sector in functional mode. Both resets
-# follow, and a case sector must match again.
+# Reason: the bank test bypass of release 1.2 must be seen at the ports. The
+# sector_idle run keeps its checks and then runs sectors with test_mode at 1
+# and scan_en at 0. Sets read while the west port is idle, one in each bank,
+# must give exactly the LLRs of zero pairs, whatever the banks hold, and a set
+# read while the next sector is written must differ from them. The reference
+# is a zero sector in functional mode. Both resets follow, and a case sector
+# must match again.
 
 --- a/tb/bench_east.sv
 +++ b/tb/bench_east.sv
