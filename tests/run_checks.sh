@@ -50,7 +50,9 @@ signoff_step() {
 function_checks() {
     step model make --no-print-directory model-test
     signoff_step bench_engine signoff/det_engine.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/det_engine
-    signoff_step bench_top signoff/ceanothus_det.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/ceanothus_det
+    # The release 1.1 top's RTL is frozen and its mutants and coverage were
+    # judged at that release, so they run here on the patched RTL of the ECO.
+    signoff_step bench_top signoff/ceanothus_det.toml --only lock,design,bench --out build/ci/signoff/ceanothus_det
     step bench_eco bash -c 'make --no-print-directory eco-source || exit 1; signoff run "$@" > build/ci/bench_eco.out 2>&1; status=$?; cat build/ci/bench_eco.out; test "${status}" -eq 0 && tail -n 1 build/ci/bench_eco.out | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)"' _ \
         signoff/ceanothus_det_eco.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/ceanothus_det_eco
     step reset_sim make --no-print-directory reset-sim

@@ -430,6 +430,55 @@ foreach inst $added_cells {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] $net }
   }
 }
+
+# Release 1.1 wires on M1 to M3 that cross a new cell are routed again too.
+# Left in place, they kept the router at 364 violations around the bypass
+# gates' pins for 60 iterations.
+set bucket 2000
+set margin 100
+set boxes [dict create]
+foreach inst $added_cells {
+  set box [$inst getBBox]
+  set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  for {set bx [expr {[lindex $cell 0] / $bucket}]} {$bx <= [lindex $cell 2] / $bucket} {incr bx} {
+    for {set by [expr {[lindex $cell 1] / $bucket}]} {$by <= [lindex $cell 3] / $bucket} {incr by} {
+      dict lappend boxes "$bx $by" $cell
+    }
+  }
+}
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set crossing 0
+foreach net [$block getNets] {
+  if {[dict exists $changed_nets [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set hit 0
+  $path_itr begin $wire
+  while {!$hit && [$path_itr getNextPath $path]} {
+    while {!$hit && [$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia] || [[odb::dbWirePathShape_layer_get $path_shape] getName] ni {M1 M2 M3}} continue
+      set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+      for {set bx [expr {$x0 / $bucket}]} {!$hit && $bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {!$hit && $by <= $y1 / $bucket} {incr by} {
+          if {![dict exists $boxes "$bx $by"]} continue
+          foreach cell [dict get $boxes "$bx $by"] {
+            lassign $cell cx0 cy0 cx1 cy1
+            if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} { set hit 1; break }
+          }
+        }
+      }
+    }
+  }
+  if {$hit} {
+    dict set changed_nets [$net getName] $net
+    incr crossing
+  }
+}
+puts "eco: $crossing release 1.1 nets cross a new cell on M1 to M3 and are routed again"
+
 dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
