@@ -87,9 +87,9 @@ ECO_START := $(TOP_BUILD)/6_final.odb
 ECO_START_SPEF := $(TOP_BUILD)/6_final.spef
 ECO_COMMON := $(TOP_COMMON) $(TOP_VIEWS) $(TOP_ENGINE_LEF)
 
-$(eval $(call eco_stamp,patch,$(ECO_START) $(ECO_START_SPEF) $(ECO_COMMON) $(TOP_CONSTRAINTS) constraints/ceanothus_det_func.sdc $(ECO_SCRIPTS)/patch.tcl))
+$(eval $(call eco_stamp,patch,$(ECO_START) $(ECO_START_SPEF) $(ECO_COMMON) $(TOP_CONSTRAINTS) constraints/ceanothus_det_func.sdc $(ECO_SCRIPTS)/patch.tcl $(ECO_SCRIPTS)/crossing.tcl))
 $(eval $(call eco_stamp,route,$(ECO_STAMPS)/patch $(ECO_COMMON) $(ECO_SCRIPTS)/route.tcl flow/scripts/common/detailed_route.tcl))
-$(eval $(call eco_stamp,repair,$(ECO_STAMPS)/route $(ECO_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(ECO_SCRIPTS)/repair.tcl $(ECO_SCRIPTS)/route.tcl flow/scripts/common/detailed_route.tcl))
+$(eval $(call eco_stamp,repair,$(ECO_STAMPS)/route $(ECO_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(ECO_SCRIPTS)/repair.tcl $(ECO_SCRIPTS)/crossing.tcl $(ECO_SCRIPTS)/route.tcl flow/scripts/common/detailed_route.tcl))
 $(eval $(call eco_stamp,final,$(ECO_STAMPS)/repair $(ECO_COMMON) $(ECO_SCRIPTS)/final.tcl))
 $(eval $(call eco_stamp,gds,$(ECO_STAMPS)/final $(TOP_ENGINE_LEF) $(TOP_ENGINE_GDS) $(TOP_SCRIPTS)/gds.py))
 

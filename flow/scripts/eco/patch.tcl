@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. top setup.tcl]
+source [file join [file dirname [info script]] crossing.tcl]
 
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
@@ -32,6 +33,8 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set released_nets [dict create]
+foreach net [$block getNets] { dict set released_nets [$net getName] 1 }
 
 set changed_nets [dict create]
 set added_cells {}
@@ -348,7 +351,19 @@ foreach flop $copies {
     set cost [expr {[distance $previous $flop] + [distance $flop $next] - [distance $previous $next]}]
     if {$best_index < 0 || $cost < $best_cost} { set best_index $index; set best_cost $cost }
   }
+  # A link out of a release 1.1 flop or the port starts with a buffer beside
+  # it, so that the flop's QN, which also drives its function, does not
+  # carry the wire to the copy. Without it phase_west's QN reached 490 ps
+  # of slew and its output path lost 120 ps at SS.
   lassign [lindex $chain $best_index] next si_net
+  set previous [expr {$best_index > 0 ? [lindex [lindex $chain [expr {$best_index - 1}]] 0] : $chain_start}]
+  if {[lsearch -exact $copies $previous] < 0} {
+    lassign [location $previous] x y
+    set scan_buffer [add_cell BUFx2_ASAP7_75t_R eco12_scan_[llength $added_cells] $x [expr {$y + 540}]]
+    attach $scan_buffer A $si_net
+    set si_net [add_net [$scan_buffer getName]]
+    attach $scan_buffer Y $si_net
+  }
   attach $flop SI $si_net
   attach $next SI [[$flop findITerm QN] getNet]
   set chain [lreplace $chain $best_index $best_index [list $flop $si_net] [list $next [[$flop findITerm QN] getNet]]]
@@ -380,21 +395,16 @@ check_placement -verbose
 # ============================================================================
 #  Nets of the ECO
 # ============================================================================
-# The nets that join only cells of the ECO (the test_mode tree, the select
-# nets, the copies' data net and clock branches) are repaired for slew and
+# The nets that the ECO creates (the test_mode tree, the select nets, the
+# copies' data net, clock branches and scan links) are repaired for slew and
 # capacitance on placement parasitics, before the first route, because the
-# flow constraints leave test_mode free. Every net of release 1.1, with or
-# without new pins, is held as it is.
+# flow constraints leave test_mode free. Every net of release 1.1 is held as
+# it is.
 set own_cells [dict create]
 foreach inst $added_cells { dict set own_cells [$inst getName] 1 }
 set held {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
-  set own 1
-  foreach iterm [$net getITerms] {
-    if {![dict exists $own_cells [[$iterm getInst] getName]]} { set own 0; break }
-  }
-  if {$own && [llength [$net getBTerms]] == 0} continue
+  if {![dict exists $released_nets [$net getName]] || [$net isDoNotTouch]} continue
   $net setDoNotTouch 1
   lappend held $net
 }
@@ -434,50 +444,9 @@ foreach inst $added_cells {
 # Release 1.1 wires on M1 to M3 that cross a new cell are routed again too.
 # Left in place, they kept the router at 364 violations around the bypass
 # gates' pins for 60 iterations.
-set bucket 2000
-set margin 100
-set boxes [dict create]
-foreach inst $added_cells {
-  set box [$inst getBBox]
-  set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  for {set bx [expr {[lindex $cell 0] / $bucket}]} {$bx <= [lindex $cell 2] / $bucket} {incr bx} {
-    for {set by [expr {[lindex $cell 1] / $bucket}]} {$by <= [lindex $cell 3] / $bucket} {incr by} {
-      dict lappend boxes "$bx $by" $cell
-    }
-  }
-}
-set path_itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set crossing 0
-foreach net [$block getNets] {
-  if {[dict exists $changed_nets [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set hit 0
-  $path_itr begin $wire
-  while {!$hit && [$path_itr getNextPath $path]} {
-    while {!$hit && [$path_itr getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia] || [[odb::dbWirePathShape_layer_get $path_shape] getName] ni {M1 M2 M3}} continue
-      set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
-      for {set bx [expr {$x0 / $bucket}]} {!$hit && $bx <= $x1 / $bucket} {incr bx} {
-        for {set by [expr {$y0 / $bucket}]} {!$hit && $by <= $y1 / $bucket} {incr by} {
-          if {![dict exists $boxes "$bx $by"]} continue
-          foreach cell [dict get $boxes "$bx $by"] {
-            lassign $cell cx0 cy0 cx1 cy1
-            if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} { set hit 1; break }
-          }
-        }
-      }
-    }
-  }
-  if {$hit} {
-    dict set changed_nets [$net getName] $net
-    incr crossing
-  }
-}
-puts "eco: $crossing release 1.1 nets cross a new cell on M1 to M3 and are routed again"
+set crossing [crossing_nets $added_cells $changed_nets]
+foreach net $crossing { dict set changed_nets [$net getName] $net }
+puts "eco: [llength $crossing] release 1.1 nets cross a new cell on M1 to M3 and are routed again"
 
 dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

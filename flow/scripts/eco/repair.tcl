@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. top setup.tcl]
+source [file join [file dirname [info script]] crossing.tcl]
 
 set mode $::env(TOP_MODE)
 set corner [lindex $top_corners 0]
@@ -39,10 +40,10 @@ global_route -start_incremental
 # Hold aims a few ps high, as in the release flow, because a rerouted net
 # reads a few ps worse once extracted. Setup is not repaired: the ECO's paths
 # have more than 500 ps to spare at SS, and setup repair would size cells of
-# release 1.1. Every net carries extracted parasitics, so repair_design
-# finds only the ECO's own nets over a limit.
+# release 1.1. Every net carries extracted parasitics, and slew is repaired
+# without margin, so that repair_design takes up only nets over a limit.
 if {$corner eq "slow"} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 0 -cap_margin 0
 }
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 report_worst_slack -max
@@ -73,16 +74,27 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# A cell of release 1.1 that repair sized or moved stops the stage.
-set touched {}
+# A cell of release 1.1 that repair moved stops the stage. One that it
+# sized, and that legalizing may then have moved, is listed, since the
+# frozen-layout check must name it.
+set moved {}
+set sized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match eco12_* $name] || ![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] && ![string match {u_clock_reset.engine_*\\\[[1-7]\\\]*} $name]} {
-    lappend touched $name
+  if {[string match {u_clock_reset.engine_*\\\[[1-7]\\\]*} $name]} continue
+  lassign [dict get $before $name] master location
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend sized "$name $master [[$inst getMaster] getName]"
+  } elseif {$location ne [$inst getLocation]} {
+    lappend moved $name
   }
 }
-if {[llength $touched]} { error "repair changed [llength $touched] cells of release 1.1: [lrange $touched 0 9]" }
+if {[llength $moved]} { error "repair moved [llength $moved] cells of release 1.1: [lrange $moved 0 9]" }
+set stream [open $top_build/reports/${to}_sized.txt w]
+foreach line $sized { puts $stream $line }
+close $stream
+puts "eco: [llength $sized] cells of release 1.1 sized: [join $sized {, }]"
 
 set changed [dict create]
 foreach inst [$block getInsts] {
@@ -93,9 +105,17 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
   }
 }
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend new_cells $inst
+  }
+}
+foreach net [crossing_nets $new_cells $changed] { dict set changed [$net getName] $net }
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [dict size $changed] nets routed again"
+puts "eco: [dict size $changed] nets routed again, with those that cross a new or moved cell"
 global_route -end_incremental
 write_db $top_build/$to.odb
