@@ -10,6 +10,13 @@ synth = "build/ceanothus_det_eco/1_synth.v"
 odb = "build/ceanothus_det_eco/6_final.odb"
 gds = "build/ceanothus_det_eco/6_final.gds"
 
+# Layout of release 1.1, which the ECO starts from
+[frozen]
+start = "build/ceanothus_det/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco12_*", "u_clock_reset.engine_ch_reset*[1-7]*", "u_clock_reset.engine_divider_hold*[1-7]*", "place7420", "FILLER_*"]
+reason = "the ECO adds its cells under eco12_ names and the engine-stage copies 1 to 7 under their registers' names, removes place7420, which fed only engines 5 to 7 from the merged stage register, and takes the place of the release 1.1 fillers that its cells cover"
+
 # Modes
 [[mode]]
 name = "func"
