@@ -953,8 +953,12 @@ the fill while it works and puts back every filler of release 1.1 that no
 new cell covers, under its own name and in its own place, so about 5,200 of
 the 1,095,090 fillers give way (5,185 at the patch stage, more for the repair
 buffers), and new fillers close the gaps. The
-nets that the ECO routes, about 2,700 in all and at most 2,900 with the
-nets of repair buffers, are listed below.
+nets that the ECO connects, about 2,700 with the nets of repair buffers, are
+listed below. The ECO also routes again every release 1.1 net whose wires
+on M1 to M3 cross a new cell, about 2,400, because the first trial routes
+left such wires in place and stopped at 364 violations around the new
+gates' pins (run record 4.20). The plan is therefore about 5,300 nets
+routed again, and at most 5,600.
 
 =====================================================  ==================
 Nets                                                   Count

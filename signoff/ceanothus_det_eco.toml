@@ -14,8 +14,44 @@ gds = "build/ceanothus_det_eco/6_final.gds"
 [frozen]
 start = "build/ceanothus_det/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco12_*", "u_clock_reset.engine_ch_reset*[1-7]*", "u_clock_reset.engine_divider_hold*[1-7]*", "place7420", "FILLER_*"]
-reason = "the ECO adds its cells under eco12_ names and the engine-stage copies 1 to 7 under their registers' names, removes place7420, which fed only engines 5 to 7 from the merged stage register, and takes the place of the release 1.1 fillers that its cells cover"
+except = ["eco12_*",
+          "u_clock_reset.engine_ch_reset[1]$_DFF_P_",
+          "u_clock_reset.engine_ch_reset[2]$_DFF_P_",
+          "u_clock_reset.engine_ch_reset[3]$_DFF_P_",
+          "u_clock_reset.engine_ch_reset[4]$_DFF_P_",
+          "u_clock_reset.engine_ch_reset[5]$_DFF_P_",
+          "u_clock_reset.engine_ch_reset[6]$_DFF_P_",
+          "u_clock_reset.engine_ch_reset[7]$_DFF_P_",
+          "u_clock_reset.engine_divider_hold[1]$_DFF_P_",
+          "u_clock_reset.engine_divider_hold[2]$_DFF_P_",
+          "u_clock_reset.engine_divider_hold[3]$_DFF_P_",
+          "u_clock_reset.engine_divider_hold[4]$_DFF_P_",
+          "u_clock_reset.engine_divider_hold[5]$_DFF_P_",
+          "u_clock_reset.engine_divider_hold[6]$_DFF_P_",
+          "u_clock_reset.engine_divider_hold[7]$_DFF_P_",
+          "place7420"]
+reason = "the ECO adds its cells under eco12_ names and the engine-stage copies 1 to 7 under their registers' names, and removes place7420, which fed only engines 5 to 7 from the merged stage register"
+
+# Plan of the ECO, from the specification's section on release 1.2
+[[goal]]
+figure = "cells_added"
+max = 1355
+
+[[goal]]
+figure = "cells_removed"
+max = 5
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5600
 
 # Modes
 [[mode]]
