@@ -45,6 +45,55 @@ global_route -start_incremental
 if {$corner eq "slow"} {
   repair_design -slew_margin 0 -cap_margin 0
 }
+
+# repair_design judges slew on its own estimates, not on the SPEF. A net of
+# release 1.1 that the patch routed again can come out longer: wire8695/A
+# reached 320.2 ps at SS against 320 ps (run 20). Such a net with a slew
+# over 310 ps in the SPEF, whose two ends lie at least 50 um apart, gets a
+# buffer half way, moved sideways out of any engine into the channel. Only
+# the first session does this, since the later ones read the same SPEF.
+set rerouted [dict create]
+if {[file exists $top_build/7_rerouted.txt]} {
+  foreach name [split [string trim [read [set stream [open $top_build/7_rerouted.txt]]]] \n] { dict set rerouted $name 1 }
+  close $stream
+}
+if {$mode eq "flow"} {
+  set_max_transition 310 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set violators [sta::redirect_string_end]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
+  set count 0
+  foreach line [split $violators \n] {
+    set name [lindex $line 0]
+    if {![regexp {/} $name] || ![llength [set pin [get_pins -quiet $name]]]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || ![dict exists $rerouted [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} continue
+    set ends {}
+    foreach term [$net getITerms] { lappend ends [[$term getInst] getLocation] }
+    foreach term [$net getBTerms] {
+      set box [$term getBBox]
+      lappend ends [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign $ends first second
+    if {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1]) < 50000} continue
+    set x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+    set y [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
+    foreach macro $macros {
+      if {$x > [$macro xMin] - 2000 && $x < [$macro xMax] + 2000 && $y > [$macro yMin] && $y < [$macro yMax]} {
+        set x [expr {$x - [$macro xMin] < [$macro xMax] - $x ? [$macro xMin] - 2000 : [$macro xMax] + 2000}]
+      }
+    }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco12_${to}_slew_$count -net_name eco12_${to}_slew_net_$count
+    incr count
+  }
+  puts "eco: $count rerouted nets over 310 ps of slew buffered half way"
+}
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 report_worst_slack -max
 report_worst_slack -min
@@ -55,8 +104,9 @@ set count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} continue
-  if {![$inst rename eco12_${to}_$name]} { error "cannot rename $name to eco12_${to}_$name" }
   incr count
+  if {[string match eco12_* $name]} continue
+  if {![$inst rename eco12_${to}_$name]} { error "cannot rename $name to eco12_${to}_$name" }
 }
 puts "eco: $count cells added by repair, $mode at $corner"
 
@@ -117,5 +167,8 @@ dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [dict size $changed] nets routed again, with those that cross a new or moved cell"
+set stream [open $top_build/7_rerouted.txt a]
+foreach name [dict keys $changed] { puts $stream $name }
+close $stream
 global_route -end_incremental
 write_db $top_build/$to.odb
