@@ -453,9 +453,5 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental
 
-set stream [open $top_build/7_rerouted.txt w]
-foreach name [dict keys $changed_nets] { puts $stream $name }
-close $stream
-
 puts "eco: [llength $added_cells] cells added, [llength $removed] removed, [dict size $changed_nets] nets to route"
 write_db $top_build/7_patch.odb

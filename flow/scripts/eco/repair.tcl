@@ -47,18 +47,15 @@ if {$corner eq "slow"} {
 }
 
 # repair_design judges slew on its own estimates, not on the SPEF. A net of
-# release 1.1 that the patch routed again can come out longer: wire8695/A
-# reached 320.2 ps at SS against 320 ps (run 20). Such a net with a slew
-# over 310 ps in the SPEF, whose two ends lie at least 50 um apart, gets a
-# buffer half way, moved sideways out of any engine into the channel. Only
-# the first session does this, since the later ones read the same SPEF.
-set rerouted [dict create]
-if {[file exists $top_build/7_rerouted.txt]} {
-  foreach name [split [string trim [read [set stream [open $top_build/7_rerouted.txt]]]] \n] { dict set rerouted $name 1 }
-  close $stream
-}
+# release 1.1 can come out slower after the ECO: wire8695/A reached 320.2 ps
+# at SS against 320 ps (run 20), on a net that the patch did not route
+# again, so the cause lies upstream of it. A two-pin net over 316 ps in the SPEF, just above the
+# worst of release 1.1 (315.6 ps at SS, run 19), whose ends lie at least
+# 50 um apart, gets a buffer half way, moved sideways out of any engine
+# into the channel. Only the first session does this, since the later ones
+# read the same SPEF.
 if {$mode eq "flow"} {
-  set_max_transition 310 [current_design]
+  set_max_transition 316 [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set violators [sta::redirect_string_end]
@@ -71,7 +68,7 @@ if {$mode eq "flow"} {
     set name [lindex $line 0]
     if {![regexp {/} $name] || ![llength [set pin [get_pins -quiet $name]]]} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || ![dict exists $rerouted [$net getName]]} continue
+    if {$net eq "NULL"} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} continue
     set ends {}
     foreach term [$net getITerms] { lappend ends [[$term getInst] getLocation] }
@@ -92,7 +89,7 @@ if {$mode eq "flow"} {
       -buffer_name eco12_${to}_slew_$count -net_name eco12_${to}_slew_net_$count
     incr count
   }
-  puts "eco: $count rerouted nets over 310 ps of slew buffered half way"
+  puts "eco: $count nets over 316 ps of slew buffered half way"
 }
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 report_worst_slack -max
@@ -167,8 +164,5 @@ dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [dict size $changed] nets routed again, with those that cross a new or moved cell"
-set stream [open $top_build/7_rerouted.txt a]
-foreach name [dict keys $changed] { puts $stream $name }
-close $stream
 global_route -end_incremental
 write_db $top_build/$to.odb
