@@ -11,6 +11,10 @@ is hardened once and placed eight times in the top (`ceanothus_det`).
 
 ![Top level, final layout](runs/images/ceanothus_det_final.png)
 
+Release 1.2, an ECO on the released top with a test bypass of the
+register-file banks and one engine-stage register per engine, is in progress
+(section "Release 1.2, in progress").
+
 Release 1.1 is commit f36e81e. It adds the scan capture mode (`test_mode` 1,
 `scan_en` 0) as the third mode of both levels, beside the functional and
 shift modes of release 1.0. One uninterrupted `make signoff` from a fresh
@@ -70,6 +74,35 @@ estimates.
 | Scan shift | every chain flushes | engine 8 of 8, top 37 of 37 | `make scan-sim` on run 16, `make scan-sim-top` on run 17 |
 | Four-state reset simulation | no unknown control output | RESET PASS | `make reset-sim` in the release build at 0be6bef |
 | Divider phase report | nine dividers and both phase outputs | PHASE PASS in all four phases | `make phase-report` in the release build at 0be6bef |
+
+## Release 1.2, in progress
+
+Release 1.2 is an ECO on the routed top of release 1.1. It adds a test
+bypass at each of the sixteen register-file banks, so that a scan capture
+loads known values into the input buffers' `sample_data` and `carry_q`
+registers, and gives each engine its own engine-stage register of `ch_reset`
+and `divider_hold` (design review DR-46). The engine, its database and its
+views are those of release 1.1. The RTL stays frozen: the two changes are
+patches in `eco/rtl/`, and the bench's test-mode pass a patch in `eco/tb/`,
+which `make eco-source` applies to a copy in `build/eco_source/`. `make`
+rebuilds release 1.1 from the frozen RTL and scripts and then runs the ECO
+stages of `flow/ceanothus_det_eco.mk` on its routed top (specification,
+section 11).
+
+| Part | Change |
+|---|---|
+| RTL patches | `01_bank_bypass.patch`: each bank wrapper passes its write data to its read data while `test_mode` is 1; `02_engine_stage.patch`: one kept register per engine for each stage signal |
+| ECO stages | `flow/scripts/eco/`: patch by query on the release 1.1 database (960 AO22 bypass gates at the read pins, select pairs per 15 gates, 14 stage copies beside engines 1 to 7 on a BUFx2 branch from each engine's trunk, stitched into chain 32), route, repair per mode and corner, fill and GDS |
+| Sign-off | `signoff/ceanothus_det_eco.toml` with the same locked limits, a `[frozen]` table against the release 1.1 top and the plan's counts as goals |
+| Own scripts | four-state scan capture simulation of both levels in Icarus (`make capture-sim`, `make capture-sim-top`) |
+| Bench | `sector_idle` gains a test-mode pass that reads sets through the bypass |
+| Documents | specification 6.4, 7.1, 7.4, 9.5 and 11, integration notes 1, 3, 6 and 9, interface 2, design review section 7 (DR-47 to DR-53) |
+
+Release 1.2 is not yet signed off. Run 20, the ECO on the databases of runs
+18 and 19, is recorded in `runs/runs.rst` (record 4.20). The clean `make
+signoff`, `make handoff` and `signoff run --release` of release 1.2 have
+not run yet. Releases 1.1 and 1.0 are rebuilt from their commits, f36e81e
+and 0be6bef, by `make -j2 signoff` in a clone of that commit.
 
 ## Release 1.1
 
@@ -196,20 +229,25 @@ The test command is
     make test-ci
 
 which runs two groups side by side. The first runs the reference model's
-self-test, `signoff run --only lock,design,bench,mutants,coverage` at both
-levels, the four-state reset simulation, the divider phase report and the bad
-inputs of the project's own checks. The second runs the engine's flow through
+self-test, `signoff run --only lock,design,bench,mutants,coverage` on the
+engine and on the ECO's patched RTL of the top (`make eco-source` first),
+`--only lock,design,bench` on the frozen release 1.1 top, the four-state
+reset simulation, the divider phase report and the bad inputs of the
+project's own checks. The second runs the engine's flow through
 placement, the floorplan and scan check of the placed engine and its bad input,
 the scan shift simulation of the placed engine and its broken netlist, the
 engine's views, the top's synthesis and `signoff run --early` at both levels.
 It prints one line per check and a closing `N passed, N failed`. `.ci/run`
 installs what it needs and calls it.
 
-`make signoff` builds both levels from a clean checkout to GDS, runs `signoff`
-on the engine and then on the top, and then the project's own scripts. From
-the stage times in the run records it takes about four hours on 15 cores.
-`make -k signoff` carries on past a failing level. Only SIGNOFF PASS at both
-levels, with every own script passing, signs the design off.
+`make signoff` builds both levels of release 1.1 from a clean checkout to
+GDS, applies the ECO of release 1.2 to the top, runs `signoff` on the engine
+and on the ECO'd top (`signoff/ceanothus_det_eco.toml`), and then the
+project's own scripts on the engine and the ECO'd top. From the stage times
+in the run records it takes about five hours on 15 cores. `make -k signoff`
+carries on past a failing level. Only SIGNOFF PASS at both levels, with
+every own script passing, signs the design off. `make signoff-top` signs off
+the release 1.1 top as it was released.
 
 The `signoff` command reads one Liberty view per corner for a hardened block,
 so the top's sign-off in the shift and capture modes times the engine
@@ -231,6 +269,8 @@ Other targets:
 | `make det_engine_views` | engine abstract and one timing model per mode and corner |
 | `make ceanothus_det_place` | top synthesis, floorplan, scan, power grid and placement |
 | `make ceanothus_det_final` | top clock trees, hold repair, routing, fill and the merged GDS |
+| `make eco-source` | the patched copy of the RTL and bench in `build/eco_source/` |
+| `make ceanothus_det_eco_final` | the release 1.2 ECO on the routed top, to fill, SPEF and the merged GDS |
 | `make scan-sim`, `make scan-sim-top` | scan shift simulation through every chain of a level |
 | `make measure` | the project's own measurements on the final databases |
 | `make reset-sim` | four-state reset simulation of the whole design in Icarus |
