@@ -109,7 +109,10 @@ $(ECO_BUILD)/7_route.odb: $(ECO_STAMPS)/route | $(ECO_BUILD)/7_patch.odb
 	$(call ECO_RUN,7_route,ECO_FROM=7_patch ECO_TO=7_route,$(ECO_SCRIPTS)/route.tcl)
 
 # Repair in each mode at each corner, a session each, on the routed patch's
-# parasitics, then one detailed route for all of them.
+# parasitics, then one detailed route for all of them. A last session reads
+# that route's parasitics for slew alone, because the route of the hold
+# buffers left input415/A, a write bus input, at 0.3355 ns at SS against
+# 0.32 ns (run 20), and the layout is routed once more.
 # The first session repairs slew and capacitance with the flow constraints,
 # which leave test_mode free.
 ECO_REPAIR = $(call ECO_RUN,$(4),TOP_MODE=$(1) TOP_CORNERS=$(2) ECO_FROM=$(3) ECO_TO=$(4) ECO_SPEF=$(5),$(ECO_SCRIPTS)/repair.tcl)
@@ -121,7 +124,9 @@ $(ECO_BUILD)/7_eco.odb: $(ECO_STAMPS)/repair | $(ECO_BUILD)/7_route.odb
 	$(call ECO_REPAIR,shift,slow,7_repair_2,7_repair_3,7_route)
 	$(call ECO_REPAIR,func,fast,7_repair_3,7_repair_4,7_route)
 	$(call ECO_REPAIR,shift,fast,7_repair_4,7_repair_5,7_route)
-	$(call ECO_RUN,7_eco,ECO_FROM=7_repair_5 ECO_TO=7_eco,$(ECO_SCRIPTS)/route.tcl)
+	$(call ECO_RUN,7_eco_1,ECO_FROM=7_repair_5 ECO_TO=7_eco_1,$(ECO_SCRIPTS)/route.tcl)
+	$(call ECO_REPAIR,flow,slow,7_eco_1,7_repair_6,7_eco_1)
+	$(call ECO_RUN,7_eco,ECO_FROM=7_repair_6 ECO_TO=7_eco,$(ECO_SCRIPTS)/route.tcl)
 
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/final | $(ECO_BUILD)/7_eco.odb
 	rm -f $@
