@@ -61,20 +61,23 @@ COMPILE_SECONDS = 1800
 SIMULATION_SECONDS = 1800
 
 
-# Every printed line is kept in the run's folder as scan_sim.log.
+# Every printed line is kept in the run's folder as scan_sim.log. The capture
+# simulation imports these helpers and sets its own log name and verdict.
 printed = []
 log_folder = []
+log_name = ["scan_sim.log"]
+verdict = ["SCAN"]
 
 
 def say(line=""):
     print(line, flush=True)
     printed.append(line)
     if log_folder:
-        (log_folder[0] / "scan_sim.log").write_text("\n".join(printed) + "\n")
+        (log_folder[0] / log_name[0]).write_text("\n".join(printed) + "\n")
 
 
 def fail(message):
-    say(f"SCAN FAIL: {message}")
+    say(f"{verdict[0]} FAIL: {message}")
     sys.exit(1)
 
 
@@ -267,7 +270,7 @@ def main():
         except NetlistError as error:
             fail(str(error))
         if renamed:
-            say(f"{'renamed':<24} {len(renamed)} instances named as a net in {path.name}, such as {renamed[0]}")
+            say(f"{'renamed':<24} {len(renamed)} instances named as a net in {path.name}, such as {renamed[0][0]}")
         path.write_text(text)
 
     # Stimulus

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# scan.mk : scan shift simulation targets
+# scan.mk : scan shift and capture simulation targets
 # ---------------------------------------------------------------------------
 
 SCAN_SCRIPTS   := scripts/scan
@@ -30,3 +30,33 @@ scan-sim-broken:
 
 scan-sim-top-broken:
 	$(SCAN_RUN) --level ceanothus_det --broken
+
+# ============================================================================
+#  Capture simulation
+# ============================================================================
+# CAPTURE_DB picks the database, by default the level's latest stage, and the
+# top takes its engines from CAPTURE_ENGINE_DB or the engine's latest stage.
+CAPTURE_DB        ?=
+CAPTURE_ENGINE_DB ?=
+CAPTURE_BROKEN    ?=
+
+CAPTURE_RUN = $(SCAN_PYTHON) $(SCAN_SCRIPTS)/run_capture_sim.py $(if $(CAPTURE_DB),--db $(CAPTURE_DB)) \
+              $(if $(CAPTURE_ENGINE_DB),--engine-db $(CAPTURE_ENGINE_DB))
+
+.PHONY: capture-sim capture-sim-top capture-sim-broken capture-sim-top-broken
+
+capture-sim:
+	$(CAPTURE_RUN) --level det_engine
+
+capture-sim-top:
+	$(CAPTURE_RUN) --level ceanothus_det
+
+# Broken copies
+# These must fail. By default the engine has one flop's D input tied to X,
+# and the top's bypass check expects the next input buffer's write data.
+# CAPTURE_BROKEN=chain or model picks another fault.
+capture-sim-broken:
+	$(CAPTURE_RUN) --level det_engine --broken $(CAPTURE_BROKEN)
+
+capture-sim-top-broken:
+	$(CAPTURE_RUN) --level ceanothus_det --broken $(CAPTURE_BROKEN)

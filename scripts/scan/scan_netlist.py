@@ -12,6 +12,8 @@ PLAIN_STORAGE = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7")
 CLOCK_BUFFER = re.compile(r"^(BUF|HB|CKINV|INV)\w*_ASAP7")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7")
 TEST_MUX = re.compile(r"u_mux_(d2|d4)[./]u_mux$")
+SCAN_BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7")
+SCAN_INVERTER = re.compile(r"^INV\w*_ASAP7")
 
 
 class NetlistError(Exception):
@@ -278,10 +280,43 @@ class Design:
             instance, pin = driver
             if SCAN_FLOP.match(instance.master) and pin == "QN":
                 return instance
-            if not re.match(r"^(BUF|HB)\w*_ASAP7", instance.master):
+            if not SCAN_BUFFER.match(instance.master):
                 return None
             net = self.pin_net(instance, "A")
         return None
+
+    def pin_bit(self, instance, pin, bit):
+        # Net on one bit of a bus pin, connections being listed from the MSB
+        bits = instance.pins.get(pin, [])
+        if bit >= len(bits):
+            raise NetlistError(f"{instance.name} has no bit {bit} on {pin}")
+        return self.find(bits[len(bits) - 1 - bit])
+
+    def trace_chain(self, net):
+        # Walks a scan path back from net through buffers, inverters and scan
+        # flops. Returns the steps met, each "inverter" or a flop, and where the
+        # walk ended: ("port", name) at an input port, or ("pin", instance,
+        # pin, bit) at the output of any other instance.
+        steps = []
+        for _ in range(65536):
+            if net in self.port_of:
+                return steps, ("port", self.port_of[net])
+            driver = self.drivers.get(net)
+            if driver is None:
+                raise NetlistError(f"scan path is undriven at {net}")
+            instance, pin = driver
+            if SCAN_FLOP.match(instance.master) and pin == "QN":
+                steps.append(instance)
+                net = self.pin_net(instance, "SI")
+            elif SCAN_BUFFER.match(instance.master):
+                net = self.pin_net(instance, "A")
+            elif SCAN_INVERTER.match(instance.master):
+                steps.append("inverter")
+                net = self.pin_net(instance, "A")
+            else:
+                bits = [self.find(bit) for bit in instance.pins[pin]]
+                return steps, ("pin", instance, pin, len(bits) - 1 - bits.index(net))
+        raise NetlistError(f"scan path from {net} has no end within 65536 cells")
 
 
 def domain_counts(design, domain_of_root):
@@ -330,7 +365,8 @@ def written(name):
 def rename_clashing_instances(modules, source):
     # An instance that carries the name of a net is legal in the database but
     # not in Verilog, and Verilator refuses it. Such instances get a suffix,
-    # which changes nothing that the simulation checks.
+    # which changes nothing that the simulation checks. Returns the old and
+    # new name of each.
     renamed = []
     for module in modules.values():
         names = module.nets | {instance.name for instance in module.instances}
@@ -346,6 +382,6 @@ def rename_clashing_instances(modules, source):
             source, count = pattern.subn(lambda match: match.group(1) + written(new_name), source)
             if count != 1:
                 raise NetlistError(f"instance {instance.name} found {count} times while renaming it")
-            renamed.append(instance.name)
+            renamed.append((instance.name, new_name))
     return source, renamed
 
