@@ -39,7 +39,7 @@ TOP_CAPTURE_CLOCKS = {"clk_wr": "clk_wr", "pclk": "pclk"}
 # is fully random. The engine chains of the top are loaded in longer runs by
 # default, because their shift activity sets the top's simulation time.
 RANDOM_RUN_LENGTH = 2
-TOP_ENGINE_RUN_LENGTH = 8
+TOP_ENGINE_RUN_LENGTH = 16
 
 BROKEN_DEFAULT = {"det_engine": "unknown", "ceanothus_det": "expectation"}
 BROKEN_DOMAIN = {"det_engine": "gated_ch", "ceanothus_det": "clk_d2"}
@@ -85,66 +85,76 @@ def make_chain(name, clock, steps):
     return chain
 
 
+def paths(steps, instance=None):
+    # Flops as name paths below the bench's design, inverters as they are
+    prefix = () if instance is None else (instance.name,)
+    return [step if step == "inverter" else prefix + (step.name,) for step in steps]
+
+
+def describe(end):
+    return end[1] if end[0] == "port" else f"{end[2]}[{end[3]}] of {end[1].name}"
+
+
 def trace_chains(level, design, engine_design):
     chains = []
     if level == "det_engine":
         for index, domain in enumerate(ENGINE_CHAINS):
             steps, end = design.trace_chain(design.find(f"scan_out[{index}]"))
             if end != ("port", f"scan_in[{index}]"):
-                raise NetlistError(f"scan_out[{index}] traces back to {end[:2]}, not scan_in[{index}]")
-            flops = [(step.name,) if step != "inverter" else step for step in steps]
-            chains.append(make_chain(domain, "clk_ch", flops))
+                raise NetlistError(f"scan_out[{index}] traces back to {describe(end)}")
+            chains.append(make_chain(domain, "clk_ch", paths(steps)))
         return chains
 
-    engine_paths = {}
+    # Engine chains run from a top scan input through an engine to a top scan
+    # output, and every engine holds the same four.
+    engine_steps = {}
     for index in range(TOP_FIRST_CHAIN + len(TOP_CHAINS)):
         steps, end = design.trace_chain(design.find(f"scan_out[{index}]"))
-        path = [(step.name,) if step != "inverter" else step for step in steps]
+        path = paths(steps)
         if index < TOP_FIRST_CHAIN:
-            if end[0] != "pin" or end[1].master != "det_engine" or end[2] != "scan_out":
-                raise NetlistError(f"scan_out[{index}] does not trace back to an engine's scan_out")
-            instance, bit = end[1], end[3]
-            if (instance.name, bit) != (f"u_engine_{index // 4}", index % 4):
-                raise NetlistError(f"scan_out[{index}] traces back to scan_out[{bit}] of {instance.name}")
-            if bit not in engine_paths:
-                engine_steps, engine_end = engine_design.trace_chain(engine_design.find(f"scan_out[{bit}]"))
+            bit = index % len(ENGINE_CHAINS)
+            if end[0] != "pin" or (end[1].name, end[2], end[3]) != (f"u_engine_{index // 4}", "scan_out", bit):
+                raise NetlistError(f"scan_out[{index}] traces back to {describe(end)}")
+            instance = end[1]
+            if bit not in engine_steps:
+                engine_steps[bit], engine_end = engine_design.trace_chain(engine_design.find(f"scan_out[{bit}]"))
                 if engine_end != ("port", f"scan_in[{bit}]"):
-                    raise NetlistError(f"engine scan_out[{bit}] traces back to {engine_end[:2]}")
-                engine_paths[bit] = engine_steps
-            path += [(instance.name, step.name) if step != "inverter" else step for step in engine_paths[bit]]
+                    raise NetlistError(f"engine scan_out[{bit}] traces back to {describe(engine_end)}")
+            path += paths(engine_steps[bit], instance)
             steps, end = design.trace_chain(design.pin_bit(instance, "scan_in", bit))
-            path += [(step.name,) if step != "inverter" else step for step in steps]
+            path += paths(steps)
             name = f"{instance.name} {ENGINE_CHAINS[bit]}"
             clock = "clk_ch"
         else:
             name = f"top {TOP_CHAINS[index - TOP_FIRST_CHAIN]}"
             clock = TOP_CAPTURE_CLOCKS.get(TOP_CHAINS[index - TOP_FIRST_CHAIN], "clk_ch")
         if end != ("port", f"scan_in[{index}]"):
-            raise NetlistError(f"scan_out[{index}] traces back to {end[:2]}, not scan_in[{index}]")
+            raise NetlistError(f"scan_out[{index}] traces back to {describe(end)}")
         chains.append(make_chain(name, clock, path))
     return chains
 
 
-def check_chains(chains, designs):
-    # Every scan flop of a level on exactly one chain, all of its domain
+def check_chains(chains, domains):
+    # Every scan flop on exactly one chain, which must be that of its domain.
+    # domains maps a path length to the flops' domains in that design, 1 for
+    # the level and 2 for the engines of the top.
     seen = Counter()
+    instances = set()
     for chain in chains:
         domain = chain.name.split()[-1]
         for path in chain.flops:
-            design, roots, domain_of = designs[len(path)]
-            seen[path[-1] if len(path) == 1 else ("engine", path[0], path[1])] += 1
-            if domain_of[path[-1]] != domain:
-                raise NetlistError(f"{'.'.join(path)} of domain {domain_of[path[-1]]} sits on chain {chain.name}")
-    twice = [key for key, count in seen.items() if count > 1]
+            seen[path] += 1
+            instances.add(path[:-1])
+            if domains[len(path)][path[-1]] != domain:
+                raise NetlistError(f"{'.'.join(path)} of domain {domains[len(path)][path[-1]]} sits on chain "
+                                   f"{chain.name}")
+    twice = [path for path, count in seen.items() if count > 1]
     if twice:
-        raise NetlistError(f"{len(twice)} flops sit on two chains, such as {twice[0]}")
-    for length, (design, roots, domain_of) in designs.items():
-        instances = {path[0] for chain in chains for path in chain.flops if len(path) == 2} if length == 2 else {None}
-        for instance in instances:
-            for flop in design.scan_flops():
-                key = flop.name if instance is None else ("engine", instance, flop.name)
-                if key not in seen:
-                    raise NetlistError(f"{flop.name}{'' if instance is None else ' in ' + instance} is on no chain")
+        raise NetlistError(f"{len(twice)} flops sit on two chains, such as {'.'.join(twice[0])}")
+    for prefix in instances:
+        for name in domains[len(prefix) + 1]:
+            if prefix + (name,) not in seen:
+                raise NetlistError(f"{'.'.join(prefix + (name,))} is on no chain")
 
 
 # ============================================================================
@@ -181,8 +191,8 @@ def write_stimulus(path, chains, captures, shift, data_bits, generator, run_leng
     zeros = "0" * width
     lines = []
 
-    def scan_word(load, cycle):
-        return "".join(str(load[index][cycle]) for index in reversed(range(width)))
+    def scan_word(load, pulse):
+        return "".join(str(load[index][pulse]) for index in reversed(range(width)))
 
     def cycle(pulses, enable, action, scan):
         lines.append(f"{pulses} {enable} {action} {scan} {generator.getrandbits(data_bits):0{data_bits}b}")
@@ -190,8 +200,8 @@ def write_stimulus(path, chains, captures, shift, data_bits, generator, run_leng
     cycle("000", 1, 0, scan_word(loads[0], 0))
     unload_starts = []
     for pattern, clock in enumerate(captures):
-        for bit in range(shift):
-            cycle("111", 1, 0, scan_word(loads[pattern], bit + 1) if bit + 1 < shift else zeros)
+        for pulse in range(shift):
+            cycle("111", 1, 0, scan_word(loads[pattern], pulse + 1) if pulse + 1 < shift else zeros)
         cycle("000", 0, 1, zeros)
         cycle(PULSES[clock], 0, 2, zeros)
         unload_starts.append(len(lines))
@@ -253,7 +263,8 @@ def run_parallel(jobs, timeout_seconds):
 
 
 def read_states(path, chains):
-    # State blocks before and after each capture: a label, one line per chain, pin lines
+    # State blocks before and after each capture: a label, one line per
+    # chain, then the pin lines
     blocks = []
     lines = path.read_text().splitlines()
     position = 0
@@ -314,10 +325,11 @@ def register_prefix(path):
 # ============================================================================
 #  Bypass check
 # ============================================================================
-def bypass_check(pre, post, pins, registers, totals, shift_lanes):
-    # Reader rules of the input buffer with each bank's read data taken from
-    # its write data pins. Counts every compared bit of sample_data and
-    # carry_q by outcome.
+def reader_check(pre, post, pins, registers, totals, source, shift_lanes=False):
+    # Reader rules of the input buffer, with each bank's word taken from the
+    # macro pins named by source: write_data for the bypass, read_data for
+    # the macro output. Counts every compared bit of sample_data and carry_q
+    # by outcome.
     def value(states, buffer, register, bit=None):
         chain, position = registers[(buffer, register, bit)]
         return invert(states[chain][position])
@@ -327,7 +339,7 @@ def bypass_check(pre, post, pins, registers, totals, shift_lanes):
         state = value(pre, buffer, "state_q", 1) + value(pre, buffer, "state_q", 0)
         advance = either(invert(value(pre, buffer, "sample_valid")), pins[f"running_{buffer}"])
         bank = value(pre, buffer, "bank_q")
-        data = [pins[f"write_data_{lane}_{index}"] for index in range(2)]
+        data = [pins[f"{source}_{lane}_{index}"] for index in range(2)]
         word = [select(bank, data[1][63 - bit], data[0][63 - bit]) for bit in range(60)]
         carry = [value(pre, buffer, "carry_q", bit) for bit in range(20)]
         beats = {"01": word[:40], "10": carry + word[:20], "11": word[20:60]}
@@ -459,8 +471,8 @@ def main():
     if "CELLS CHECKED" not in lines or len(results) != sum(1 for inputs, _ in logic.values() if inputs):
         fail(f"the cell check did not report every logic cell, see {output / 'cell_check.log'}")
     if errors:
-        fail(f"{len(errors)} of {len(results)} primitive models differ from the Liberty functions, such as {errors[0][0]} "
-             f"in {errors[0][1]} cases")
+        fail(f"{len(errors)} of {len(results)} primitive models differ from the Liberty functions, "
+             f"such as {errors[0][0]} in {errors[0][1]} cases")
     say(f"{'cell check':<24} {len(results)} cells agree in {checked} input cases with 0, 1 and X; "
         f"{resolved} outputs known where the Liberty model gives X")
 
@@ -476,13 +488,12 @@ def main():
         plain = design.plain_storage() + (engine_design.plain_storage() if engine_design else [])
         if plain:
             fail(f"{len(plain)} flops or latches are not scan flops, such as {plain[0].name}")
-        domain_of = {flop.name: roots[design.clock_root(flop)] for flop in design.scan_flops()}
-        designs = {1: (design, roots, domain_of)}
+        domains = {1: {flop.name: roots[design.clock_root(flop)] for flop in design.scan_flops()}}
         if engine_design is not None:
-            designs[2] = (engine_design, ENGINE_ROOTS,
-                          {flop.name: ENGINE_ROOTS[engine_design.clock_root(flop)] for flop in engine_design.scan_flops()})
+            domains[2] = {flop.name: ENGINE_ROOTS[engine_design.clock_root(flop)]
+                          for flop in engine_design.scan_flops()}
         chains = trace_chains(level, design, engine_design)
-        check_chains(chains, designs)
+        check_chains(chains, domains)
     except (NetlistError, KeyError) as error:
         fail(f"chain trace: {error}")
     shift = max(len(chain.flops) for chain in chains)
@@ -599,6 +610,7 @@ def main():
     unknown_examples = []
     bypass = Counter()
     bypass_rows = []
+    macro_reads = Counter()
     state_checks = Counter()
     for process, clocks, stimulus, loads, unload_starts, cycles in processes:
         log_lines = (output / f"simulation_{process}.log").read_text().splitlines()
@@ -664,15 +676,15 @@ def main():
                         totals["unknown"] += 1
                         name = register_prefix(path) if path else "bits of the next load"
                         unknown_registers[name] += 1
-                        if len(unknown_examples) < 8:
-                            unknown_examples.append(f"  unknown: chain {index} ({chain.name}), unload cycle {unload} "
-                                                    f"(process {process}, test cycle {cycle}), "
-                                                    f"{'.'.join(path) if path else 'next load'}")
+                        unknown_examples.append(f"chain {index} ({chain.name}), unload cycle {unload} "
+                                                f"(process {process}, test cycle {cycle}), "
+                                                f"{'.'.join(path) if path else 'next load'}")
                     if seen != expected:
                         totals["unload differs"] += 1
             if level == "ceanothus_det" and clock == "clk_ch":
                 before = Counter(bypass)
-                bypass_check(pre, post, pins_before, registers, bypass, broken == "expectation")
+                reader_check(pre, post, pins_before, registers, bypass, "write_data", broken == "expectation")
+                reader_check(pre, post, pins_before, registers, macro_reads, "read_data")
                 read_unknown = sum(value.count("x") + value.count("z") for name, value in pins_before.items()
                                    if name.startswith("read_data_"))
                 bypass_rows.append((process, pattern, {key: bypass[key] - before[key] for key in bypass},
@@ -704,8 +716,10 @@ def main():
             say(f"{len(unknown_registers) - 40} more registers, "
                 f"{sum(count for _name, count in unknown_registers.most_common()[40:])} bits")
         say()
-        for line in unknown_examples:
-            say(line)
+        for line in unknown_examples[:8]:
+            say(f"  unknown: {line}")
+        (output / "unknown_bits.txt").write_text("\n".join(unknown_examples) + "\n")
+        say(f"  every unknown bit is listed in {(output / 'unknown_bits.txt').relative_to(ROOT)}")
     if bypass_rows:
         say()
         say(f"{'process':>7} {'pattern':>7} {'loaded':>7} {'held':>6} {'equal':>6} {'unknown':>8} {'wrong':>6} "
@@ -718,6 +732,9 @@ def main():
         say(f"bypass   reader states {states}; sample_data unknown {bypass['unknown sample_data']} wrong "
             f"{bypass['wrong sample_data']}; carry_q unknown {bypass['unknown carry_q']} wrong "
             f"{bypass['wrong carry_q']}")
+        say(f"reader   with each bank's word from its macro's read data instead, {macro_reads['equal']} bits "
+            f"equal, {macro_reads['wrong']} differ, {macro_reads['unknown']} unknown, {macro_reads['undefined']} "
+            f"without a defined expectation")
         if state_checks["named nets"]:
             say(f"bypass   {state_checks['named nets']} named state nets equal the inverse of their flops' QN")
     say()
