@@ -453,7 +453,7 @@ def main():
     cells = output / "cells_primitive.v"
     cells.write_text(models + "\n\n" + "\n\n".join(kept) + "\n")
     say(f"{'primitive models':<24} {len(logic)} logic cells, {counts['gates']} as gate primitives, "
-        f"{counts['tables']} with a table; {len(kept)} sequential cells as Liberty")
+        f"{counts['tables']} with a table; {len(kept)} flops and clock gates as written from Liberty")
     if broken_cell:
         say(f"{'broken':<24} first output of {broken_cell} inverted")
 
@@ -502,12 +502,11 @@ def main():
 
     # Broken copy
     if broken in ("unknown", "chain"):
-        broken_design, broken_roots = (design, roots) if level == "det_engine" else (design, TOP_ROOTS)
         try:
             if broken == "unknown":
-                text, change = tie_input_unknown(broken_design, source, BROKEN_DOMAIN[level], broken_roots)
+                text, change = tie_input_unknown(design, source, BROKEN_DOMAIN[level], roots)
             else:
-                text, change = skip_one_flop(broken_design, source, BROKEN_DOMAIN[level], broken_roots)
+                text, change = skip_one_flop(design, source, BROKEN_DOMAIN[level], roots)
         except NetlistError as error:
             fail(str(error))
         edits[0] = (netlist, edits[0][1], text)
