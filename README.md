@@ -99,7 +99,16 @@ section 11).
 | Documents | specification 6.4, 7.1, 7.4, 9.5 and 11, integration notes 1, 3, 6 and 9, interface 2, design review section 7 (DR-47 to DR-53) |
 
 Release 1.2 is not yet signed off. Run 20, the ECO on the databases of runs
-18 and 19, is recorded in `runs/runs.rst` (record 4.20). The clean `make
+18 and 19 at commit 2d77da2, is recorded in `runs/runs.rst` (record 4.20).
+Its sign-off passes 29 checks, among them frozen, equivalence with the
+patched RTL and the plan's goals (1,320 cells added against at most 1,355,
+1 removed, none sized or moved, 5,308 nets rerouted against at most 5,600),
+and fails on one pin's slew (`input415/A`, 0.3355 ns at SS against 0.32 ns),
+which stands in `signoff/pending` with the flow's fix. The four-state
+capture simulation fails on release 1.1 as it must (112 unknown bits
+unloaded from `sample_data` and `carry_q`, record 4.19); its run on the
+ECO'd top, the measurements and the hand-off from the ECO'd top are still
+to come. The clean `make
 signoff`, `make handoff` and `signoff run --release` of release 1.2 have
 not run yet. Releases 1.1 and 1.0 are rebuilt from their commits, f36e81e
 and 0be6bef, by `make -j2 signoff` in a clone of that commit.
@@ -272,6 +281,7 @@ Other targets:
 | `make eco-source` | the patched copy of the RTL and bench in `build/eco_source/` |
 | `make ceanothus_det_eco_final` | the release 1.2 ECO on the routed top, to fill, SPEF and the merged GDS |
 | `make scan-sim`, `make scan-sim-top` | scan shift simulation through every chain of a level |
+| `make capture-sim`, `make capture-sim-top` | four-state scan capture simulation of a level in Icarus, with the bypass check at the top |
 | `make measure` | the project's own measurements on the final databases |
 | `make reset-sim` | four-state reset simulation of the whole design in Icarus |
 | `make phase-report` | divider phase report for all nine dividers |
