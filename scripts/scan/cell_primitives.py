@@ -27,6 +27,8 @@ GATES = {
 #  Truth tables
 # ============================================================================
 def evaluate(assigns, net, values):
+    # Python's ~ turns 0 and 1 into -1 and -2, whose lowest bit is still the
+    # Verilog result, so the expressions are evaluated as they stand.
     if net not in values:
         expression = CONSTANT.sub(r"\1", assigns[net])
         expression = NAME.sub(lambda match: str(evaluate(assigns, match.group(1), values)), expression)
