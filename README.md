@@ -106,9 +106,10 @@ patched RTL and the plan's goals (1,320 cells added against at most 1,355,
 and fails on one pin's slew (`input415/A`, 0.3355 ns at SS against 0.32 ns),
 which stands in `signoff/pending` with the flow's fix. The four-state
 capture simulation fails on release 1.1 as it must (112 unknown bits
-unloaded from `sample_data` and `carry_q`, record 4.19); its run on the
-ECO'd top, the measurements and the hand-off from the ECO'd top are still
-to come. The clean `make
+unloaded from `sample_data` and `carry_q`, record 4.19) and passes on a
+trial database of the same patch, with 0 unknown of 524,808 unloaded bits
+(record 4.20). Its run on run 20's own database, the measurements and the
+hand-off from the ECO'd top are still to come. The clean `make
 signoff`, `make handoff` and `signoff run --release` of release 1.2 have
 not run yet. Releases 1.1 and 1.0 are rebuilt from their commits, f36e81e
 and 0be6bef, by `make -j2 signoff` in a clone of that commit.
