@@ -153,7 +153,6 @@ module det_engine
     .pair_first      (pair_first),
     .part_done       (part_done),
     .phase           (phase),
-    .beat_transfer   (beat_transfer),
     .best_now        (best_now),
     .offset          (offset),
     .gain            (gain),

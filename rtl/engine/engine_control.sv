@@ -14,7 +14,6 @@ module engine_control
   input  logic                    pair_first,
   input  logic                    part_done,
   input  logic [1:0]              phase,
-  input  logic                    beat_transfer,
   input  logic [STATES-1:0]       best_now,
   input  logic [STATES-1:0][7:0]  offset,
   input  logic [STATES-1:0][7:0]  gain,
@@ -46,8 +45,8 @@ module engine_control
   logic [7:0] pair_index;
   logic       part_open;
   logic       part_closing;
-  logic [7:0] offset_beat;
-  logic [7:0] gain_beat;
+  logic [7:0] offset_part;
+  logic [7:0] gain_part;
   logic [7:0] offset_best;
   logic [7:0] gain_best;
 
@@ -124,15 +123,17 @@ module engine_control
     end
   end
 
-  // Offset and gain travel with each LLR beat, when every survivor register
-  // of the part holds a value, and change only at the end of phase 1.
+  // Offset and gain of the part's result are taken once, as the part
+  // closes, from the survivor of the best state after the part's last ACS
+  // step. A part that gives no LLR closes alike. Between two closes they
+  // hold the last part's result.
   always_ff @(posedge clk_ch) begin
     if (reset_ch) begin
-      offset_beat <= '0;
-      gain_beat <= '0;
-    end else if (beat_transfer) begin
-      offset_beat <= offset_best;
-      gain_beat <= gain_best;
+      offset_part <= '0;
+      gain_part <= '0;
+    end else if (part_closing & (phase == 2'd1)) begin
+      offset_part <= offset_best;
+      gain_part <= gain_best;
     end
   end
 
@@ -144,8 +145,8 @@ module engine_control
       status_gain <= '0;
     end else begin
       status_busy <= part_open;
-      status_offset <= offset_beat;
-      status_gain <= gain_beat;
+      status_offset <= offset_part;
+      status_gain <= gain_part;
     end
   end
 
