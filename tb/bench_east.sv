@@ -23,6 +23,8 @@ module bench_east
   localparam int DATA_PRINT_LIMIT = 5;
 
   llr_beat_t   expected_queue[$];
+  llr_beat_t   recorded_queue[$];
+  logic        recording;
   int          ready_percent;
   int          low_cycles_left;
   int          beats_moved;
@@ -68,6 +70,7 @@ module bench_east
     d4_previous = 1'b0;
     reset_seen = 1'b0;
     power_up_moves = 0;
+    recording = 1'b0;
     llr_ready = 1'b1;
   end
 
@@ -139,6 +142,10 @@ module bench_east
     if (d4_edge) begin
       if (llr_valid === 1'b1 && llr_ready === 1'b1 && !reset_seen) begin
         power_up_moves = power_up_moves + 1;
+      end else if (llr_valid === 1'b1 && llr_ready === 1'b1 && recording) begin
+        // beats kept for the run to compare, with no expected data
+        beats_moved = beats_moved + 1;
+        recorded_queue.push_back(seen);
       end else if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
         beats_moved = beats_moved + 1;
         if (first_move_edge < 0) begin

@@ -15,6 +15,8 @@ module ceanothus_det_tb;
   localparam real   CLK_WR_PERIOD_NS = 1.666;
   localparam real   PCLK_PERIOD_NS   = 10.0;
   localparam real   THROUGHPUT_BAR   = 14.23;
+  localparam int    BYPASS_BEATS     = 48;
+  localparam int    BYPASS_POSITION  = 1;
   localparam string CASE_FOLDER      = "tests/cases/";
 
   // ports
@@ -100,6 +102,7 @@ module ceanothus_det_tb;
     .phase_west     (phase_west),
     .phase_east     (phase_east),
     .channel_window (channel_window),
+    .test_mode      (test_mode),
     .d2_edge        (d2_edge),
     .d4_edge        (d4_edge),
     .position       (position),
@@ -631,6 +634,155 @@ module ceanothus_det_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test mode
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_position(logic [1:0] wanted);
+    do begin
+      @(negedge clk_ch);
+    end while (position != wanted);
+  endtask
+
+  // test_mode changes only while clk_ch, clk_wr and pclk are low, and here in
+  // the clk_ch cycle before a common edge, where both divided clocks are low.
+  task automatic set_test_mode(logic value);
+    do begin
+      wait_position(2'd3);
+    end while (clk_wr !== 1'b0 || pclk !== 1'b0);
+    test_mode = value;
+    $display("BENCH NOTE %0t: test_mode %b", $time, value);
+  endtask
+
+  // One sector of random or zero pairs at the west port, queued at a clk_ch
+  // edge with a given position, so that its sets start in a fixed phase.
+  task automatic queue_sector(int beats, logic [31:0] random_state, logic zero_pairs, logic [1:0] start_position);
+    logic [319:0] data;
+
+    do begin
+      @(posedge clk_ch);
+    end while (position != start_position);
+    for (int beat = 0; beat < beats; beat++) begin
+      for (int word = 0; word < 10; word++) begin
+        random_state = next_random(random_state);
+        data[32*word +: 32] = zero_pairs ? 32'h0 : random_state;
+      end
+      u_west.push('{end_flag: beat == beats - 1, start_flag: beat == 0, data: data});
+    end
+  endtask
+
+  // waits for the recorded LLR beats to reach a count, then for a quiet spell
+  // in which no further beat may move, unless more may follow
+  task automatic record_beats(int count, int limit_cycles, string what, logic more_allowed = 1'b0);
+    int cycles;
+
+    cycles = 0;
+    while (u_east.recorded_queue.size() < count && cycles < limit_cycles) begin
+      @(posedge clk_ch);
+      cycles = cycles + 1;
+    end
+    repeat (200) @(posedge clk_ch);
+    if (u_west.pending() != 0 || u_east.recorded_queue.size() < count
+        || (u_east.recorded_queue.size() > count && !more_allowed)) begin
+      report($sformatf("%s: %0d LLR beats moved where %0d were expected, %0d ingest beats left", what,
+                       u_east.recorded_queue.size(), count, u_west.pending()));
+    end
+  endtask
+
+  // Bank bypass
+  // With test_mode at 1 each bank's read data are its write data pins, which
+  // carry a word only while ingest writes one. A set read while the west port
+  // is idle therefore reaches every engine as zero pairs, whatever the banks
+  // hold, and a set read while the next sector is written takes its words.
+  // The divided clocks are clk_ch then, so an engine issues one pair of each
+  // two-pair beat, and the east port moves each LLR beat at four clk_ch edges.
+  // The reference is a zero sector of half the length in functional mode.
+  // A sector queued from idle at BYPASS_POSITION reaches each engine in the
+  // phase that issues the older pair of its start beat. Queued one clk_ch
+  // cycle off, the engine misses the part start and carries its trellis on,
+  // so the last sector of a back-to-back pair is not compared.
+  task automatic check_bank_bypass(logic [31:0] random_state);
+    llr_beat_t reference[$];
+    llr_beat_t expected;
+    llr_beat_t seen;
+    int framing_errors;
+    int mismatches;
+    int differences;
+    int nonzero_beats;
+
+    // reference sector
+    write_defaults();
+    write_register(ADDRESS_WARMUP, 32'h0);
+    wait_config_transferred();
+    u_east.recorded_queue.delete();
+    u_east.recording = 1'b1;
+    queue_sector(BYPASS_BEATS / 2, random_state, 1'b1, 2'(BYPASS_POSITION));
+    record_beats(BYPASS_BEATS / 4, 5000, "zero sector in functional mode");
+    reference = u_east.recorded_queue;
+    nonzero_beats = 0;
+    foreach (reference[beat]) begin
+      if (reference[beat].data != '0) begin
+        nonzero_beats = nonzero_beats + 1;
+      end
+    end
+    require(reference.size() == BYPASS_BEATS / 4 && reference[0].start_flag && reference[$].end_flag
+            && nonzero_beats > 0, $sformatf("zero sector of %0d pairs per engine gave %0d LLR beats, %0d not zero",
+                                            BYPASS_BEATS, reference.size(), nonzero_beats));
+
+    // one sector in each bank, read while the west port is idle
+    set_test_mode(1'b1);
+    u_east.recorded_queue.delete();
+    for (int sector = 1; sector <= 2; sector++) begin
+      random_state = next_random(random_state);
+      queue_sector(BYPASS_BEATS, random_state, 1'b0, 2'(BYPASS_POSITION));
+      record_beats(sector * BYPASS_BEATS, 5000, $sformatf("sector %0d in test mode", sector));
+    end
+
+    // then two back to back, the first read while the second is written
+    for (int sector = 3; sector <= 4; sector++) begin
+      random_state = next_random(random_state);
+      queue_sector(BYPASS_BEATS, random_state, 1'b0, 2'(BYPASS_POSITION));
+    end
+    record_beats(3 * BYPASS_BEATS, 10000, "sectors 3 and 4 in test mode", 1'b1);
+
+    framing_errors = 0;
+    mismatches = 0;
+    differences = 0;
+    for (int beat = 0; beat < u_east.recorded_queue.size() && beat < 3 * BYPASS_BEATS; beat++) begin
+      seen = u_east.recorded_queue[beat];
+      expected = reference[(beat % BYPASS_BEATS) / 4];
+      if (seen.start_flag !== expected.start_flag || seen.end_flag !== expected.end_flag) begin
+        framing_errors = framing_errors + 1;
+      end else if (beat >= 2 * BYPASS_BEATS) begin
+        differences = differences + int'(seen.data !== expected.data);
+      end else if (seen.data !== expected.data) begin
+        mismatches = mismatches + 1;
+        if (mismatches <= 3) begin
+          report($sformatf("test mode LLR beat %0d differs from zero pairs:%s", beat,
+                           u_east.lane_list(seen, expected)));
+        end
+      end
+    end
+    require(framing_errors == 0, "test mode sectors framed as the reference, each beat four times");
+    require(mismatches == 0, "sectors read while the west port was idle, one from each bank, gave the LLRs of zero pairs");
+    require(differences > 0, $sformatf("sector read while the next was written differed from zero pairs in %0d beats",
+                                       differences));
+
+    // a test ends with both resets
+    set_test_mode(1'b0);
+    u_east.recording = 1'b0;
+    fork
+      channel_reset(4);
+      apb_reset(4);
+    join
+    wait_channel_ready(4000);
+    control_shadow = RESET_CONTROL;
+    set_length_shadow = RESET_SET_LENGTH;
+    wait_config_transferred();
+    probe("short", 0, "first sector after test mode");
+    check_idle_status(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
 
@@ -973,7 +1125,7 @@ module ceanothus_det_tb;
   endtask
 
   // a sector end followed by idle: every LLR and llr_end must arrive
-  task automatic run_sector_idle();
+  task automatic run_sector_idle(logic [31:0] random_state);
     int ended_before;
 
     configure("short");
@@ -991,6 +1143,9 @@ module ceanothus_det_tb;
     repeat (2000) @(posedge clk_ch);
     require(u_east.sectors_ended == ended_before + 1, "sector end then idle with disabled engines");
     check_idle_status(1'b0);
+
+    // banks bypassed in test mode, with sets read while the west port is idle
+    check_bank_bypass(random_state);
   endtask
 
   // disabled lanes carry zeros; engines restart when enabled again
@@ -1225,7 +1380,7 @@ module ceanothus_det_tb;
       "phase":          run_phase();
       "backpressure":   run_backpressure();
       "sets_lengths":   run_sets_lengths();
-      "sector_idle":    run_sector_idle();
+      "sector_idle":    run_sector_idle(random_state);
       "disable_enable": run_disable_enable();
       "config_change":  run_config_change();
       "apb":            run_apb();

@@ -291,6 +291,7 @@ module ceanothus_det (
   input_buffer u_input_buffer_0 (
     .clk_d2        (clk_d2),
     .reset_d2      (reset_d2),
+    .test_mode     (test_mode),
     .write_enable  (buffer_write_enable),
     .write_address (buffer_write_address),
     .write_data    (buffer_write_data[63:0]),
@@ -312,6 +313,7 @@ module ceanothus_det (
   input_buffer u_input_buffer_1 (
     .clk_d2        (clk_d2),
     .reset_d2      (reset_d2),
+    .test_mode     (test_mode),
     .write_enable  (buffer_write_enable),
     .write_address (buffer_write_address),
     .write_data    (buffer_write_data[127:64]),
@@ -333,6 +335,7 @@ module ceanothus_det (
   input_buffer u_input_buffer_2 (
     .clk_d2        (clk_d2),
     .reset_d2      (reset_d2),
+    .test_mode     (test_mode),
     .write_enable  (buffer_write_enable),
     .write_address (buffer_write_address),
     .write_data    (buffer_write_data[191:128]),
@@ -354,6 +357,7 @@ module ceanothus_det (
   input_buffer u_input_buffer_3 (
     .clk_d2        (clk_d2),
     .reset_d2      (reset_d2),
+    .test_mode     (test_mode),
     .write_enable  (buffer_write_enable),
     .write_address (buffer_write_address),
     .write_data    (buffer_write_data[255:192]),
@@ -375,6 +379,7 @@ module ceanothus_det (
   input_buffer u_input_buffer_4 (
     .clk_d2        (clk_d2),
     .reset_d2      (reset_d2),
+    .test_mode     (test_mode),
     .write_enable  (buffer_write_enable),
     .write_address (buffer_write_address),
     .write_data    (buffer_write_data[319:256]),
@@ -396,6 +401,7 @@ module ceanothus_det (
   input_buffer u_input_buffer_5 (
     .clk_d2        (clk_d2),
     .reset_d2      (reset_d2),
+    .test_mode     (test_mode),
     .write_enable  (buffer_write_enable),
     .write_address (buffer_write_address),
     .write_data    (buffer_write_data[383:320]),
@@ -417,6 +423,7 @@ module ceanothus_det (
   input_buffer u_input_buffer_6 (
     .clk_d2        (clk_d2),
     .reset_d2      (reset_d2),
+    .test_mode     (test_mode),
     .write_enable  (buffer_write_enable),
     .write_address (buffer_write_address),
     .write_data    (buffer_write_data[447:384]),
@@ -438,6 +445,7 @@ module ceanothus_det (
   input_buffer u_input_buffer_7 (
     .clk_d2        (clk_d2),
     .reset_d2      (reset_d2),
+    .test_mode     (test_mode),
     .write_enable  (buffer_write_enable),
     .write_address (buffer_write_address),
     .write_data    (buffer_write_data[511:448]),

@@ -5,6 +5,7 @@
 module input_buffer (
   input  logic        clk_d2,
   input  logic        reset_d2,
+  input  logic        test_mode,
   input  logic [1:0]  write_enable,
   input  logic [6:0]  write_address,
   input  logic [63:0] write_data,
@@ -46,6 +47,7 @@ module input_buffer (
   // Banks
   buffer_ram u_bank_0 (
     .clk           (clk_d2),
+    .test_mode     (test_mode),
     .write_enable  (write_enable[0]),
     .write_address (write_address),
     .write_data    (write_data),
@@ -56,6 +58,7 @@ module input_buffer (
 
   buffer_ram u_bank_1 (
     .clk           (clk_d2),
+    .test_mode     (test_mode),
     .write_enable  (write_enable[1]),
     .write_address (write_address),
     .write_data    (write_data),
