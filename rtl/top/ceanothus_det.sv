@@ -68,6 +68,7 @@ module ceanothus_det (
   // Sector queue and banks
   logic [1:0]   sectors_accepted;
   logic [1:0]   sectors_opened;
+  logic         sector_waiting;
   logic [7:0]   sector_enable;
   logic [3:0]   sector_warmup;
   logic [23:0]  sector_target_a;
@@ -145,6 +146,10 @@ module ceanothus_det (
     .write_bus_out (write_bus_out)
   );
 
+  // A sector that ingest has accepted and the scheduler has not yet opened
+  // waits in its bank with neither side busy.
+  assign sector_waiting = sectors_accepted != sectors_opened;
+
   apb_regs u_apb_regs (
     .pclk                (pclk),
     .reset_apb           (reset_apb),
@@ -169,7 +174,7 @@ module ceanothus_det (
     .config_step_offset  (config_step_offset),
     .config_step_gain    (config_step_gain),
     .clear_length_error  (clear_length_error),
-    .status_busy         (ingest_busy | scheduler_busy | collect_busy),
+    .status_busy         (ingest_busy | sector_waiting | scheduler_busy | collect_busy),
     .status_length_error (length_error),
     .status_running      (running_mask),
     .status_sectors      (sectors),
