@@ -6,7 +6,9 @@
 #  Test clock : 100 MHz on clk_ch, clk_wr and pclk
 # ============================================================================
 # The tester drives one clock on all three pins, so the three are timed as
-# synchronous and every path between them keeps its setup and hold checks.
+# synchronous. Every path between them keeps its setup check. Every path
+# between them keeps its hold check too, except the paths between pclk and
+# clk_ch in either direction (handshakes, at the end of this file).
 create_clock -name clk_ch -period 10000 [get_ports clk_ch]
 create_clock -name clk_wr -period 10000 [get_ports clk_wr]
 create_clock -name pclk   -period 10000 [get_ports pclk]
