@@ -34,8 +34,9 @@ proc microns {value} { format %.3f [expr {double($value) / $::micron}] }
 # ============================================================================
 # Taps, fill and decap cells are physical only and macros count apart, so
 # neither enters the cell count or the cell area. The resizer names each
-# hold buffer that it inserts hold<N>, and the top's ECO puts eco_r<round>_
-# in front of the names of the cells that its repair adds.
+# hold buffer that it inserts hold<N>, and the repair stages of the release
+# 1.2 ECO put eco12_<stage>_ in front of the names of the cells they add
+# (eco12_7_repair_4_hold17).
 set cells 0
 set slvt_cells 0
 set cell_area 0.0
@@ -55,7 +56,7 @@ foreach inst [$block getInsts] {
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[string match *_ASAP7_75t_SL $name]} { incr slvt_cells }
-  if {[regexp {^(eco_r[0-9]+_)?hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(eco12_[0-9a-z_]+_)?hold[0-9]+$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }

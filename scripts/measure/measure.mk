@@ -53,7 +53,10 @@ measure-broken:
 	  else \
 	    echo "ERROR: $$target failed without a figure over its limit"; failed=1; \
 	  fi; \
-	done; exit $$failed
+	done; \
+	grep -Eq '^  ceanothus_det hold buffers \(2, .*  FAIL  ' $(MEASURE_BUILD)/measure-hold-buffers-broken.out || \
+	  { echo "ERROR: measure-hold-buffers-broken did not count the ECO's two hold buffers of the bad top"; failed=1; }; \
+	exit $$failed
 
 # ============================================================================
 #  Input stamps
@@ -210,7 +213,8 @@ measure-insertion-broken measure-skew-broken measure-divided-skew-broken: measur
 	$(MEASURE_JUDGE) $(@:measure-%-broken=%) --engine $(word 1,$(MEASURE_CASE_TREE)) --flat $(word 2,$(MEASURE_CASE_TREE))
 
 measure-hold-buffers-broken measure-slvt-broken: measure_case_census_sessions
-	$(MEASURE_JUDGE) $(@:measure-%-broken=%) --level det_engine=$(word 1,$(MEASURE_CASE_CENSUS))
+	$(MEASURE_JUDGE) $(@:measure-%-broken=%) --level det_engine=$(word 1,$(MEASURE_CASE_CENSUS)) \
+	  --level ceanothus_det=$(word 2,$(MEASURE_CASE_CENSUS))
 
 measure-outline-broken: measure_case_census_sessions
 	$(MEASURE_JUDGE) outline --engine $(word 1,$(MEASURE_CASE_CENSUS)) --top $(word 2,$(MEASURE_CASE_CENSUS)) \
