@@ -31,7 +31,9 @@ bench: bench-engine bench-top
 test: model-test bench
 
 # Physical design stages of each level
-include $(wildcard flow/*.mk)
+# The release 1.2 ECO of the release 1.1 top (ceanothus_det_eco.mk) is kept
+# in the tree for its record and runs at commit 9ba1b97 only.
+include $(filter-out flow/ceanothus_det_eco.mk,$(wildcard flow/*.mk))
 include $(wildcard scripts/*/*.mk)
 
 # Pictures of both final layouts, for runs/images
@@ -57,21 +59,18 @@ clock-images:
 	  CLOCK_TREE_FILE=$(BUILD)/images/ceanothus_det_clock_tree.txt $(CLOCK_TREE)
 	$(CLOCK_IMAGE) $(BUILD)/images/ceanothus_det_clock_tree.txt $(BUILD)/images/ceanothus_det_clock_tree.png 900
 
-# Whole sign-off from a clean checkout: the engine and the release 1.1 top
-# to GDS, the release 1.2 ECO on that top, the command at the engine and at
-# the ECO'd top, then the project's own scripts. Each step is a make of its
+# Whole sign-off from a clean checkout: both levels to GDS, the command at
+# each level, then the project's own scripts. Each step is a make of its
 # own, so that views and databases are read after the step before has
 # written them. The engine's sign-off and the top's build only share the
 # engine's views, so 'make -j2 signoff' runs them side by side. 'make -k
 # signoff' carries on past a level that fails. SIGNOFF_ARGS pins the
 # command's cores, and adds --record once the figures have moved.
-# signoff-top signs off the release 1.1 top as it was released.
 SIGNOFF_ARGS ?= -j 8
-ECO_TOP_DB   := build/ceanothus_det_eco/6_final.odb
 
-.PHONY: signoff-engine-build signoff-top-build signoff-eco-build signoff-eco
+.PHONY: signoff-engine-build signoff-top-build
 
-signoff: signoff-engine signoff-eco signoff-scripts
+signoff: signoff-engine signoff-top signoff-scripts
 
 signoff-engine-build:
 	$(MAKE) --no-print-directory det_engine_final
@@ -86,24 +85,17 @@ signoff-top-build: signoff-engine-build
 signoff-top: signoff-engine signoff-top-build
 	signoff run signoff/ceanothus_det.toml $(SIGNOFF_ARGS)
 
-signoff-eco-build: signoff-top-build
-	$(MAKE) --no-print-directory ceanothus_det_eco_final
-
-signoff-eco: signoff-engine signoff-eco-build
-	signoff run signoff/ceanothus_det_eco.toml $(SIGNOFF_ARGS)
-
-# Each group runs even if an earlier one failed. The top's scripts read the
-# ECO'd top and the patched RTL.
-signoff-scripts: signoff-eco
+# Each group runs even if an earlier one failed.
+signoff-scripts: signoff-top
 	status=0; \
 	$(MAKE) --no-print-directory -k scan-sim capture-sim || status=1; \
-	$(MAKE) --no-print-directory -k scan-sim-top capture-sim-top SCAN_DB=$(ECO_TOP_DB) CAPTURE_DB=$(ECO_TOP_DB) || status=1; \
-	$(MAKE) --no-print-directory -k reset-sim phase-report RESET_RTL=build/eco_source/rtl || status=1; \
-	$(MAKE) --no-print-directory -k measure MEASURE_TOP_DB=$(ECO_TOP_DB) MEASURE_TOP_RUN=build/signoff/ceanothus_det_eco || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim-top capture-sim-top || status=1; \
+	$(MAKE) --no-print-directory -k reset-sim phase-report || status=1; \
+	$(MAKE) --no-print-directory -k measure || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/det_engine $(BUILD)/ceanothus_det $(BUILD)/ceanothus_det_eco $(BUILD)/eco_source $(BUILD)/signoff
+	rm -rf $(BUILD)/det_engine $(BUILD)/ceanothus_det $(BUILD)/signoff
 
 # Landing checks, as CI runs them
 test-ci:

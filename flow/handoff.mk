@@ -18,7 +18,7 @@ HANDOFF_OPENROAD := openroad -exit -no_init -no_splash -threads $(HANDOFF_THREAD
 HANDOFF_STA      := sta -no_init -exit -threads $(HANDOFF_THREADS)
 
 HANDOFF_ENGINE_BUILD := $(CURDIR)/build/det_engine
-HANDOFF_TOP_BUILD    := $(CURDIR)/build/ceanothus_det_eco
+HANDOFF_TOP_BUILD    := $(CURDIR)/build/ceanothus_det
 HANDOFF_ENGINE_VIEWS := $(HANDOFF_ENGINE_BUILD)/views
 
 HANDOFF_MODES   := func shift capture

@@ -50,11 +50,7 @@ signoff_step() {
 function_checks() {
     step model make --no-print-directory model-test
     signoff_step bench_engine signoff/det_engine.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/det_engine
-    # The release 1.1 top's RTL is frozen and its mutants and coverage were
-    # judged at that release, so they run here on the patched RTL of the ECO.
-    signoff_step bench_top signoff/ceanothus_det.toml --only lock,design,bench --out build/ci/signoff/ceanothus_det
-    step bench_eco bash -c 'make --no-print-directory eco-source || exit 1; signoff run "$@" > build/ci/bench_eco.out 2>&1; status=$?; cat build/ci/bench_eco.out; test "${status}" -eq 0 && tail -n 1 build/ci/bench_eco.out | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)"' _ \
-        signoff/ceanothus_det_eco.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/ceanothus_det_eco
+    signoff_step bench_top signoff/ceanothus_det.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/ceanothus_det
     step reset_sim make --no-print-directory reset-sim
     must_fail reset_sim_broken make --no-print-directory reset-sim-broken
     step phase_report make --no-print-directory phase-report
@@ -93,7 +89,7 @@ cat build/ci/function.txt build/ci/layout.txt
 #  Summary
 # ============================================================================
 # A step that left no result, because its group stopped, counts as failed.
-expected="model bench_engine bench_top bench_eco reset_sim reset_sim_broken phase_report phase_report_broken measure_broken
+expected="model bench_engine bench_top reset_sim reset_sim_broken phase_report phase_report_broken measure_broken
           engine_place engine_floorplan engine_floorplan_broken engine_pin_order_broken early_engine scan_sim scan_sim_broken
           engine_views top_synth early_top"
 for name in ${expected}; do
