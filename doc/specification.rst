@@ -396,11 +396,9 @@ about 960 ps of the ``clk_ch`` period before their gating check at SS.
 The top's trunk brings ``clk_ch`` to the eight engine pins. The top's
 registers that exchange data with an engine, on every clock, aim at the
 engine pin's mean arrival plus the engine's register latency behind its pin
-for that clock, as the routed engine's clock report gives it. The
-engine-stage copies 1 to 7, which release 1.2 adds, take their clock from
-the trunk net at their engine's pin through a delay branch that brings them
-to the arrival of copy 0 (section 11.4). The banks take their own tree from the ``clk_d2`` mux and
-lead the top's ``clk_d2`` registers.
+for that clock, as the routed engine's clock report gives it. The banks
+take their own tree from the ``clk_d2`` mux and lead the top's ``clk_d2``
+registers.
 
 The spread of the engine pins follows from the two targets that it feeds.
 An engine flop is reached through its pin, so the latest pin may stand 20 ps
@@ -506,12 +504,12 @@ engine ``e``    ``hold_stage1``,      ``engine_divider_hold[e]``,      the engin
 
 The second stage of an engine's pipeline is that engine's engine-stage copy,
 which drives only its own engine's ``divider_hold`` or ``ch_reset`` pin.
-Synthesis merges copy 0 of each signal with the top's second stage, so that
-register stays in the spine and also feeds the top's third stage. Copies 1
-to 7 are placed beside their engines' pins (section 9.5). Every stage is
-timed as a single-cycle path on ``clk_ch``, so the depth, and with it the
-edge on which each divider starts, does not depend on where a copy is placed
-or clocked.
+Each copy is a register of its own with the keep attribute, because
+synthesis merges equal bits of one register. Synthesis merges copy 0 of each
+signal with the top's second stage, so that register also feeds the top's
+third stage. Every stage is timed as a single-cycle path on ``clk_ch``, so
+the depth, and with it the edge on which each divider starts, does not
+depend on where a copy is placed.
 
 A channel reset alone clears ingest, the buffer banks, the scheduler, the
 engines, the LLR collection and the ``clk_d4`` half of the configuration
@@ -600,10 +598,7 @@ outputs  strobe     7500 ps to 10000 ps
 =======  =========  =====================
 
 The windows hold as long as every reference arrival stays at or below
-600 ps at SS and at or above 100 ps at FF. The engine-stage copies of
-release 1.2 are clocked at the arrival of the other top ``clk_ch``
-registers (section 11.4), and the release 1.2 run gives the ``clk_ch``
-figures with them.
+600 ps at SS and at or above 100 ps at FF.
 
 A tester that forced the inputs at the pin edge would fail hold by about
 137 ps on the write bus at FF, where ``write_bus_in[188]`` has 8.5 ps of hold
@@ -688,7 +683,7 @@ A ``clk_ch`` capture also clocks the register-file macros, whose two ports
 are on ``clk_d2``. The macros are not scanned, and in shift their enables
 follow the chain data, so their contents are unknown to pattern generation.
 Each bank wrapper (``buffer_ram``) therefore bypasses its macro in the test
-modes (section 9.5). With ``test_mode`` at 1 its read data are its own write
+modes. With ``test_mode`` at 1 its read data are its own write
 data pins, and with ``test_mode`` at 0 they are the macro's read data, as in
 functional operation. The registers that load a bank's read data
 (``sample_data`` and ``carry_q`` of each input buffer) thus capture a known
@@ -823,42 +818,6 @@ top, APB, clocks, reset, test, chains  M5     0.096 um and 0.192 um
 top, write bus in and out              M7     1.664 um or 1.728 um
 =====================================  =====  ===========================
 
-9.5 Bank bypass and engine-stage copies
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The cells that release 1.2 adds to the routed top stand beside the pins that
-they serve. Each bank's bypass sits at its macro's read data pins, in the
-logic channel that the macro's pin edge faces (section 9.2). Each of the 60
-read data bits that the reader uses gets one AO22x1 gate. One input pair
-takes the macro's read data bit and the inverted ``test_mode``, the other the
-net at the macro's write data pin of the same bit and ``test_mode``, and the
-output drives the old read data net. The 60 gates are spread over the
-macro's height, and each group of 15 takes its two select inputs from a
-BUFx2 and an INVx2 of its own. All 128 select cells hang on one BUFx6f
-beside the ``test_mode`` port buffer, whose net the ECO buffers across the
-spine. Read data bits 63 to 60 reach no logic and get no gate. With the gates
-at the read pins alone, or with one select pair for all 60 gates of a bank,
-the router left 753 and 360 violations in the channels between the banks
-(run record 4.20).
-
-The bypass is placed behind the wrapper, at the macro's pins, so that it is
-a pure insertion on the signed-off layout. It removes or resizes no existing
-cell, and the reader's logic keeps its cells. A
-bypass in the input buffer, after the bank select, would take 60 gates per
-input buffer in place of 120, but synthesis merges the bank select into the
-reader's logic, so the ECO would then have to replace the reader's cones.
-
-Each of the engine-stage copies 1 to 7 (section 7.1) is a scan flop
-(SDFHx1) placed beside its engine's ``ch_reset`` or ``divider_hold`` pin.
-Both pins sit on the spine edge next to the engine's ``clk_ch`` pin
-(integration notes, section 2.3). A copy is clocked from the trunk net that
-drives that engine's ``clk_ch`` pin, the nearest point of the ``clk_ch``
-tree, through a branch of BUFx2 cells beside the pin that both copies of the
-engine share. It drives the engine pin through an inverter, because the
-kit's scan flop has only a QN output. The copies are stitched into the top's ``clk_ch``
-chain, each at the link nearest to it. Copy 0 of each signal stays where it
-is in the spine, since it also feeds the top's third stage and divider.
-
 10 Views
 --------
 
@@ -876,141 +835,30 @@ across the hierarchy, which reads both levels' netlists and SPEF and
 times the three modes at SS and FF. The top's constraints take the earliest
 clock-to-output of an engine output as 0.82 of the view's latest, and the
 engine's view stage checks that share against every view it writes.
-Release 1.2 changes the top alone, and its ECO reads the engine views of
-release 1.1.
 
 11 Release 1.2
 --------------
 
-11.1 Changes
-^^^^^^^^^^^^
+Release 1.2 lays out both levels again from the RTL. Its changes from
+release 1.1 are listed below.
 
-Release 1.2 is an ECO on the routed top of release 1.1 (commit f36e81e),
-which is signed off. The engine is not changed, and its database and views
-stay those of release 1.1. The RTL stays frozen, so the build still makes
-the release 1.1 top from it, and the two changes listed below are patches
-that the build applies to a copy of the RTL.
+=======================  ======  ===============================================  ==================
+Change                   Level   Reason                                           Sections
+=======================  ======  ===============================================  ==================
+part result taken at     engine  TRACK kept the previous part's values after a    interface
+the part's close                 part without LLR and changed with every LLR      description, 4
+                                 beat of a part                                   and 6
+busy while a sector      top     STATUS.busy read 0 for one ``clk_d4`` cycle      interface
+waits in its bank                when a sector waited in a bank between two       description, 6
+                                 sectors
+bank test bypass         top     A four-state simulation of a scan capture on     7.4
+                                 the release 1.1 gate netlists unloads unknown
+                                 bits from ``sample_data`` and ``carry_q`` of
+                                 every input buffer (run records, section 4.19)
+engine-stage copies      top     Design review, finding DR-46                     7.1
+=======================  ======  ===============================================  ==================
 
-===================  ===============================================  ==========
-Change               Reason                                           Sections
-===================  ===============================================  ==========
-bank test bypass     A four-state simulation of a scan capture on     7.4, 9.5
-                     the release 1.1 gate netlists unloads unknown
-                     bits from ``sample_data`` and ``carry_q`` of
-                     every input buffer (run records, section 4.19).
-engine-stage copies  Design review, finding DR-46.                    7.1, 9.5
-===================  ===============================================  ==========
-
-In release 1.1 synthesis merged the eight copies of ``engine_ch_reset`` and
-of ``engine_divider_hold`` into one register each, together with the top's
-second stage, and that register drove all eight engines through buffers.
-The keep attribute sat on one procedural block for an 8-bit register, and
-synthesis merges equal bits inside one register. The patch writes each copy
-as a register of its own, in its own block with the attribute, and
-synthesis of the patched RTL keeps all sixteen.
-
-Neither change alters the function. With ``test_mode`` at 0 the bypass
-passes the macro's read data, and each copy holds the value of the register
-that it replaces, so the channel reset of section 7.1 is unchanged and every
-divider still starts on one ``clk_ch`` edge. The ECO's netlist is checked
-for equivalence against the patched RTL.
-
-11.2 Method
-^^^^^^^^^^^
-
-The released top has no spare cells, so the change cannot be made in metal
-alone. The ECO places each new cell in free sites next to what it drives,
-with every existing cell locked, and then routes the touched nets
-incrementally, fills and extracts. Buffers come only from the repair of
-touched nets. No existing cell moves or changes size except by that repair.
-
-11.3 Planned changes
-^^^^^^^^^^^^^^^^^^^^
-
-The planned changes are stated here ahead of the ECO, and the release 1.2
-run is compared with them in the run records. The cells that the change adds
-are listed below.
-
-============================================  =============  ====================
-Cells                                         Count          Added by
-============================================  =============  ====================
-AO22x1 bypass gates, 60 per bank              960            bank bypass patch
-``test_mode`` buffers and inverters, one      129            bank bypass patch
-pair per group of 15 gates, and one
-buffer beside the port buffer
-SDFHx1 engine-stage copies 1 to 7             14             engine-stage patch
-inverters from the copies to the engine pins  14             engine-stage patch
-D buffers beside copy 0, one per signal       2              engine-stage patch
-BUFx2 clock branches, 12 or 13 per engine     86             engine-stage patch
-repair buffers (hold, slew)                   at most 150    repair
-total                                         at most 1,355
-============================================  =============  ====================
-
-At most 5 logic cells are removed. They are buffers of the old engine-stage
-tree that are left without load, such as the one that fed engines 5 to 7.
-The new cells also take sites that release 1.1 had filled. The ECO removes
-the fill while it works and puts back every filler of release 1.1 that no
-new cell covers, under its own name and in its own place, so about 5,200 of
-the 1,095,090 fillers give way (5,185 at the patch stage, more for the repair
-buffers), and new fillers close the gaps. The
-nets that the ECO connects, about 2,700 with the nets of repair buffers, are
-listed below. The ECO also routes again every release 1.1 net whose wires
-on M1 to M3 cross a new cell, about 2,400, because the first trial routes
-left such wires in place and stopped at 364 violations around the new
-gates' pins (run record 4.20). The plan is therefore about 5,300 nets
-routed again, and at most 5,600.
-
-=====================================================  ==================
-Nets                                                   Count
-=====================================================  ==================
-macro read data pins to the bypass gates               960
-read data nets, now driven by the bypass gates         960
-write data nets, each with two new loads               480
-select nets, two per group, and the ``test_mode`` tree  129, and the tree
-engine-stage copies: D, QN, engine pins, clock         about 180
-branches, scan enable and chain
-=====================================================  ==================
-
-11.4 Timing
-^^^^^^^^^^^
-
-The bypass adds one AO22 gate to each path from a macro's read data to the
-reader. In the release 1.1 top (runs 17 and 19, whose layouts are equal)
-these paths keep about 1.64 ns of setup slack and about 120 ps of hold slack
-at SS. The top's worst functional path, +99.0 ps at SS (run 17), runs from
-``llr_valid`` of ``u_engine_6`` into ``u_llr_collect`` on ``clk_d4`` and
-passes no bank. In the functional mode ``test_mode`` is held at 0 by case
-analysis, so the new paths from the write data through the bypass are timed
-only in the shift and capture modes, at the 10 ns test period.
-
-The nearest point of the ``clk_ch`` tree to an engine's pins is the trunk
-net that drives its ``clk_ch`` pin. At SS the engine pins are reached
-258.4 ps to 285.9 ps after the top's ``clk_ch`` pin, and copy 0, whose
-sources ``hold_stage1`` and ``reset_stage1`` sit beside it, at 575.5 ps
-(release 1.1 top at SS). The engine's port registers follow their pin by
-about 289 ps (section 6.4). A copy clocked on the trunk net would launch
-about 300 ps ahead of both the register that feeds it and the register that
-it feeds. That lies outside the 100 ps skew target within one clock across
-the hierarchy (section 6.4), and it would take about that much hold delay on
-the path into the engine and on the scan link out of the copy. Each engine's
-two copies are therefore clocked through a branch of BUFx2 cells from the
-trunk net. The ECO counts its stages from the release 1.1 arrivals at SS as
-the difference between copy 0 and the engine pin, at 25 ps a stage, which
-gives 12 stages for engines 1 to 4 and 6 and 13 for engines 5 and 7. A stage
-takes 22 ps to 26 ps at SS and the last, which drives both copies, 29 ps to
-34 ps, so the copies are clocked 14 ps to 31 ps after copy 0 at SS and 28 ps
-to 42 ps after it at FF (patch stage, placement parasitics). The branch is
-of RVT BUFx2 cells and the engine's own delay chain of SLVT buffers, so the
-branch does not track the engine's tree. It tracks copy 0, whose own clock
-padding is a chain of the same RVT buffers, and every pair stays within the
-100 ps target.
-
-On the path out of a copy, the engine's views require the data to be held
-after the engine's ``clk_ch`` pin for 154 ps to 156 ps at ``ch_reset`` and
-145 ps to 149 ps at ``divider_hold`` at SS, and for 101 ps to 109 ps and
-97 ps to 106 ps at FF (run 16). The branch delays the copy's launch beyond
-that, so the path needs no hold buffer, and the 1.111 ns setup check into the
-engine keeps the margin of the release 1.1 path from copy 0. The release 1.2
-run gives the slack and the skew of these pairs. The first buffer of each
-branch adds one input pin of about 0.5 fF to each of seven trunk nets, so
-the engine pin arrivals barely move.
+None of them alters the detection. With ``test_mode`` at 0 the bypass
+passes the macro's read data, and each engine-stage copy holds the value of
+the register that it replaces, so the channel reset of section 7.1 is
+unchanged and every divider still starts on one ``clk_ch`` edge.
