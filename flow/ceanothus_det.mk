@@ -11,7 +11,7 @@ TOP_LOGS      := $(TOP_BUILD)/logs
 TOP_SCRIPTS   := $(CURDIR)/flow/scripts/top
 TOP_SETTINGS  := $(CURDIR)/flow/ceanothus_det/settings.tcl
 TOP_FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
-TOP_THREADS   ?= 4
+TOP_THREADS   ?= 8
 
 # Engine views from the engine's view stage. Each can be pointed elsewhere on
 # the command line, for instance at an abstract of the planned size.
