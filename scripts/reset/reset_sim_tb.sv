@@ -18,10 +18,15 @@ module reset_sim_tb;
   localparam int          WINDOW_CYCLES    = 600;
   localparam int          REPORT_LIMIT     = 20;
   localparam int          SIGNAL_LIMIT     = 32;
-  localparam int          WATCHDOG_PS      = 5_000_000;
+  localparam int          SECTOR_BEATS     = 36;
+  localparam int          SECTOR_LLR_BEATS = 12;
+  localparam int          DRAIN_CYCLES     = 4000;
+  localparam int          WATCHDOG_PS      = 12_000_000;
   localparam logic [11:0] CONTROL_ADDRESS  = 12'h000;
   localparam logic [11:0] STATUS_ADDRESS   = 12'h020;
-  localparam logic [31:0] CONTROL_VALUE    = 32'h0000_00DF;
+  localparam logic [11:0] SECTORS_ADDRESS  = 12'h024;
+  localparam logic [11:0] TRACK_ADDRESS    = 12'h040;
+  localparam logic [31:0] CONTROL_VALUE    = 32'h0000_0081;
 
   // Ports
   logic         clk_ch;
@@ -65,9 +70,22 @@ module reset_sim_tb;
   logic [7:0]   engine_reset_d4;
   logic [7:0]   engine_ch_reset;
 
+  // Handshake probes
+  logic         config_ack;
+  logic         status_ack;
+
   // Check state
   logic         checking;
+  logic         quiet;
   logic         short_reset;
+  logic         timed_reset;
+  longint       rst_fall_ps;
+  longint       rst_low_ps;
+  longint       apb_fall_ps;
+  longint       apb_low_ps;
+  int           east_beats;
+  int           east_starts;
+  int           east_ends;
   int           write_edges;
   int           samples;
   int           unknowns;
@@ -128,6 +146,9 @@ module reset_sim_tb;
   `ENGINE_PROBES(5)
   `ENGINE_PROBES(6)
   `ENGINE_PROBES(7)
+
+  assign config_ack = dut.u_apb_regs.config_ack;
+  assign status_ack = dut.u_apb_regs.status_ack;
 
   // Clocks
   initial begin
@@ -211,9 +232,11 @@ module reset_sim_tb;
       check_known("engine reset_ch", engine_reset_ch);
       check_known("engine reset_d2", engine_reset_d2);
       check_known("engine reset_d4", engine_reset_d4);
-      check_value("llr_valid", llr_valid, 1'b0);
-      check_value("engine status_busy", engine_busy, 8'h00);
-      check_value("engine llr_valid", engine_llr_valid, 8'h00);
+      if (quiet) begin
+        check_value("llr_valid", llr_valid, 1'b0);
+        check_value("engine status_busy", engine_busy, 8'h00);
+        check_value("engine llr_valid", engine_llr_valid, 8'h00);
+      end
       check_value("engine reset_ch", engine_reset_ch, 8'h00);
       check_value("engine reset_d2", engine_reset_d2, 8'h00);
       check_value("engine reset_d4", engine_reset_d4, 8'h00);
@@ -224,6 +247,8 @@ module reset_sim_tb;
     if (checking) begin
       check_known("pready", pready);
       check_known("pslverr", pslverr);
+      check_known("configuration acknowledge", config_ack);
+      check_known("status acknowledge", status_ack);
       check_value("pready", pready, 1'b1);
     end
   end
@@ -233,6 +258,35 @@ module reset_sim_tb;
       check_known("write_bus_out", write_bus_out);
     end
   end
+
+  // East port count
+  always @(posedge dut.clk_d4) begin
+    if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
+      east_beats <= east_beats + 1;
+      east_starts <= east_starts + (llr_start === 1'b1);
+      east_ends <= east_ends + (llr_end === 1'b1);
+    end
+  end
+
+  // Resets from power-up at given times
+  task automatic timed_resets();
+    fork
+      begin
+        #(rst_fall_ps);
+        rst_n = 1'b0;
+        #(rst_low_ps);
+        rst_n = 1'b1;
+      end
+      begin
+        #(apb_fall_ps);
+        presetn = 1'b0;
+        #(apb_low_ps);
+        presetn = 1'b1;
+      end
+    join
+    $display("rst_n low from %0d ps to %0d ps, presetn low from %0d ps to %0d ps",
+             rst_fall_ps, rst_fall_ps + rst_low_ps, apb_fall_ps, apb_fall_ps + apb_low_ps);
+  endtask
 
   // Channel reset at its minimum length, or a glitch that no edge samples
   task automatic channel_reset();
@@ -294,11 +348,74 @@ module reset_sim_tb;
     check_value({name, " pslverr"}, error, 1'b0);
   endtask
 
+  // Sector on the west port, then its LLR beats on the east port
+  task automatic send_sector(input string name);
+    int moved;
+    int beats_before;
+    int starts_before;
+    int ends_before;
+    int waited;
+
+    quiet = 1'b0;
+    beats_before = east_beats;
+    starts_before = east_starts;
+    ends_before = east_ends;
+    moved = 0;
+    waited = 0;
+    @(posedge dut.clk_d2);
+    ingest_valid <= 1'b1;
+    ingest_start <= 1'b1;
+    ingest_end <= 1'b0;
+    ingest_data <= {10{$urandom()}};
+    while (moved < SECTOR_BEATS && waited < DRAIN_CYCLES) begin
+      @(posedge dut.clk_d2);
+      waited = waited + 1;
+      if (ingest_ready === 1'b1) begin
+        moved = moved + 1;
+        ingest_start <= 1'b0;
+        ingest_end <= moved == SECTOR_BEATS - 1;
+        ingest_data <= {10{$urandom()}};
+        if (moved == SECTOR_BEATS) begin
+          ingest_valid <= 1'b0;
+          ingest_end <= 1'b0;
+        end
+      end
+    end
+    ingest_valid <= 1'b0;
+    check_value({name, " beats taken"}, moved, SECTOR_BEATS);
+
+    waited = 0;
+    while (east_ends == ends_before && waited < DRAIN_CYCLES) begin
+      @(posedge clk_ch);
+      waited = waited + 1;
+    end
+    repeat (8) @(posedge dut.clk_d4);
+    check_value({name, " east beats"}, east_beats - beats_before, SECTOR_LLR_BEATS);
+    check_value({name, " llr_start"}, east_starts - starts_before, 1);
+    check_value({name, " llr_end"}, east_ends - ends_before, 1);
+    quiet = 1'b1;
+  endtask
+
+  // Verdict
+  task automatic finish_run();
+    for (int i = 0; i < unknown_signals; i++) begin
+      $display("UNKNOWN %s: %0d samples from %0d ps", unknown_names[i], unknown_counts[i], unknown_first[i]);
+    end
+    $display("CHECKED %0d samples, %0d unknown, %0d mismatches", samples, unknowns, mismatches);
+    if (samples > 0 && unknowns == 0 && mismatches == 0) begin
+      $display("RESET PASS");
+    end else begin
+      $display("RESET FAIL");
+    end
+    $finish;
+  endtask
+
   // Watchdog
   initial begin
     #WATCHDOG_PS;
-    $display("RESET FAIL: watchdog after %0d ps", WATCHDOG_PS);
-    $finish;
+    $display("watchdog after %0d ps", WATCHDOG_PS);
+    mismatches = mismatches + 1;
+    finish_run();
   end
 
   // Sequence
@@ -306,7 +423,19 @@ module reset_sim_tb;
     logic [31:0] read_data;
 
     short_reset = $test$plusargs("short_reset");
+    timed_reset = $value$plusargs("rst_fall_ps=%d", rst_fall_ps);
+    if (timed_reset) begin
+      if (!$value$plusargs("rst_low_ps=%d", rst_low_ps) || !$value$plusargs("apb_fall_ps=%d", apb_fall_ps)
+          || !$value$plusargs("apb_low_ps=%d", apb_low_ps)) begin
+        $display("RESET FAIL: rst_fall_ps needs rst_low_ps, apb_fall_ps and apb_low_ps");
+        $finish;
+      end
+    end
     checking = 1'b0;
+    quiet = 1'b1;
+    east_beats = 0;
+    east_starts = 0;
+    east_ends = 0;
     samples = 0;
     unknowns = 0;
     unknown_signals = 0;
@@ -325,28 +454,40 @@ module reset_sim_tb;
     paddr = '0;
     pwdata = '0;
     rst_n = 1'b1;
-    presetn = 1'b0;
+    presetn = timed_reset;
     if (short_reset) begin
       $display("short_reset: rst_n held low for %0d ps, between clk_ch edges", GLITCH_PS);
     end
 
-    // First reset from power-up, both resets together
-    fork
-      channel_reset();
-      begin
-        #(RESET_APB_CYCLES * 2 * PCLK_HALF_PS);
-        presetn = 1'b1;
-      end
-    join
+    // First reset from power-up
+    if (timed_reset) begin
+      timed_resets();
+    end else begin
+      fork
+        channel_reset();
+        begin
+          #(RESET_APB_CYCLES * 2 * PCLK_HALF_PS);
+          presetn = 1'b1;
+        end
+      join
+    end
     wait_sequence();
+    repeat (3) @(posedge pclk);
     checking = 1'b1;
     $display("first reset over at %0t ps, checking", $time);
 
-    // Disable one engine
+    // Engines 0 and 7 only
+    // A running engine costs Icarus far more than the rest of the top, so two
+    // engines keep each reset case to a few seconds.
     apb_write(CONTROL_ADDRESS, CONTROL_VALUE, "CONTROL write");
     apb_read(CONTROL_ADDRESS, "CONTROL read", read_data);
     check_value("CONTROL", read_data, CONTROL_VALUE);
     repeat (WINDOW_CYCLES) @(posedge clk_ch);
+    send_sector("first sector");
+    repeat (WINDOW_CYCLES) @(posedge clk_ch);
+    apb_read(SECTORS_ADDRESS, "SECTORS read", read_data);
+    check_value("SECTORS", read_data, 32'd1);
+    apb_read(TRACK_ADDRESS, "TRACK0 read", read_data);
 
     // Second channel reset alone
     checking = 1'b0;
@@ -358,19 +499,12 @@ module reset_sim_tb;
     apb_read(STATUS_ADDRESS, "STATUS read", read_data);
     apb_read(CONTROL_ADDRESS, "CONTROL read", read_data);
     check_value("CONTROL after channel reset", read_data, CONTROL_VALUE);
+    send_sector("second sector");
+    repeat (WINDOW_CYCLES) @(posedge clk_ch);
+    apb_read(SECTORS_ADDRESS, "SECTORS read", read_data);
+    check_value("SECTORS after channel reset", read_data, 32'd1);
     checking = 1'b0;
-
-    // Verdict
-    for (int i = 0; i < unknown_signals; i++) begin
-      $display("UNKNOWN %s: %0d samples from %0d ps", unknown_names[i], unknown_counts[i], unknown_first[i]);
-    end
-    $display("CHECKED %0d samples, %0d unknown, %0d mismatches", samples, unknowns, mismatches);
-    if (samples > 0 && unknowns == 0 && mismatches == 0) begin
-      $display("RESET PASS");
-    end else begin
-      $display("RESET FAIL");
-    end
-    $finish;
+    finish_run();
   end
 
 endmodule
