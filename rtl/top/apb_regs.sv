@@ -204,8 +204,15 @@ module apb_regs (
   // ---------------------------------------------------------------------------
 
   // Four-phase request and acknowledge. The held word changes only while both
-  // are low, and the clk_d4 echo has no reset, so a reset on either side can
-  // never make the acknowledge fall before the request has been seen low.
+  // are low, and the clk_d4 echo has no reset, so the acknowledge never falls
+  // before the clk_d4 side has seen the request low, and the capture at the
+  // edge where the echo rises always finds a settled word. An APB reset alone
+  // drops the request, so the word in flight is captured whole or not at all,
+  // and since it also clears config_valid the reset values are sent after it.
+  // A channel reset alone blocks the capture and clears config_valid while the
+  // echo goes on following the request, so the pclk side ends its transfer
+  // and config_resend sends the word again. Both resets together give both
+  // outcomes.
   sync_cell u_sync_config_ack (
     .clk (pclk),
     .d   (config_echo_q),
@@ -292,6 +299,10 @@ module apb_regs (
   // Status transfer
   // ---------------------------------------------------------------------------
 
+  // The snapshot is loaded only at the edge where the echo rises and is taken
+  // only while request and acknowledge are both high, so a taken snapshot is
+  // settled. A request dropped by an APB reset, or held low by config_resend,
+  // leaves at most one snapshot untaken, and the next request loads a new one.
   sync_cell u_sync_status_request (
     .clk (clk_d4),
     .d   (status_request_q),
@@ -314,12 +325,19 @@ module apb_regs (
     .q   (status_ack)
   );
 
+  // The request is held low while config_resend is 1. After power-up the echo
+  // is unknown until clk_d4 runs, and an APB reset that ends before the
+  // channel reset sequence would let that unknown acknowledge into the
+  // request, where a four-state simulation keeps it for good. config_resend
+  // rises after either reset and falls only once a configuration transfer has
+  // crossed both ways, through synchronizers as deep as the status ones, so
+  // the status acknowledge is known by then.
   always_ff @(posedge pclk) begin
     if (reset_apb) begin
       status_request_q <= 1'b0;
       status_q <= '0;
     end else begin
-      status_request_q <= ~status_ack;
+      status_request_q <= ~status_ack & ~config_resend;
       if (status_request_q & status_ack) begin
         status_q <= status_snapshot_q;
       end
