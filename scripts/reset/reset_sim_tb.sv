@@ -26,7 +26,9 @@ module reset_sim_tb;
   localparam logic [11:0] STATUS_ADDRESS   = 12'h020;
   localparam logic [11:0] SECTORS_ADDRESS  = 12'h024;
   localparam logic [11:0] TRACK_ADDRESS    = 12'h040;
-  localparam logic [31:0] CONTROL_VALUE    = 32'h0000_0081;
+  localparam logic [31:0] CONTROL_SWEEP    = 32'h0000_0081;
+
+  logic [31:0] control_value;
 
   // Ports
   logic         clk_ch;
@@ -476,12 +478,13 @@ module reset_sim_tb;
     checking = 1'b1;
     $display("first reset over at %0t ps, checking", $time);
 
-    // Engines 0 and 7 only
-    // A running engine costs Icarus far more than the rest of the top, so two
-    // engines keep each reset case to a few seconds.
-    apb_write(CONTROL_ADDRESS, CONTROL_VALUE, "CONTROL write");
+    // Engines 0 and 7 only, unless +control= names others
+    // A running engine costs Icarus far more than the rest of the top, so the
+    // sweep keeps each reset case to a few seconds with two engines.
+    if (!$value$plusargs("control=%h", control_value)) control_value = CONTROL_SWEEP;
+    apb_write(CONTROL_ADDRESS, control_value, "CONTROL write");
     apb_read(CONTROL_ADDRESS, "CONTROL read", read_data);
-    check_value("CONTROL", read_data, CONTROL_VALUE);
+    check_value("CONTROL", read_data, control_value);
     repeat (WINDOW_CYCLES) @(posedge clk_ch);
     send_sector("first sector");
     repeat (WINDOW_CYCLES) @(posedge clk_ch);
@@ -498,7 +501,7 @@ module reset_sim_tb;
     repeat (WINDOW_CYCLES) @(posedge clk_ch);
     apb_read(STATUS_ADDRESS, "STATUS read", read_data);
     apb_read(CONTROL_ADDRESS, "CONTROL read", read_data);
-    check_value("CONTROL after channel reset", read_data, CONTROL_VALUE);
+    check_value("CONTROL after channel reset", read_data, control_value);
     send_sector("second sector");
     repeat (WINDOW_CYCLES) @(posedge clk_ch);
     apb_read(SECTORS_ADDRESS, "SECTORS read", read_data);

@@ -60,9 +60,9 @@ def timed_case(name, rst_fall, rst_low, apb_fall, apb_low):
 
 # Cases
 if arguments.short_reset:
-    cases = [("short_reset", ["+short_reset"])]
+    cases = [("short_reset", ["+short_reset", "+control=df"])]
 else:
-    cases = [("together", [])]
+    cases = [("together", ["+control=df"])]
     cases.append(timed_case("issue", 9700, 26700, 10200, 40400))
     for end_ps in range(SWEEP_FIRST_PS, SWEEP_LAST_PS + 1, SWEEP_STEP_PS):
         rst_fall = EARLIEST_FALL_PS
