@@ -95,7 +95,8 @@ $(eval $(call engine_stamp,cts,$(ENGINE_STAMPS)/place $(ENGINE_CORNER_COMMON) $(
 $(eval $(call engine_stamp,grt,$(ENGINE_STAMPS)/cts $(ENGINE_CORNER_COMMON) $(ENGINE_MODE_CONSTRAINTS) $(ENGINE_SCRIPTS)/grt.tcl $(ENGINE_SCRIPTS)/hold.tcl))
 $(eval $(call engine_stamp,route,$(ENGINE_STAMPS)/grt $(ENGINE_CORNER_COMMON) $(ENGINE_SCRIPTS)/route.tcl))
 $(eval $(call engine_stamp,eco,$(ENGINE_STAMPS)/route $(ENGINE_CORNER_COMMON) $(ENGINE_MODE_CONSTRAINTS) $(ENGINE_SCRIPTS)/eco.tcl flow/scripts/common/detailed_route.tcl))
-$(eval $(call engine_stamp,final,$(ENGINE_STAMPS)/eco $(ENGINE_CORNER_COMMON) $(ENGINE_SCRIPTS)/final.tcl))
+$(eval $(call engine_stamp,skew,$(ENGINE_STAMPS)/eco $(ENGINE_CORNER_COMMON) $(ENGINE_MODE_CONSTRAINTS) $(ENGINE_SCRIPTS)/skew.tcl flow/scripts/common/detailed_route.tcl))
+$(eval $(call engine_stamp,final,$(ENGINE_STAMPS)/skew $(ENGINE_CORNER_COMMON) $(ENGINE_SCRIPTS)/final.tcl))
 $(eval $(call engine_stamp,gds,$(ENGINE_STAMPS)/final $(ENGINE_GDS_INPUTS)))
 $(foreach stage,cts grt route eco final,$(eval $(call engine_stamp,$(stage)_report,$(ENGINE_STAMPS)/$(stage) $(ENGINE_REPORT_INPUTS))))
 $(eval $(call engine_stamp,views,$(ENGINE_VIEW_DB) $(ENGINE_SETTINGS) $(ENGINE_VIEW_CONSTRAINTS) $(ENGINE_SCRIPTS)/views.tcl,$(ENGINE_VIEW_SOURCE)))
@@ -166,7 +167,12 @@ $(ENGINE_BUILD)/eco.odb: $(ENGINE_STAMPS)/eco | $(ENGINE_BUILD)/route.odb
 	$(call ENGINE_ECO,func,ss,setup,eco_3,eco_4,1,route)
 	$(call ENGINE_ECO,func,ss,setup,eco_4,eco,1,eco_4)
 
-$(ENGINE_BUILD)/6_final.odb: $(ENGINE_STAMPS)/final | $(ENGINE_BUILD)/eco.odb
+# A register that sizing on the extracted layout cannot bring to setup takes a
+# clock delay buffer, if its hold and launch slack leave room.
+$(ENGINE_BUILD)/skew.odb: $(ENGINE_STAMPS)/skew | $(ENGINE_BUILD)/eco.odb
+	$(call ENGINE_RUN,skew,$(ENGINE_ENV) ENGINE_CORNER=ss $(ENGINE_OPENROAD) $(ENGINE_SCRIPTS)/skew.tcl)
+
+$(ENGINE_BUILD)/6_final.odb: $(ENGINE_STAMPS)/final | $(ENGINE_BUILD)/skew.odb
 	$(call ENGINE_RUN,final,$(ENGINE_ENV) ENGINE_CORNER=ss $(ENGINE_OPENROAD) $(ENGINE_SCRIPTS)/final.tcl)
 
 $(ENGINE_BUILD)/6_final.gds: $(ENGINE_STAMPS)/gds | $(ENGINE_BUILD)/6_final.odb

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/corner.tcl
 set build $::env(ENGINE_BUILD)
 
-read_db $build/eco.odb
+read_db $build/skew.odb
 
 # ============================================================================
 #  Fill
