@@ -166,7 +166,7 @@ Port                              Dir  Width  Clock         Function
 ``llr_start``                     out  1      clk_d4        first beat of a part
 ``llr_end``                       out  1      clk_d4        last beat of a part
 ``status_busy``                   out  1      clk_d4        a part is in progress, see section 5.4
-``status_offset``                 out  8      clk_d4        ``tau`` of the smallest-metric state at the last beat
+``status_offset``                 out  8      clk_d4        ``tau`` of the smallest-metric state as a part closes
 ``status_gain``                   out  8      clk_d4        ``gain`` of that state
 ``test_mode``                     in   1      static        selects ``clk_ch`` for the divided clocks, opens the gates
 ``scan_en``                       in   1      static        scan enable
@@ -174,8 +174,10 @@ Port                              Dir  Width  Clock         Function
 ``scan_out``                      out  4                    chain outputs in the same order
 ================================  ===  =====  ============  ============================================================
 
-The ``cfg_*`` ports must be stable from two ``clk_d4`` edges before a part's
-first beat until ``status_busy`` has fallen at the part's end.
+The ``cfg_*`` ports must carry the part's values at the second ``clk_d4`` edge
+before the ``clk_d2`` edge at which the engine takes the part's first beat
+(section 5.2), and hold them until ``status_busy`` has fallen at the part's
+end.
 
 5 Engine boundary cycles
 ------------------------
@@ -216,6 +218,12 @@ therefore taken exactly once. The engine has no ready input. The top holds the
 array through ``run`` and keeps a skid buffer deep enough for the beats that
 are in flight during the round trip.
 
+At full rate, while the engine runs without a stop and takes a valid beat at
+every ``clk_d2`` edge up to the part's last beat, the ``clk_d4`` edge that
+launches the LLR beat holding a pair comes 28 to 32 ``clk_ch`` cycles after
+the ``clk_d2`` edge at which the engine took the sample beat holding that
+pair. A gap or a stop makes the latency longer.
+
 5.4 Parts and status
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -231,9 +239,11 @@ is always seen high before it falls.
 
 The APB registers are listed below. Addresses are byte addresses, and every
 register is 32 bits wide. ``pready`` is 1 outside reset, so every access takes
-its setup and one access cycle. An access to an undefined address, or a write
-to a read-only register, gives ``pslverr`` and changes nothing, and a read of an
-undefined address returns 0.
+its setup and one access cycle. Every address that the table does not list is
+undefined, and so is a byte address inside a listed register (0x001, for
+example). An access to an undefined address, or a write to a read-only
+register, gives ``pslverr`` and changes nothing, and a read of an undefined
+address returns 0.
 
 =========  ================  ======  ==============  ===============================================================
 Address    Name              Access  Reset           Fields
@@ -251,21 +261,32 @@ Address    Name              Access  Reset           Fields
 0x044      ``TRACK1``        RO      0               as ``TRACK0`` for engines 1 to 7, at 0x044 to 0x05C
 =========  ================  ======  ==============  ===============================================================
 
-A write to ``SET_LENGTH`` with a value that is not a multiple of 12 from 12 to
-384 gives ``pslverr`` and keeps the old value. Every other RW field takes any
-value. Bits that are not listed read as 0, and writes to them are ignored.
-Writing 1 to bit 0 of ``CLEAR`` clears the length error, and reads of
-``CLEAR`` return 0. ``STATUS.busy`` is 1 while any sector is in the top.
-``SECTORS`` counts at the edge at which a beat with ``llr_end`` moves. A
-``TRACK`` register shows the engine's ``status_offset`` and ``status_gain``,
-which are taken after the last ACS step of a part (step N + DEPTH + 1) from the
-survivor of the smallest-metric state, with every update up to step N + DEPTH.
+A write to ``SET_LENGTH`` is judged on the whole 32-bit word. A word that is
+not a multiple of 12 from 12 to 384 gives ``pslverr`` and keeps the old value,
+so a valid length with any of bits 31 to 9 set is refused. Every other RW field
+takes any value. Bits that are not listed read as 0, and in every register but
+``SET_LENGTH`` writes to them are ignored. Writing 1 to bit 0 of ``CLEAR``
+clears the length error, and reads of ``CLEAR`` return 0. Every write without
+``pslverr`` sets ``STATUS`` bit 1, a ``CLEAR`` write included, and a write with
+``pslverr`` does not. The bit stays 1 until the written values, or the values
+sent after either reset, have reached the ``clk_d4`` side.
+
+``STATUS.busy`` is 1 while any sector is in the top. Bits 15 to 8 show each
+engine's ``running`` (section 5.1). The top runs an engine only while its
+reader has beats for it or its part waits or is in progress, so a disabled or
+idle engine reads 0 there outside a channel reset. ``SECTORS`` counts at the
+edge at which a beat with ``llr_end`` moves. A ``TRACK`` register shows the
+engine's ``status_offset`` and ``status_gain``. The engine takes them once as
+each part closes, a part without LLR included, at the ``clk_d4`` edge at which
+``status_busy`` falls. They come from the survivor of the smallest-metric state
+after the part's last ACS step (step N + DEPTH + 1), with every update up to
+step N + DEPTH, and hold the last part's result until the next part closes.
+The lanes of disabled engines are written into their banks and never read.
+
 The RW registers are cleared by ``presetn`` only. ``STATUS``, ``SECTORS`` and
 the ``TRACK`` registers are cleared by either reset, and after an APB reset
 alone they read 0 until the first status transfer, a few ``pclk`` cycles
-later. ``STATUS`` bit 1 is 1 while a write, or the transfer after a channel
-reset, has not yet reached the ``clk_d4`` side. The lanes of disabled engines
-are written into their banks and never read.
+later.
 
 7 Requests that meet
 --------------------

@@ -263,9 +263,10 @@ The square of ``z`` and its four products with the reader B targets are formed
 one step earlier, in the survivor's own stage, so no multiplier lies in the
 loop. Each survivor's stage takes its own copy of the targets on its
 ``clk_ch`` edges, so that the products start from a register of the same
-clock branch. The engine's configuration ports hold from two ``clk_d4`` edges before a
-part until it ends (interface description, section 4), so the copy always
-holds the running part's targets.
+clock branch. The engine's configuration ports hold from the second ``clk_d4``
+edge before the engine takes a part's first beat until the part ends
+(interface description, section 4), so the copy always holds the running
+part's targets.
 
 5.4 Loop latency
 ^^^^^^^^^^^^^^^^
@@ -739,8 +740,9 @@ pads each part with zero pairs to the next multiple of 12 and sets the
 sent east like any others. An engine carries its trellis and survivors from one
 set of its part to the next. The pairs in a disabled engine's lane are
 discarded. A beat that moves outside a sector is discarded, and so is a sector
-while no engine is enabled. A sector whose parts are not longer than the
-warm-up gives no LLR beat.
+while no engine is enabled. Such a sector is not padded and sets no ``STATUS``
+bit, neither busy nor the length error. A sector whose parts are not longer
+than the warm-up gives no LLR beat.
 
 A sector uses the configuration held on the ``clk_d4`` side at the ``clk_d2``
 edge at which its ``ingest_start`` beat moves, and the configuration travels

@@ -48,7 +48,7 @@ estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, LLR pairs per `clk_d2` cycle | at least 14.23 | 15.845 | bench `test=workload`, sign-off run of run 10 |
+| Throughput, LLR pairs per `clk_d2` cycle | at least 14.23 | 15.845 over one sector of 16 sets of 384 pairs per engine (3,072 beats, 48,960 LLR pairs) | bench `test=workload`, sign-off run of run 10 |
 | Testbench, both levels | 12 runs, BENCH PASS | 12 of 12, and gate simulation 24 of 24 at both levels | bench at dbea62e |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage at f01e141 |
 | Mutants caught | 26 of 30, 14 of 20 in control | engine 27 and 16, top 27 and 18 | mutants at f01e141 |
