@@ -254,7 +254,7 @@ Address    Name              Access  Reset           Fields
 0x00C      ``TARGET_A``      RW      0x0008_4210     23:0 ``ha0``, ``ha1``, ``ga0``, ``ga1`` from bit 0
 0x010      ``TARGET_B``      RW      0x0008_4210     23:0 ``hb0``, ``hb1``, ``gb0``, ``gb1`` from bit 0
 0x014      ``ADAPT``         RW      0x0011_4080     7:0 offset init, 15:8 gain init, 18:16 step offset, 22:20 step gain
-0x020      ``STATUS``        RO      0               0 busy, 1 configuration pending, 2 length error, 15:8 running
+0x020      ``STATUS``        RO      0x0000_0002     0 busy, 1 configuration pending, 2 length error, 15:8 running
 0x024      ``SECTORS``       RO      0               15:0 sectors sent east, modulo 2^16
 0x028      ``CLEAR``         WO      n/a             0 clears the length error
 0x040      ``TRACK0``        RO      0               7:0 offset, 15:8 gain of engine 0
@@ -283,10 +283,19 @@ after the part's last ACS step (step N + DEPTH + 1), with every update up to
 step N + DEPTH, and hold the last part's result until the next part closes.
 The lanes of disabled engines are written into their banks and never read.
 
-The RW registers are cleared by ``presetn`` only. ``STATUS``, ``SECTORS`` and
-the ``TRACK`` registers are cleared by either reset, and after an APB reset
-alone they read 0 until the first status transfer, a few ``pclk`` cycles
-later.
+``STATUS`` bits 0, 2 and 15 to 8, ``SECTORS`` and the ``TRACK`` registers are
+``pclk`` copies of values on the ``clk_d4`` side, which the status transfer
+renews continually. A read returns values that the ``clk_d4`` side still held
+at most 12 ``pclk`` cycles before the edge at which the read completes. The RW
+registers are cleared by ``presetn`` only. A channel reset clears the values on
+the ``clk_d4`` side. An APB reset alone clears only the ``pclk`` copies, so
+they read 0 until the first status transfer after it, which shows the
+``clk_d4`` side's values again. A read that completes 13 ``pclk`` cycles or
+more after ``presetn`` rises returns those values. From the start of a channel
+reset until 20 ``pclk`` cycles after its sequence ends, the copies are
+undefined. They can show a snapshot taken before the dividers were held, with
+busy still 1, or one taken while the engines' gates were forced open, with
+bits 15 to 8 at 0xFF.
 
 7 Requests that meet
 --------------------
