@@ -620,9 +620,12 @@ the same form.
 7 Findings of the review of release 1.2
 ---------------------------------------
 
-Release 1.2 changes the released top by an ECO, with a test bypass at each
-register-file bank and a register of its own for each engine's stage of
-``ch_reset`` and ``divider_hold`` (specification, section 11). The
+This review covers the ECO that first carried release 1.2's test bypass at
+each register-file bank and a register of its own for each engine's stage of
+``ch_reset`` and ``divider_hold``. Release 1.2 now lays out both levels again
+from the RTL, so the ECO's findings stand as a record, and the sections of
+the specification that they cite (11.2 to 11.4, 9.5) are those of commit
+9ba1b97, where the ECO runs. The
 requirements, the changed sections of the specification, the integration
 notes and the interface, the two RTL patches and the ECO scripts were given to
 one further reviewer. The reviewer worked a functional read and a ``clk_ch``
