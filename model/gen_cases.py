@@ -99,6 +99,7 @@ def stray_beats(case, sector):
     return [int.from_bytes(rng.bytes(40), "little") for _ in range(3)]
 
 
+# A sector whose parts are not longer than the warm-up gives no beat.
 def llr_beats(llr_parts):
     beat_count = max(len(llrs) for llrs in llr_parts if llrs is not None) // 4
     beats = []
@@ -169,8 +170,6 @@ def build_case(case, taps, depth):
             if enables >> engine & 1:
                 status = []
                 llrs = detect_part(pad_part(parts[engine]), config, taps=taps, depth=depth, status=status)
-                if not llrs:
-                    raise ValueError(f"{case.name}: a part without LLRs leaves TRACK unchanged")
                 llr_parts.append(llrs)
                 track |= (status[0] | status[1] << 8) << (16 * engine)
             else:
@@ -252,6 +251,15 @@ def case_list():
         for n, (name, targets) in enumerate(cancel_targets.items())
     ]
 
+    # Status cases at the reset values: a part of exactly the warm-up after a longer one,
+    # a long sector whose LLRs leave while TRACK holds the sector before it, and two full
+    # sets followed at once by a padded sector that waits in the bank the first set freed.
+    status_cases = [
+        Case("no_llr", 25, [], [192, 24], short),
+        Case("track_hold", 26, [], [120, 800], short),
+        Case("handover", 27, [], [768, 68], short),
+    ]
+
     return [
         Case("workload", 11, [], [16 * 384], drifting),
         Case("short", 12, [], [48, 96, 36], short),
@@ -264,7 +272,7 @@ def case_list():
         Case("uneven", 19, uneven_writes, [26, 30, 24, 28, 28, 2], short, open_sectors=(1, 2, 4),
              stray_after=(0,)),
         Case("ambiguous", 20, ambiguous_writes, [96, 96], long_runs),
-    ] + cancel_cases
+    ] + cancel_cases + status_cases
 
 
 def find_case(name):

@@ -347,6 +347,14 @@ def test_status_against_independent_model():
         assert status != [config.offset_init, config.gain_init], seed
         assert fast == detect_part(part.pairs, config, taps=taps, depth=depth)
 
+    # a part of exactly the warm-up gives no LLR and still a status
+    part = simulate_part(24, settings, 210)
+    status = []
+    fast = detect_part(part.pairs, DetectorConfig(), status=status)
+    slow, _, slow_status = slow_detect(part.pairs, DetectorConfig(), 4, 16, extra=3)
+    assert fast == slow == [] and status == slow_status, (status, slow_status)
+    assert status != [DetectorConfig().offset_init, DetectorConfig().gain_init]
+
 
 def test_reliabilities_vary():
     part = simulate_part(240, ChannelSettings(noise_a=5.0, noise_b=5.0), 4)
@@ -389,7 +397,10 @@ def test_case_files_consistent():
     manifest = [line.split() for line in (folder / "cases.txt").read_text().splitlines() if not line.startswith("#")]
     assert [row[0] for row in manifest] == [case.name for case in gen_cases.case_list()]
     for name, sectors, beats_in, beats_out in manifest:
-        ended = int(sectors) - len(gen_cases.find_case(name).open_sectors)
+        case = gen_cases.find_case(name)
+        ended = int(sectors) - len(case.open_sectors)
+        warmup_pairs = 12 * gen_cases.register_file(case.writes)["WARMUP"]
+        with_llr = sum(-(-pairs // 12) * 12 > warmup_pairs for pairs in case.sectors)
         ingest = read_hex(folder / f"{name}.in.hex", 81)
         llr = read_hex(folder / f"{name}.llr.hex", 97)
         read_hex(folder / f"{name}.cfg.hex", 11)
@@ -397,8 +408,8 @@ def test_case_files_consistent():
         assert len(ingest) == int(beats_in) and len(llr) == int(beats_out)
         assert sum(word >> 321 & 1 for word in ingest) == int(sectors)
         assert sum(word >> 322 & 1 for word in ingest) == ended
-        assert sum(word >> 384 & 1 for word in llr) == int(sectors)
-        assert sum(word >> 385 & 1 for word in llr) == int(sectors)
+        assert sum(word >> 384 & 1 for word in llr) == with_llr
+        assert sum(word >> 385 & 1 for word in llr) == with_llr
         assert all(word >> 323 == 0 for word in ingest) and all(word >> 386 == 0 for word in llr)
 
 
