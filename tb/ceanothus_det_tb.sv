@@ -15,6 +15,8 @@ module ceanothus_det_tb;
   localparam real   CLK_WR_PERIOD_NS = 1.666;
   localparam real   PCLK_PERIOD_NS   = 10.0;
   localparam real   THROUGHPUT_BAR   = 14.23;
+  localparam int    DEPTH            = 16;
+  localparam int    HANDOVER_TRIALS  = 24;
   localparam int    BYPASS_BEATS     = 48;
   localparam int    BYPASS_POSITION  = 1;
   localparam string CASE_FOLDER      = "tests/cases/";
@@ -55,6 +57,9 @@ module ceanothus_det_tb;
   // bench reference
   logic         d2_edge;
   logic         d4_edge;
+  real          d4_time;
+  real          ingest_move_time;
+  real          llr_end_time;
   logic [1:0]   position;
   int           edge_count;
   logic         channel_window;
@@ -200,6 +205,19 @@ module ceanothus_det_tb;
     end
   end
 
+  // times of the last clk_d4 edge, ingest beat and llr_end beat
+  always @(posedge clk_ch) begin
+    if (d4_edge) begin
+      d4_time = $realtime;
+    end
+    if (d2_edge && ingest_valid === 1'b1 && ingest_ready === 1'b1) begin
+      ingest_move_time = $realtime;
+    end
+    if (d4_edge && llr_valid === 1'b1 && llr_ready === 1'b1 && llr_end === 1'b1) begin
+      llr_end_time = $realtime;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Watchdog and verdict
   // ---------------------------------------------------------------------------
@@ -233,6 +251,12 @@ module ceanothus_det_tb;
       required_failures = required_failures + 1;
       $display("BENCH ERROR %0t: not met: %s", $time, message);
     end
+  endtask
+
+  // a check that names what it saw and what it wanted
+  task automatic fail_check(string message);
+    errors = errors + 1;
+    $display("BENCH FAIL %0t: %s", $time, message);
   endtask
 
   task automatic stop_now(string message);
@@ -283,8 +307,13 @@ module ceanothus_det_tb;
   int           write_count;
   int           track_count;
   track_word_t  expected_track;
+  track_word_t  previous_track;
+  logic         previous_known;
   int           case_sectors;
+  int           case_llr_sector [0:MAX_SECTORS];
+  int           case_llr_sectors;
   int           queued_sectors;
+  int           queued_llr_sectors;
   int           queued_input_beats;
   int           queued_output_beats;
 
@@ -301,6 +330,10 @@ module ceanothus_det_tb;
   // reads one case and checks its framing
   task automatic load_case(string name);
     int output_sectors;
+    int sector_beats;
+    logic in_sector;
+    int pairs;
+    int warmup_pairs;
 
     require_file({CASE_FOLDER, name, ".in.hex"});
     require_file({CASE_FOLDER, name, ".llr.hex"});
@@ -320,15 +353,39 @@ module ceanothus_det_tb;
       stop_now($sformatf("case %s: counts %0d, %0d, %0d out of range", name, input_count, output_count, write_count));
     end
 
+    // A sector ends at its ingest_end beat or at the next start. Its parts,
+    // padded to 12 pairs, give LLR beats only when longer than the warm-up.
+    warmup_pairs = 12 * int'(case_register(ADDRESS_WARMUP, RESET_WARMUP) & FIELDS_WARMUP);
     case_sectors = 0;
-    for (int beat = 1; beat <= input_count; beat++) begin
-      if (case_input[beat][INGEST_START_BIT]) begin
+    output_sectors = 0;
+    sector_beats = 0;
+    in_sector = 1'b0;
+    for (int beat = 1; beat <= input_count + 1; beat++) begin
+      if (beat > input_count || case_input[beat][INGEST_START_BIT]) begin
+        if (case_sectors > 0) begin
+          pairs = (2 * sector_beats + 11) / 12 * 12;
+          case_llr_sector[case_sectors - 1] = (pairs > warmup_pairs) ? output_sectors : -1;
+          output_sectors = output_sectors + int'(pairs > warmup_pairs);
+        end
+        if (beat > input_count) begin
+          break;
+        end
+        if (case_sectors == MAX_SECTORS) begin
+          stop_now($sformatf("case %s has more than %0d sectors", name, MAX_SECTORS));
+        end
         case_sectors = case_sectors + 1;
+        sector_beats = 0;
+        in_sector = 1'b1;
+      end
+      if (in_sector) begin
+        sector_beats = sector_beats + 1;
+        in_sector = !case_input[beat][INGEST_END_BIT];
       end
       if (case_input[beat][320] || case_input[beat][323]) begin
         stop_now($sformatf("case %s: ingest beat %0d has bits beyond its flags", name, beat));
       end
     end
+    case_llr_sectors = output_sectors;
     output_sectors = 0;
     for (int beat = 1; beat <= output_count; beat++) begin
       if (case_output[beat][LLR_START_BIT]) begin
@@ -337,7 +394,7 @@ module ceanothus_det_tb;
     end
     if (!case_input[1][INGEST_START_BIT] || !case_input[input_count][INGEST_END_BIT]
         || !case_output[1][LLR_START_BIT] || !case_output[output_count][LLR_END_BIT]
-        || output_sectors != case_sectors || track_count != case_sectors) begin
+        || output_sectors != case_llr_sectors || track_count != case_sectors) begin
       stop_now($sformatf("case %s: sector framing of the case files does not match", name));
     end
   endtask
@@ -346,11 +403,15 @@ module ceanothus_det_tb;
   // port alone for sectors that the design must discard
   task automatic queue_case(string name, int first_sector = 0, int last_sector = 1000, logic discarded = 1'b0);
     int sector;
+    int output_sector;
 
     load_case(name);
     queued_sectors = 0;
+    queued_llr_sectors = 0;
     queued_input_beats = 0;
     queued_output_beats = 0;
+    previous_known = first_sector > 0 && first_sector < case_sectors;
+    previous_track = case_tracks[first_sector];
 
     sector = -1;
     for (int beat = 1; beat <= input_count; beat++) begin
@@ -358,6 +419,11 @@ module ceanothus_det_tb;
         sector = sector + 1;
         if (sector >= first_sector && sector <= last_sector) begin
           queued_sectors = queued_sectors + 1;
+          queued_llr_sectors = queued_llr_sectors + int'(case_llr_sector[sector] >= 0);
+          if (sector > first_sector) begin
+            previous_known = 1'b1;
+            previous_track = expected_track;
+          end
         end
       end
       if (sector >= first_sector && sector <= last_sector) begin
@@ -368,10 +434,17 @@ module ceanothus_det_tb;
       end
     end
 
-    sector = -1;
+    // output sectors in the range of input sectors
+    output_sector = -1;
     for (int beat = 1; beat <= output_count; beat++) begin
       if (case_output[beat][LLR_START_BIT]) begin
-        sector = sector + 1;
+        output_sector = output_sector + 1;
+      end
+      sector = -1;
+      for (int input_sector = 0; input_sector < case_sectors; input_sector++) begin
+        if (case_llr_sector[input_sector] == output_sector) begin
+          sector = input_sector;
+        end
       end
       if (sector >= first_sector && sector <= last_sector && !discarded) begin
         u_east.expect_beat('{end_flag: case_output[beat][LLR_END_BIT], start_flag: case_output[beat][LLR_START_BIT],
@@ -531,12 +604,47 @@ module ceanothus_det_tb;
     count = data[15:0];
   endtask
 
+  // The oldest clk_d4-side value that a status read can return. Between one
+  // snapshot and the arrival of the next, the status handshake crosses three
+  // times into pclk and twice into clk_d4, each crossing at most three edges
+  // of the receiving clock. Two clk_d4 cycles more cover the registers of the
+  // engine's status pins and of the top.
+  function automatic real status_lag_ns();
+    return 9.0 * PCLK_PERIOD_NS + (6.0 + 2.0) * 4.0 * period_ns;
+  endfunction
+
+  // STATUS until busy reads 0, then one status lag, so that every status
+  // register shows the state after the last sector left
+  task automatic wait_not_busy(string what);
+    logic [31:0] status;
+
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      u_apb.read(ADDRESS_STATUS, status);
+      if (!status[STATUS_BUSY]) begin
+        #(status_lag_ns());
+        return;
+      end
+    end
+    fail_check($sformatf("%s: STATUS still reads 0x%08h after 200 reads, wanted busy 0", what, status));
+  endtask
+
   // TRACK of every enabled engine after the last queued sector, from the model
   task automatic check_track(string what);
+    logic [31:0] data;
+    logic [15:0] wanted;
+    logic [15:0] earlier;
+
     for (int engine = 0; engine < 8; engine++) begin
       if (control_shadow[engine]) begin
-        u_apb.read_check(ADDRESS_TRACK0 + 12'(4 * engine), 32'(expected_track[16*engine +: 16]));
+        wanted = expected_track[16*engine +: 16];
+        earlier = previous_track[16*engine +: 16];
+        u_apb.read(ADDRESS_TRACK0 + 12'(4 * engine), data);
         track_checks = track_checks + 1;
+        if (data !== {16'h0, wanted}) begin
+          fail_check($sformatf("TRACK%0d after %s reads 0x%08h, wanted 0x%04h from the model%s", engine, what, data,
+                               wanted, (previous_known && data === {16'h0, earlier}) ?
+                               ", which is the result of the sector before" : ""));
+        end
       end
     end
     $display("BENCH NOTE %0t: TRACK of the enabled engines checked after %s", $time, what);
@@ -549,10 +657,11 @@ module ceanothus_det_tb;
 
     read_sectors(count_before);
     run_case(name, 0, 1000, limit_cycles);
-    repeat (20) @(posedge pclk);
+    wait_not_busy(name);
     read_sectors(count_after);
-    if (count_after - count_before != 16'(queued_sectors)) begin
-      report($sformatf("SECTORS advanced by %0d over %0d sectors", count_after - count_before, queued_sectors));
+    if (count_after - count_before != 16'(queued_llr_sectors)) begin
+      report($sformatf("SECTORS advanced by %0d over %0d sectors with LLR beats", count_after - count_before,
+                       queued_llr_sectors));
     end
     check_track(name);
   endtask
@@ -1072,6 +1181,12 @@ module ceanothus_det_tb;
     configure("short");
     run_case_counted("short");
 
+    // a sector of exactly the warm-up gives no LLR beat and still sets TRACK
+    configure("no_llr");
+    run_case_counted("no_llr");
+    require(queued_sectors == 2 && queued_llr_sectors == 1 && previous_track != expected_track,
+            "sector of 96 beats, then one of 12 beats without LLR, whose TRACK values differ from the first's");
+
     // odd final beat, padded, with the length error
     u_apb.read_check(ADDRESS_STATUS, 32'h0);
     configure("odd_end");
@@ -1218,6 +1333,159 @@ module ceanothus_det_tb;
     check_idle_status(1'b0);
   endtask
 
+  // TRACK0 read back to back while a sector of 400 beats follows one of 60.
+  // Engine 0 closes the second part no earlier than the issue of its last
+  // set, one pair per clk_ch cycle after the last west beat fills the bank,
+  // and DEPTH + 7 tail steps, and no later than the launch of its last LLR
+  // beat. Reads before that earliest close must return the first sector's
+  // result, reads one status lag after the last LLR beat the second's, and
+  // the reads in between are left out.
+  task automatic check_track_hold();
+    logic [15:0] first_value;
+    logic [15:0] second_value;
+    logic [31:0] data;
+    real         last_west_ns;
+    real         end_east_ns;
+    real         close_ns;
+    real         read_ns;
+    int          last_set_pairs;
+    int          ended_before;
+    int          moved_before;
+    int          early_reads;
+    int          early_llr_reads;
+    int          skipped_reads;
+    int          late_reads;
+
+    // first sector and its result
+    configure("track_hold");
+    run_case("track_hold", 0, 0);
+    wait_not_busy("track_hold sector 0");
+    check_track("the sector of 60 beats");
+    first_value = expected_track[15:0];
+
+    // second sector with its two port events
+    ended_before = u_east.sectors_ended;
+    moved_before = u_east.beats_moved;
+    queue_case("track_hold", 1, 1);
+    second_value = expected_track[15:0];
+    last_set_pairs = (2 * queued_input_beats - 1) % int'(set_length_shadow) + 1;
+    last_west_ns = -1.0;
+    end_east_ns = -1.0;
+
+    early_reads = 0;
+    early_llr_reads = 0;
+    skipped_reads = 0;
+    late_reads = 0;
+    while (late_reads < 4 && early_reads + skipped_reads + late_reads < 400) begin
+      u_apb.read(ADDRESS_TRACK0, data);
+      read_ns = $realtime - 1.0;
+      if (last_west_ns < 0.0 && u_west.pending() == 0) begin
+        last_west_ns = ingest_move_time;
+      end
+      if (end_east_ns < 0.0 && u_east.sectors_ended > ended_before) begin
+        end_east_ns = llr_end_time;
+      end
+      close_ns = last_west_ns + real'(last_set_pairs + DEPTH + 7) * period_ns;
+      if (last_west_ns < 0.0 || read_ns < close_ns) begin
+        early_reads = early_reads + 1;
+        early_llr_reads = early_llr_reads + int'(u_east.beats_moved > moved_before);
+        if (data !== {16'h0, first_value}) begin
+          fail_check($sformatf("TRACK0 read after %0d LLR beats of the second sector returned 0x%08h, wanted the first's 0x%04h",
+                               u_east.beats_moved - moved_before, data, first_value));
+        end
+      end else if (end_east_ns >= 0.0 && read_ns > end_east_ns + status_lag_ns()) begin
+        late_reads = late_reads + 1;
+        if (data !== {16'h0, second_value}) begin
+          fail_check($sformatf("TRACK0 read %0.1f ns after the last LLR beat of the sector of 400 beats returned 0x%08h, wanted 0x%04h",
+                               read_ns - end_east_ns, data, second_value));
+        end
+      end else begin
+        skipped_reads = skipped_reads + 1;
+      end
+    end
+    track_checks = track_checks + early_reads + late_reads;
+    $display("BENCH NOTE %0t: TRACK0 reads: %0d before the second part can close, %0d left out, %0d after a lag of %0.1f ns",
+             $time, early_reads, skipped_reads, late_reads, status_lag_ns());
+    require(early_llr_reads >= 5 && late_reads == 4 && first_value != second_value,
+            $sformatf("TRACK0 held the first sector's result at %0d reads while the second's LLR beats left, then the second's",
+                      early_llr_reads));
+    wait_drained(10000, "track_hold");
+  endtask
+
+  // STATUS read back to back while two full sets are followed at once by a
+  // sector of 34 beats, which waits in the bank that the first set freed.
+  // From the first read that shows busy, every read up to the second
+  // sector's last LLR beat must show it, and reads one status lag after that
+  // beat must not.
+  // The status snapshots come at most 6 pclk and 6 clk_d4 periods apart,
+  // under 20 clk_d4 cycles. Each trial restarts the handshake with an APB
+  // reset at one pclk phase against clk_d4 and starts the sectors one clk_d4
+  // cycle later than the trial before, so that over 24 trials a snapshot
+  // falls into every clk_d4 cycle of the hand-over.
+  task automatic check_busy_handover();
+    logic [31:0] status;
+    real         end_east_ns;
+    real         read_ns;
+    int          ended_before;
+    logic        busy_seen;
+    int          busy_reads;
+    int          late_reads;
+    int          reads;
+
+    configure("handover");
+    busy_reads = 0;
+    for (int trial = 0; trial < HANDOVER_TRIALS; trial++) begin
+      // APB reset from a pclk edge less than one clk_ch cycle after a clk_d4 edge
+      do begin
+        @(posedge pclk);
+      end while ($realtime - d4_time >= period_ns);
+      #1;
+      presetn = 1'b0;
+      repeat (4) @(posedge pclk);
+      #1;
+      presetn = 1'b1;
+      wait_config_transferred();
+      repeat (4) @(posedge pclk);
+      repeat (4 * trial) @(posedge clk_ch);
+      ended_before = u_east.sectors_ended;
+      queue_case("handover");
+      end_east_ns = -1.0;
+
+      busy_seen = 1'b0;
+      late_reads = 0;
+      reads = 0;
+      while (late_reads < 2 && reads < 400) begin
+        u_apb.read(ADDRESS_STATUS, status);
+        read_ns = $realtime - 1.0;
+        reads = reads + 1;
+        if (end_east_ns < 0.0 && u_east.sectors_ended == ended_before + 2) begin
+          end_east_ns = llr_end_time;
+        end
+        if (end_east_ns >= 0.0 && read_ns > end_east_ns + status_lag_ns()) begin
+          late_reads = late_reads + 1;
+          if (status[STATUS_BUSY] !== 1'b0) begin
+            fail_check($sformatf("hand-over trial %0d: STATUS read %0.1f ns after the last LLR beat returned 0x%08h, wanted busy 0",
+                                 trial, read_ns - end_east_ns, status));
+          end
+        end else if (status[STATUS_BUSY] === 1'b1) begin
+          busy_seen = 1'b1;
+          busy_reads = busy_reads + 1;
+        end else if (busy_seen && end_east_ns < 0.0) begin
+          fail_check($sformatf("hand-over trial %0d: STATUS returned 0x%08h with %0d LLR beats still to move, wanted busy 1",
+                               trial, status, u_east.pending()));
+        end
+      end
+      if (!busy_seen || late_reads < 2) begin
+        fail_check($sformatf("hand-over trial %0d: %0d STATUS reads, busy seen %b, %0d after the last LLR beat, wanted busy, then 2",
+                             trial, reads, busy_seen, late_reads));
+      end
+      wait_drained(5000, "handover");
+    end
+    require(busy_reads > HANDOVER_TRIALS * 20,
+            $sformatf("%0d STATUS reads with busy over %0d hand-overs to a waiting sector", busy_reads, HANDOVER_TRIALS));
+    u_apb.write(ADDRESS_CLEAR, 32'h1);
+  endtask
+
   // every register: reset value, access, errors
   task automatic run_apb();
     logic [31:0] patterns[4];
@@ -1297,6 +1565,11 @@ module ceanothus_det_tb;
     repeat (20) @(posedge pclk);
     check_track("short during STATUS reads");
     check_idle_status(1'b0);
+
+    // TRACK and STATUS.busy across sector hand-overs
+    check_track_hold();
+    check_busy_handover();
+    check_idle_status(1'b0);
     require(u_apb.accesses > 150, $sformatf("%0d APB accesses", u_apb.accesses));
   endtask
 
@@ -1368,6 +1641,7 @@ module ceanothus_det_tb;
       "reset_minimum":  watchdog_ns = 40000.0;
       "random":         watchdog_ns = 30000.0;
       "sets_lengths":   watchdog_ns = 30000.0;
+      "apb":            watchdog_ns = 80000.0;
       default:          watchdog_ns = 20000.0;
     endcase
 
