@@ -275,7 +275,9 @@ sent after either reset, have reached the ``clk_d4`` side.
 engine's ``running`` (section 5.1). The top runs an engine only while its
 reader has beats for it or its part waits or is in progress, so a disabled or
 idle engine reads 0 there outside a channel reset. ``SECTORS`` counts at the
-edge at which a beat with ``llr_end`` moves. A ``TRACK`` register shows the
+edge at which a beat with ``llr_end`` moves, so a sector whose parts give no
+LLR pair (N = W) is not counted, and it leaves the top when its last part
+closes. A ``TRACK`` register shows the
 engine's ``status_offset`` and ``status_gain``. The engine takes them once as
 each part closes, a part without LLR included, at the ``clk_d4`` edge at which
 ``status_busy`` falls. They come from the survivor of the smallest-metric state

@@ -239,25 +239,19 @@ The test command is
     make test-ci
 
 which runs two groups side by side. The first runs the reference model's
-self-test, `signoff run --only lock,design,bench,mutants,coverage` on the
-engine and on the ECO's patched RTL of the top (`make eco-source` first),
-`--only lock,design,bench` on the frozen release 1.1 top, the four-state
-reset simulation, the divider phase report and the bad inputs of the
-project's own checks. The second runs the engine's flow through
+self-test, `signoff run --only lock,design,bench,mutants,coverage` at both
+levels, the four-state reset simulation, the divider phase report and the
+bad inputs of the project's own checks. The second runs the engine's flow through
 placement, the floorplan and scan check of the placed engine and its bad input,
 the scan shift simulation of the placed engine and its broken netlist, the
 engine's views, the top's synthesis and `signoff run --early` at both levels.
 It prints one line per check and a closing `N passed, N failed`. `.ci/run`
 installs what it needs and calls it.
 
-`make signoff` builds both levels of release 1.1 from a clean checkout to
-GDS, applies the ECO of release 1.2 to the top, runs `signoff` on the engine
-and on the ECO'd top (`signoff/ceanothus_det_eco.toml`), and then the
-project's own scripts on the engine and the ECO'd top. From the stage times
-in the run records it takes about five hours on 15 cores. `make -k signoff`
-carries on past a failing level. Only SIGNOFF PASS at both levels, with
-every own script passing, signs the design off. `make signoff-top` signs off
-the release 1.1 top as it was released.
+`make signoff` builds both levels from a clean checkout to GDS, runs
+`signoff` on each, and then the project's own scripts on both final
+databases. `make -k signoff` carries on past a failing level. Only SIGNOFF
+PASS at both levels, with every own script passing, signs the design off.
 
 The `signoff` command reads one Liberty view per corner for a hardened block,
 so the top's sign-off in the shift and capture modes times the engine
@@ -275,12 +269,10 @@ Other targets:
 | `make cases` | regenerates the coefficient package and the test cases from the model |
 | `make bench` | sign-off bench runs at both levels |
 | `make det_engine_place` | engine synthesis, floorplan, scan, power grid and placement |
-| `make det_engine_final` | engine clock tree, global and detailed routing, routed repair, fill and GDS |
+| `make det_engine_final` | engine clock tree, global and detailed routing, routed repair, clock delay at registers still short of setup, fill and GDS |
 | `make det_engine_views` | engine abstract and one timing model per mode and corner |
 | `make ceanothus_det_place` | top synthesis, floorplan, scan, power grid and placement |
 | `make ceanothus_det_final` | top clock trees, hold repair, routing, fill and the merged GDS |
-| `make eco-source` | the patched copy of the RTL and bench in `build/eco_source/` |
-| `make ceanothus_det_eco_final` | the release 1.2 ECO on the routed top, to fill, SPEF and the merged GDS |
 | `make scan-sim`, `make scan-sim-top` | scan shift simulation through every chain of a level |
 | `make capture-sim`, `make capture-sim-top` | four-state scan capture simulation of a level in Icarus, with the bypass check at the top |
 | `make measure` | the project's own measurements on the final databases |
