@@ -62,8 +62,9 @@ clock-images:
 # Whole sign-off from a clean checkout: both levels to GDS, the command at
 # each level, then the project's own scripts. Each step is a make of its
 # own, so that views and databases are read after the step before has
-# written them. The engine's sign-off and the top's build only share the
-# engine's views, so 'make -j2 signoff' runs them side by side. 'make -k
+# written them. The two levels' sign-offs share only the engine's views,
+# so 'make -j2 signoff' runs the engine's beside the top's build and the
+# top's own sign-off. 'make -k
 # signoff' carries on past a level that fails. SIGNOFF_ARGS pins the
 # command's cores, and adds --record once the figures have moved.
 SIGNOFF_ARGS ?= -j 8
@@ -82,11 +83,11 @@ signoff-engine: signoff-engine-build
 signoff-top-build: signoff-engine-build
 	$(MAKE) --no-print-directory ceanothus_det_final
 
-signoff-top: signoff-engine signoff-top-build
+signoff-top: signoff-top-build
 	signoff run signoff/ceanothus_det.toml $(SIGNOFF_ARGS)
 
 # Each group runs even if an earlier one failed.
-signoff-scripts: signoff-top
+signoff-scripts: signoff-engine signoff-top
 	status=0; \
 	$(MAKE) --no-print-directory -k scan-sim capture-sim || status=1; \
 	$(MAKE) --no-print-directory -k scan-sim-top capture-sim-top || status=1; \
