@@ -72,7 +72,7 @@ $(eval $(call top_stamp,cts,$(TOP_STAMPS)/place $(TOP_COMMON) $(TOP_CONSTRAINTS)
 $(eval $(call top_stamp,grt,$(TOP_STAMPS)/cts $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)/grt.tcl))
 $(eval $(call top_stamp,route,$(TOP_STAMPS)/grt $(TOP_COMMON) $(TOP_SCRIPTS)/route.tcl))
 $(eval $(call top_stamp,eco,$(TOP_STAMPS)/route $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/extract.tcl $(TOP_SCRIPTS)/eco.tcl flow/scripts/common/detailed_route.tcl))
-$(eval $(call top_stamp,slew,$(TOP_STAMPS)/eco $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/eco.tcl flow/scripts/common/detailed_route.tcl))
+$(eval $(call top_stamp,slew,$(TOP_STAMPS)/eco $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/slew.tcl flow/scripts/common/detailed_route.tcl))
 $(eval $(call top_stamp,final,$(TOP_STAMPS)/slew $(TOP_COMMON) $(TOP_SCRIPTS)/final.tcl))
 $(eval $(call top_stamp,gds,$(TOP_STAMPS)/final $(TOP_ENGINE_LEF) $(TOP_ENGINE_GDS) $(TOP_SCRIPTS)/gds.py))
 $(eval $(call top_stamp,timing,$(TOP_STAMPS)/place $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)/timing.tcl))
@@ -157,12 +157,11 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_STAMPS)/eco | $(TOP_BUILD)/6_route.odb
 	$(call TOP_ECO,shift,fast,6_eco_11,6_eco,1,6_eco_8)
 
 # The last round's route changes nets after its slew session has read their
-# parasitics, so one more slow functional session reads the routed result.
-# Run 22 left input406/A at 0.391 ns against 0.32 ns at SS without it.
+# parasitics, so a last stage repairs slew from that route's own SPEF. Run
+# 22 left input406/A at 0.391 ns against 0.32 ns at SS without it.
 $(TOP_BUILD)/6_slew.odb: $(TOP_STAMPS)/slew | $(TOP_BUILD)/6_eco.odb
-	$(call TOP_TIME,slew_func_slow) $(TOP_ENV) TOP_MODE=func TOP_CORNERS=slow TOP_ECO_FROM=6_eco TOP_ECO_TO=6_slew \
-	  TOP_ECO_ROUTE=1 TOP_ECO_SPEF=6_eco $(TOP_OPENROAD) $(TOP_SCRIPTS)/eco.tcl \
-	  > $(TOP_LOGS)/6_slew_func_slow.log 2>&1 || { rm -f $(TOP_BUILD)/6_slew.odb; tail -30 $(TOP_LOGS)/6_slew_func_slow.log; exit 1; }
+	$(call TOP_TIME,slew) $(TOP_ENV) TOP_MODE=func TOP_CORNERS=slow $(TOP_OPENROAD) $(TOP_SCRIPTS)/slew.tcl \
+	  > $(TOP_LOGS)/6_slew.log 2>&1 || { rm -f $(TOP_BUILD)/6_slew.odb; tail -30 $(TOP_LOGS)/6_slew.log; exit 1; }
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final | $(TOP_BUILD)/6_slew.odb
 	$(call TOP_TIME,final) $(TOP_ENV) $(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl > $(TOP_LOGS)/6_final.log 2>&1 || { rm -f $@; tail -30 $(TOP_LOGS)/6_final.log; exit 1; }
