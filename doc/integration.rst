@@ -15,18 +15,10 @@ the south edge. The block takes three clocks, ``clk_ch`` at 900 MHz,
 and four itself. Its function, clocking and registers are given in the
 specification and the interface description.
 
-The figures below come from the release build, one uninterrupted ``make
-signoff`` from a clean checkout at commit 0be6bef. Its engine is run 16 and
-its top is run 17, built on the views of run 16. Both levels give SIGNOFF
-PASS in the functional and shift modes. Timing is at SS (0.63 V, 100 C) with 5% OCV unless another corner is
-named.
-
-Release 1.2 is an ECO on the routed top of release 1.1 (specification,
-section 11). It adds a test bypass at each of the sixteen register-file banks
-and gives each engine its own engine-stage registers for ``ch_reset`` and
-``divider_hold``. The engine and its views are those of release 1.1. The top's
-figures below describe the layout of releases 1.0 and 1.1, which is the same,
-unless a section names the release 1.2 run.
+The figures below describe release 1.2, whose two levels are laid out from
+the RTL (specification, section 11). The engine is run 21 and the top is run
+22, built on the views of run 21. Timing is at SS (0.63 V, 100 C) with 5% OCV
+unless another corner is named.
 
 2 Outline and pins
 ------------------
@@ -34,23 +26,23 @@ unless a section names the release 1.2 run.
 2.1 Outline
 ^^^^^^^^^^^
 
-The outlines of both levels are listed below (runs 16 and 17, final
+The outlines of both levels are listed below (runs 21 and 22, final
 databases).
 
-=======  ======================  ==========  ==================  ==================================
-Level    Die                     Signals     Supply              Supply pins
-=======  ======================  ==========  ==================  ==================================
-top      453.762 um by 283.5 um  M2 to M7    M1, M2, M5 to M9    bump pins on M9 (section 5.2)
-engine   101.25 um by 101.25 um  M2 to M6    M1, M2, M5, M6      M6 straps, 20 for each rail
-=======  ======================  ==========  ==================  ==================================
+=======  =======================  ==========  ==================  ==================================
+Level    Die                      Signals     Supply              Supply pins
+=======  =======================  ==========  ==================  ==================================
+top      451.656 um by 282.15 um  M2 to M7    M1, M2, M5 to M9    bump pins on M9 (section 5.2)
+engine   100.44 um by 100.44 um   M2 to M6    M1, M2, M5, M6      M6 straps, 19 for each rail
+=======  =======================  ==========  ==================  ==================================
 
 The top's outline is 1.60 to 1. Its engines stand in two rows of four. The
-north row is placed in R0 at y = 174.96 um and the south row mirrored about
-the x axis (MX) at y = 7.29 um, in columns at x = 7.776, 120.096, 232.416 and
-344.736 um, so that the pin edge of every engine faces the spine between the
-rows (y = 108.54 um to 174.96 um). Engine ``2c`` is the north engine and
+north row is placed in R0 at y = 174.42 um and the south row mirrored about
+the x axis (MX) at y = 7.29 um, in columns at x = 7.776, 119.664, 231.552 and
+343.44 um, so that the pin edge of every engine faces the spine between the
+rows (y = 107.73 um to 174.42 um). Engine ``2c`` is the north engine and
 engine ``2c+1`` the south engine of column ``c``. The channels between
-engines are 11.07 um wide. The sixteen register-file macros stand in the
+engines are 11.448 um wide. The sixteen register-file macros stand in the
 spine, four in each column.
 
 The block offers no routing channel to the chip. Its signals use M2 to M7
@@ -64,7 +56,7 @@ The top has 1,388 signal pins, 325 on the west edge, 389 on the east edge,
 340 on the north edge and 334 on the south edge. The top's pin order file
 lists every pin of each edge in order with its layer, pitch and offset. The
 groups are summarized below, with positions of pin centres measured from the
-die's south-west corner (run 17, final database). Every pin is 0.5 um deep,
+die's south-west corner (run 22, final database). Every pin is 0.5 um deep,
 0.024 um wide on M4 and M5 and 0.032 um wide on M7.
 
 =====  =====  ==========  =======================  ==============================================================
@@ -85,14 +77,15 @@ south  M7     1.664 to    x = 8.656 to 445.136     ``write_bus_out[0]`` to ``[25
               1.728 um                             the same bit of ``write_bus_in``
 south  M5     0.096 um    x = 226.236 to 227.484   ``scan_in[36:32]``, ``scan_en``, ``rst_n``, ``clk_ch``,
                                                    ``test_mode``, ``scan_out[32:36]``, west to east
-south  M5     0.192 um    four groups, centred     ``scan_in[8c]`` to ``[8c+7]``, then ``scan_out[8c]`` to
-                          under engine columns     ``[8c+7]``, west to east, for column ``c``
-                          0 to 3
+south  M5     0.192 um    four groups, under       ``scan_in[8c]`` to ``[8c+7]``, then ``scan_out[8c]`` to
+                          engine columns 0 to 3    ``[8c+7]``, west to east, for column ``c``
 =====  =====  ==========  =======================  ==============================================================
 
-The west and east groups are centred on the spine's centre line
-(y = 141.75 um), and the APB and south control groups on the middle channel
-(x = 226.88 um). The write bus pins sit on M7 tracks, so their pitch varies
+The west and east groups are centred on y = 141.756 um, 0.681 um north of
+the spine's centre line (y = 141.075 um). The APB and south control groups
+are centred on x = 226.86 um, 1.032 um east of the middle channel's centre
+(x = 225.828 um), and the chain groups of columns 0 to 3 on x = 58.38,
+170.70, 283.02 and 395.34 um. The write bus pins sit on M7 tracks, so their pitch varies
 by one track around its mean of 1.712 um.
 
 2.3 Engine pins
@@ -100,9 +93,9 @@ by one track around its mean of 1.712 um.
 
 Every signal pin of the engine lies on its south edge in R0, which faces the
 spine at both rows. The pins are on M5, 0.024 um by 0.192 um. ``clk_ch`` sits
-at x = 50.604 um, the track nearest the middle of the edge. The engine's pin
+at x = 50.604 um, 0.384 um east of the middle of the edge. The engine's pin
 order file lists them all, and the groups are listed below from west to east
-(run 16, abstract).
+(run 21, abstract).
 
 ========  ==========  ===========  ==============================================================
 Half      Pitch       Span         Pins in order
@@ -121,7 +114,7 @@ east      0.624 to    x = 51.276   ``running``, ``scan_out[0:3]``, ``status_*``,
 3.1 Clock pins
 ^^^^^^^^^^^^^^
 
-The three clock pins of the top are listed below (run 17, final database).
+The three clock pins of the top are listed below (run 22, final database).
 ``clk_d2`` and ``clk_d4`` are made inside the block and leave it only as the
 phase outputs (section 3.4).
 
@@ -135,12 +128,10 @@ Clock       Edge    Layer  Position       Period    Reaches
 
 The ``clk_ch`` tree climbs the middle channel from the south pin to the
 spine's centre and runs as a balanced trunk to the eight engine pins. The
-engine pins are reached at 258.4 to 285.9 ps (mean 274.8 ps) at SS and at
-165.5 to 183.7 ps (mean 176.2 ps) at FF (run 17, flow clock report on the
+engine pins are reached at 272.8 to 292.8 ps (mean 282.5 ps) at SS and at
+175.5 to 187.9 ps (mean 181.7 ps) at FF (run 22, flow clock report on the
 extracted layout). The budget of this segment is given in the
-specification, section 6.4. In release 1.2 the trunk net at each of engines
-1 to 7 also drives the delay branch of that engine's two engine-stage
-copies, and the release 1.2 run gives the pin arrivals with that load.
+specification, section 6.4.
 
 3.2 Insertion delay
 ^^^^^^^^^^^^^^^^^^^
@@ -150,36 +141,35 @@ listed below for the functional mode, as minimum, mean and maximum over the
 registers in ps. It is the late arrival of the active edge with the
 constraints' 5% late derate. Divider flops and clock gates belong to the
 tree and the register-file macros have their own target, so none of them is
-counted. For the top's registers the SS and FF columns equal the flow's
-clock report of run 17, and for the engine flops the SS column equals ``make
-measure-insertion`` on runs 16 and 17. The other figures come from the same
-flat reading of both levels' netlists and SPEF at FF and TT, which the
-project's measurement targets take only at SS. The top's Liberty models in the hand-off carry clock tree path arcs
+counted. For the top's registers both columns equal the flow's clock report
+of run 22. The engine flops' rows are still those of runs 16 and 17, the SS
+column from ``make measure-insertion`` and the FF column from the same flat
+reading of both levels' netlists and SPEF at FF, which the project's
+measurement targets take only at SS. TT was not measured on runs 21 and 22.
+The top's Liberty models in the hand-off carry clock tree path arcs
 measured without OCV derate from an ideal edge at the port, for the chip's
 timing to use under its own derates, while the table gives the late arrival
 with the 5% late derate, against which the specification's targets are
 judged.
 
-=============  ==========  =========  =====================  =====================  =====================
-Registers      Clock       Count      SS                     TT                     FF
-=============  ==========  =========  =====================  =====================  =====================
-top            ``clk_ch``  34         570.0 / 572.7 / 577.0  402.6 / 406.6 / 409.3  305.2 / 310.2 / 312.2
-top            ``clk_d2``  1,571      539.1 / 562.6 / 596.6  393.6 / 419.8 / 452.2  311.4 / 338.7 / 375.9
-top            ``clk_d4``  1,556      535.0 / 553.9 / 588.5  399.2 / 416.1 / 444.2  321.9 / 337.8 / 363.9
-top            ``clk_wr``  512        247.8 / 275.5 / 303.1  188.5 / 214.9 / 240.7  157.9 / 183.3 / 208.2
-top            ``pclk``    373        216.5 / 230.4 / 257.4  158.8 / 172.1 / 198.0  129.9 / 143.0 / 168.1
-engine flops   ``clk_ch``  14,224     506.1 / 536.0 / 559.2  385.2 / 409.8 / 426.7  317.3 / 339.2 / 354.7
-engine flops   ``clk_d2``  352        537.9 / 555.1 / 567.2  403.7 / 417.5 / 427.3  328.7 / 340.3 / 348.8
-engine flops   ``clk_d4``  2,912      499.1 / 524.6 / 542.3  378.2 / 400.2 / 415.4  311.7 / 331.7 / 345.6
-=============  ==========  =========  =====================  =====================  =====================
+=============  ==========  =========  =====================  =====================
+Registers      Clock       Count      SS                     FF
+=============  ==========  =========  =====================  =====================
+top            ``clk_ch``  48         564.6 / 584.6 / 613.4  312.3 / 329.7 / 348.9
+top            ``clk_d2``  1,571      547.1 / 570.8 / 597.9  333.0 / 351.9 / 379.4
+top            ``clk_d4``  1,556      509.1 / 532.2 / 554.6  323.2 / 336.4 / 354.1
+top            ``clk_wr``  512        239.9 / 266.1 / 298.0  150.9 / 175.9 / 205.6
+top            ``pclk``    373        180.3 / 199.6 / 236.6  102.8 / 121.6 / 157.9
+engine flops   ``clk_ch``  14,224     506.1 / 536.0 / 559.2  317.3 / 339.2 / 354.7
+engine flops   ``clk_d2``  352        537.9 / 555.1 / 567.2  328.7 / 340.3 / 348.8
+engine flops   ``clk_d4``  2,912      499.1 / 524.6 / 542.3  311.7 / 331.7 / 345.6
+=============  ==========  =========  =====================  =====================
 
-In release 1.2 the top's ``clk_ch`` registers also include the fourteen
-engine-stage copies, whose delay branches bring them to the arrival of the
-other top ``clk_ch`` registers (specification, section 11.4). The release
-1.2 run gives that row with them.
+The top's ``clk_ch`` registers include the fourteen engine-stage copies of
+``ch_reset`` and ``divider_hold`` (specification, section 7.1).
 
 The targets of 595 ps on ``clk_ch`` and 714 ps on the divided clocks hold at
-SS at the latest engine flop. In the shift and capture modes the test muxes
+SS at the latest engine flop (runs 16 and 17). In the shift and capture modes the test muxes
 pass ``clk_ch`` to the divided branches behind delay buffers that match the
 divider path, so the divided registers keep about the same insertion in every
 mode (specification, section 6.4).
@@ -206,9 +196,7 @@ shift        ``clk_ch``  521.5   390.8   315.6
 ===========  ==========  ======  ======  ======
 
 The capture mode has the clock network of the shift mode, since the two
-differ only in ``scan_en``, which reaches no clock pin. The engine-stage
-copies of release 1.2 add fourteen registers to the ``clk_ch`` mean, so the
-release 1.2 run gives the ``clk_ch`` rows of release 1.2.
+differ only in ``scan_en``, which reaches no clock pin.
 
 The capture mode's reference arrivals equal the shift mode's at every corner
 (run 19, sign-off timing): ``clk_ch`` 521.5, 390.8 and 315.5 ps, ``clk_wr``
@@ -308,7 +296,7 @@ be applied before functional operation.
 
 The block has one supply, VDD (0.63 V at the SS corner), and one ground,
 VSS. The top's grid is listed below. Each row gives one strap of each rail
-per pitch (run 17, final database).
+per pitch (run 22, final database).
 
 ======  ==========  ========  ========  ====================================================
 Layer   Direction   Width     Pitch     Role
@@ -329,10 +317,11 @@ a denser grid of its own on M5 to M7 that climbs to the top's M8.
 ^^^^^^^^^
 
 The block is fed only at bump pins on its M9 straps. Each rail has 45 pins,
-1.6 um by 16 um, in nine columns and five rows. The VDD columns stand at
-x = 50, 100, and so on to 450 um, and the VSS columns at x = 25, 75, and so on
-to 425 um. The rows stand at y = 41.75, 91.75, 141.75, 191.75 and 241.75 um,
-the middle row on the spine's centre line, where the register-file macros
+1.6 um by 16 um, in nine columns and five rows (run 22, final database). The
+VDD columns stand at x = 50, 100, and so on to 400 um and at x = 449.888 um,
+where the strap and its pins are 1.376 um wide. The VSS columns stand at
+x = 25, 75, and so on to 425 um. The rows stand at y = 41.075, 91.075,
+141.075, 191.075 and 241.075 um, the middle row on the spine's centre line, where the register-file macros
 draw most of the top's own current. The bump pitch is 50 um for each rail.
 The sign-off IR-drop run takes every bump pin as an ideal source.
 
@@ -412,11 +401,8 @@ loaded. No test at speed is defined.
 ^^^^^^^^^^
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The 37 chains of
-release 1.2 are listed below, with engine ``e`` taking bits ``4e`` to
-``4e+3``. The counts are those of runs 16 and 17 (flow scan reports), except
-for chain 32, to which the ECO of release 1.2 adds the fourteen engine-stage
-copies, each at the link of the chain nearest to it. Chain 32 held 36 flops
-in releases 1.0 and 1.1.
+the block are listed below, with engine ``e`` taking bits ``4e`` to
+``4e+3`` (runs 21 and 22, flow scan reports).
 
 ==================  =========================================================  ======
 Bit                 Chain                                                      Flops
@@ -440,8 +426,7 @@ top. The longest chain has 1,772 flops, so one load takes 1,772 shift cycles,
 and is given only by the netlist. The scan shift simulation flushes all 8
 chains of the routed engine (``make scan-sim``, run 16) and all 37 chains of
 the routed top with engine 5 disabled and the others idle
-(``make scan-sim-top``, run 17). The flush of the release 1.2 top, with
-chain 32 at 50 flops, is part of the release 1.2 run.
+(``make scan-sim-top``, run 17), whose chain 32 held 36 flops.
 
 6.3 Capture mode
 ^^^^^^^^^^^^^^^^
@@ -474,9 +459,6 @@ Pulse       Chains      Flops   Registers
                                 and the ``presetn`` synchronizer
 ==========  ==========  ======  ==========================================================
 
-The ``clk_ch`` row counts the fourteen engine-stage copies of release 1.2,
-without which it holds 20,667 flops.
-
 Within one test clock every path is timed in full. Between two test clocks
 the setup check stays at 10 ns and the hold check is dropped (section 7.2,
 row 9), because no capture pulses two clocks. The only such paths run
@@ -502,19 +484,15 @@ The flat timing across both levels in the capture mode, between registers,
 gives setup +8484.3 ps at SS and hold +15.5 ps at SS and +6.3 ps at FF
 (``make measure-flat-timing``, runs 18 and 19), as in the shift mode.
 
-For release 1.2 the engine's row stands, and the top's row and the flat
-timing are taken again in the release 1.2 run.
-
 The register-file macros are clocked by every ``clk_ch`` pulse in both test
 modes and are not scanned. In shift their enables follow the chain data, so
-their contents are unknown to pattern generation. In release 1.2 each bank
-passes its own write data to its read data while ``test_mode`` is 1
+their contents are unknown to pattern generation. Each bank passes its own
+write data to its read data while ``test_mode`` is 1
 (specification, section 7.4). In a ``clk_ch`` capture the input buffers'
 ``sample_data`` and ``carry_q`` registers, when they load, therefore load
 the write data at their bank's pins, which the loaded pattern sets through
 ``ingest``. The bank select ``bank_q`` has no effect, since both banks of an
-input buffer see the same write data. These registers need no mask, whereas
-release 1.1 had to mask them in every pattern.
+input buffer see the same write data. These registers need no mask.
 
 The macros can still take writes in both test modes, their contents stay
 unknown, and they are not tested. Their enables and addresses reach only the
@@ -543,8 +521,8 @@ capture  ``ceanothus_det_capture.sdc``   ``clk_ch``, ``clk_wr`` and ``pclk`` at 
                                          timed as synchronous clocks, one pulsed in a capture   ``scan_en`` 0
 =======  ==============================  =====================================================  ===========================
 
-Neither change of release 1.2 adds a constraint or an exception. The
-functional file holds ``test_mode`` at 0, so the bank bypass adds only one
+The bank bypass and the engine-stage copies add no constraint or exception.
+The functional file holds ``test_mode`` at 0, so the bypass adds only one
 gate to each macro read path there, and the paths from the write data
 through the bypass are timed in the shift and capture modes at 10 ns.
 
@@ -553,10 +531,7 @@ The engine has a file for each mode as well. Its capture file
 the same case analysis as the top's and no exception.
 
 OpenSTA times the setup and hold checks of a scan flop's D and SI inputs
-whatever ``scan_en`` holds. On the routed engine of run 16 at FF, with
-``scan_en`` held at 0 the SI check of
-``g_state[3].u_interpolator.target_q[12]`` is still timed (12.49 ps of hold
-slack), and with ``scan_en`` at 1 the D check is still timed. The capture
+whatever ``scan_en`` holds. The capture
 and shift files differ only in the value of ``scan_en``, so the two modes
 time the same paths and give the same slack at every corner. The flat timing
 of the release 1.0 databases gives equal figures in both modes at SS and FF,
@@ -586,7 +561,7 @@ No.   Mode            Exception                                        Reason
 3     all             early cell derate of 0.82 on the engine          The engine's view has one clock-to-output table, the latest path
                       instances while they are read as views           with the engine's own late derate. 0.82 of it stands for the
                                                                        earliest arrival. The engine's view stage checks every output
-                                                                       against it. The five views of run 16 give at least 0.855, and
+                                                                       against it. The five views of run 21 give at least 0.855, and
                                                                        the constraints file's comment quotes 0.853 from the five views
                                                                        of run 8.
 4     all             ``set_max_delay 1111 -ignore_clock_latency``     ``rst_n`` is asynchronous and reaches only the first stage of its
@@ -606,10 +581,11 @@ No.   Mode            Exception                                        Reason
 8     shift           no hold check between ``pclk`` and ``clk_ch``,   In shift every flop takes its scan input and no chain crosses
                       both ways                                        between the two clocks, so these paths are the functional
                                                                        handshake alone, whose hold the handshake keeps as in row 7.
-                                                                       The two trees are built apart, and the ``clk_ch`` registers of
-                                                                       these paths sit about 330 ps at SS and 190 ps at FF after the
-                                                                       ``pclk`` registers (run 17). The constraints file's comment
-                                                                       gives an older estimate of about 400 ps. Setup stays timed.
+                                                                       The two trees are built apart. In the shift mode the
+                                                                       ``clk_d4`` registers, whose branch then carries ``clk_ch``,
+                                                                       arrive on average 352.4 ps at SS and 222.6 ps at FF after the
+                                                                       ``pclk`` registers (run 22, flow clock report). The constraints
+                                                                       file's comment gives about 400 ps. Setup stays timed.
 9     capture         no hold check between ``pclk`` and ``clk_ch``,   A capture pulses exactly one test clock, so a path between the
                       both ways                                        two starts at a register that last changed at the final load
                                                                        pulse. Its hold check stands for a capture that pulses both
@@ -637,10 +613,11 @@ No.   Mode            Exception                                        Reason
                                                                        view is written.
 13    func, shift     no driving cell on ``clk_ch`` while the views    The timing model writer adds that driver's delay to every arc.
                       are written
-14    all             the two divider flops listed as clock offsets    They make the divided clocks and are part of the tree, about
-                      in the engine's sign-off configuration           235 ps ahead of the leaves at SS. Every other register of the
-                                                                       free root is clocked at the leaves' mean. They keep that place
-                                                                       in the test modes, where they capture as data.
+14    all             the two divider flops listed as clock offsets    They make the divided clocks and are part of the tree, 241 ps
+                      in the engine's sign-off configuration           ahead of the other free-root registers at SS (run 21, flow
+                                                                       clock report). Those registers are clocked near the leaves'
+                                                                       mean. The divider flops keep their place in the test modes,
+                                                                       where they capture as data.
 ====  ==============  ===============================================  ==================================================================
 
 The top's sign-off times every mode with the functional engine views,
@@ -723,7 +700,8 @@ and at SS and FF the paths into and out of the macros are timed with its
 typical delays derated by 10%. The top's Liberty views at SS and FF, the
 top's power and current per rail (section 5.3), its IR drop (section 5.4)
 and the time by which the macros' clock pins run ahead of the ``clk_d2``
-registers (77.3 ps at SS, run 17) are therefore estimates. The engine
+registers (91.7 ps at SS, run 22, flow clock report) are therefore
+estimates. The engine
 contains no macro, and none of its views is an estimate.
 
 9 Open at release
@@ -741,17 +719,17 @@ and are open at release.
   must supply the macro's layout, and the estimates of section 8 stand until
   the macro has a view at each corner.
 * The constraints handed over name each port budget's reference register,
-  the one nearest its clock's mean arrival at SS in the session that wrote
-  them from run 17, and it serves every corner. That register is fixed in
+  the one nearest its clock's mean arrival at SS in the session that writes
+  them from the final layout, and it serves every corner. That register is fixed in
   the written file. After any change to the clock trees it may no longer
   sit at the mean, and the port budgets then count from a different time
   until the file is written again from the changed layout.
 * A test at speed is not defined. The scan test runs every capture at the
   100 MHz test clock, the chain order is given only by the netlist, and no
   test protocol file is handed over.
-* No memory test of the register-file macros is defined. From release 1.2
-  the bank bypass makes the write data observable in a scan capture, but the
-  macros themselves and their enables and addresses are not observed.
+* No memory test of the register-file macros is defined. The bank bypass
+  makes the write data observable in a scan capture, but the macros
+  themselves and their enables and addresses are not observed.
 * The hold margins at FF are small. The top keeps +8.0 ps in the functional
   mode and +7.6 ps in the shift mode (run 17, sign-off), and the flat timing
   across both levels +6.3 ps in the functional and shift modes (``make

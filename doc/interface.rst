@@ -58,8 +58,8 @@ for each engine in the order of the engine's own scan ports, engine 0 in bits
 3 to 0. Bits 32 to 36 carry the top's own chains, one for each clock in the
 order ``clk_ch``, ``clk_d2``, ``clk_d4``, ``clk_wr`` and ``pclk``.
 
-From release 1.2, while ``test_mode`` is 1, each register-file bank returns
-its own write data as read data, so no scan capture loads a macro's
+While ``test_mode`` is 1, each register-file bank returns its own write data
+as read data, so no scan capture loads a macro's
 contents (specification, section 7.4).
 
 The timing budgets of the ports are listed below. Every input is driven by

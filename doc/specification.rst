@@ -381,9 +381,10 @@ mean arrival of the gated leaves. The chain is built of the tree's SLVT
 buffers, so that it follows the branches over the corners. At SS the free root
 reaches the chain about 45 ps after the pin and the leaves arrive at about
 290 ps, so the chain holds about 240 ps, 15 BUFx2 cells of about 16 ps each.
-The routed engine of run 14 has the chain's end at 289.1 ps at SS, against
-a mean of 276.7 ps for the gated ``clk_ch`` leaves, and at 169.6 ps against
-169.8 ps at FF, well within the 30 ps allowed at the port registers.
+The routed engine of run 21 has the registers at the chain's end at 293.2 ps
+at SS, against a mean of 270.5 ps for the gated ``clk_ch`` leaves, and at
+172.0 ps against 166.6 ps at FF (flow clock report), within the 30 ps allowed
+at the port registers.
 
 The registers of the free root then exchange data with the leaves and with the
 top at the leaves' latency. Only the divider flops lead, by about 235 ps, and
@@ -569,24 +570,24 @@ the write bus and bit 35, and ``pclk`` for the APB ports and bit 36. The
 3000 ps input and output delay of both test modes (interface description,
 section 2) counts from the arrival of that clock at a reference register
 near the mean arrival of its registers, as every port budget does, and not
-from the edge at the clock pin. The reference arrivals of the release 1.0
-top are listed below in ps from the clock pin (run 17, the flow's capture
-timing reports). The SS column holds the latest arrivals and bounds the time
-after which an input may change, and the FF column bounds the time by which
-it must be stable.
+from the edge at the clock pin. The reference arrivals are listed below in
+ps from the clock pin (run 22, the flow's timing reports of the shift mode,
+whose clock network the capture mode shares). The SS column holds the
+latest arrivals and bounds the time after which an input may change, and
+the FF column bounds the time by which it must be stable.
 
 ==========  ======  ======
 Clock       SS      FF
 ==========  ======  ======
-``clk_ch``  567.7   340.4
-``clk_wr``  257.7   145.5
-``pclk``    232.8   145.8
+``clk_ch``  563.1   346.8
+``clk_wr``  250.0   160.6
+``pclk``    226.0   148.2
 ==========  ======  ======
 
 An input may therefore change only after the latest reference arrival and
 must be stable by the earliest reference arrival plus 3000 ps. An output is
 valid from the latest reference arrival plus 7000 ps, less the 300 ps setup
-uncertainty (7267.7 ps for ``llr_data`` at SS), until the reference arrival
+uncertainty (7263.1 ps for ``llr_data`` at SS), until the reference arrival
 of the next edge. The tester's windows below follow from these bounds. They
 apply to every shift and capture cycle and are measured from the test clock
 edge at the port's own clock pin.
@@ -643,8 +644,9 @@ input. Its setup check at 10 ns therefore stays. Its hold check compares a
 launch and a capture on the same edge, which only a capture that pulses both
 clocks would run. The procedure never runs one, so that check is dropped. It
 could not be kept in any case, because the ``pclk`` and ``clk_ch`` trees are
-built apart, and the ``clk_ch`` registers of these paths sit about 330 ps at
-SS and 190 ps at FF after the ``pclk`` registers (run 17). In a capture that
+built apart. In the test modes the ``clk_d4`` registers, whose branch then
+carries ``clk_ch``, arrive on average 352.4 ps at SS and 222.6 ps at FF after
+the ``pclk`` registers (run 22, flow clock report). In a capture that
 pulsed both clocks, a ``clk_ch`` register that takes data from a ``pclk``
 register would fail hold, because the ``pclk`` register's new value arrives
 before the late ``clk_ch`` edge. A ``pclk`` register that takes ``clk_ch``
