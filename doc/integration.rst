@@ -17,8 +17,9 @@ specification and the interface description.
 
 The figures below describe release 1.2, whose two levels are laid out from
 the RTL (specification, section 11). The engine is run 21 and the top is run
-22, built on the views of run 21. Timing is at SS (0.63 V, 100 C) with 5% OCV
-unless another corner is named.
+22, built on the views of run 21. The engine gives SIGNOFF PASS in the
+functional, shift and capture modes. Timing is at SS (0.63 V, 100 C) with 5%
+OCV unless another corner is named.
 
 2 Outline and pins
 ------------------
@@ -357,7 +358,7 @@ rail in all, and is listed below.
 ===================  =======  ========================  ========================  ======================================
 Level                Share    VDD                       VSS                       Run
 ===================  =======  ========================  ========================  ======================================
-engine               1%       0.26%                     0.24%                     run 16, sign-off
+engine               1%       0.26%                     0.26%                     run 21, sign-off
 top                  2%       1.14%                     1.55%                     run 17, sign-off
 summed at engines    3%       1.359% (``u_engine_5``)   1.316% (``u_engine_7``)   ``make measure-ir-drop``, runs 16, 17
 ===================  =======  ========================  ========================  ======================================
@@ -467,16 +468,15 @@ the APB reset's synchronizer on the ``clk_d4`` side. No functional path joins
 ``clk_wr`` to another clock. Patterns that need two test clocks in one
 capture are not supported.
 
-The capture mode was signed off at both levels in the release 1.1 build
-(runs 18 and 19, one ``make signoff`` from a fresh clone). Its slack, in ps
-with extracted parasitics and 5% OCV, is listed below. It equals the shift
-mode's at every corner, because the two modes time the same paths (section
-7.1).
+The capture mode's slack at both levels, in ps with extracted parasitics and
+5% OCV, is listed below (engine run 21, sign-off, top runs 18 and 19,
+sign-off). It equals the shift mode's at every corner, because the two modes
+time the same paths (section 7.1).
 
 ==========  ========  ========  ========  =======  =======  =======
 Level       Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 ==========  ========  ========  ========  =======  =======  =======
-engine      +6406.5   +6510.6   +6566.6   +19.2    +13.3    +6.3
+engine      +6407.7   +6512.0   +6571.2   +21.0    +12.0    +4.9
 top         +413.6    +595.9    +699.9    +14.3    +8.6     +7.6
 ==========  ========  ========  ========  =======  =======  =======
 
@@ -736,7 +736,7 @@ and are open at release.
   measure-flat-timing``, runs 16 and 17). The input hold slack of section 3.3
   limits how early the chip may clock the neighbours.
 
-  In the capture mode the top keeps +7.6 ps and the engine +6.3 ps at FF
-  (runs 18 and 19, sign-off), as in the shift mode.
+  In the capture mode the engine keeps +4.9 ps at FF (run 21, sign-off)
+  and the top +7.6 ps (run 19, sign-off), as in the shift mode.
 
 * Current density in the grid and at the bump pins is not checked.
