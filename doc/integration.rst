@@ -17,7 +17,7 @@ specification and the interface description.
 
 The figures below describe release 1.2, whose two levels are laid out from
 the RTL (specification, section 11). The engine is run 21 and the top is run
-22, built on the views of run 21. The engine gives SIGNOFF PASS in the
+22, built on the views of run 21. Both levels give SIGNOFF PASS in the
 functional, shift and capture modes. Timing is at SS (0.63 V, 100 C) with 5%
 OCV unless another corner is named.
 
@@ -182,60 +182,36 @@ Every port budget counts from the mean clock arrival at the block's own
 registers, not from the clock pin. The sign-off constraints pick, for each
 clock, the register whose arrival is nearest that mean as the reference of
 the port delays. The reference arrivals are listed below in ps from the
-clock's pin (run 17, sign-off timing). The arrival is the mean of the early
+clock's pin (run 22, sign-off timing). The arrival is the mean of the early
 and the late arrival.
 
-===========  ==========  ======  ======  ======
-Mode         Clock       SS      TT      FF
-===========  ==========  ======  ======  ======
-func         ``clk_ch``  531.7   376.4   286.1
-func         ``clk_d2``  521.3   390.0   315.6
-func         ``clk_d4``  513.6   386.8   314.9
-func, shift  ``clk_wr``  256.0   199.4   169.9
-func, shift  ``pclk``    214.1   159.7   132.7
-shift        ``clk_ch``  521.5   390.8   315.6
-===========  ==========  ======  ======  ======
+================  ==========  ======  ======  ======
+Mode              Clock       SS      TT      FF
+================  ==========  ======  ======  ======
+func              ``clk_ch``  529.6   384.8   300.5
+func              ``clk_d2``  529.6   401.3   328.3
+func              ``clk_d4``  494.5   379.1   314.1
+shift, capture    ``clk_ch``  517.9   393.6   322.2
+all               ``clk_wr``  248.6   193.3   164.5
+all               ``pclk``    185.2   137.4   113.3
+================  ==========  ======  ======  ======
 
 The capture mode has the clock network of the shift mode, since the two
-differ only in ``scan_en``, which reaches no clock pin.
-
-The capture mode's reference arrivals equal the shift mode's at every corner
-(run 19, sign-off timing): ``clk_ch`` 521.5, 390.8 and 315.5 ps, ``clk_wr``
-257.5, 200.9 and 171.5 ps, and ``pclk`` 214.4, 160.4 and 133.4 ps at SS, TT
-and FF.
+differ only in ``scan_en``, which reaches no clock pin, and the sign-off
+gives it the same reference arrivals at every corner.
 
 The chip's tree must therefore clock each neighbour's port registers at
 the same time as the block's reference register, which is the arrival at the
 block's clock pin plus the reference arrival above. The port budgets of the interface description (section 2)
 assume no skew there. A neighbour's clock that arrives late takes setup
 slack from the block's input paths and hold slack from its output paths, and
-one that arrives early does the opposite. The table below gives, for each
-interface, the worst slack that run 17 leaves on the block's side over SS,
-TT and FF in the functional mode, which is the most skew that the chip can
-add before a path of the block fails. It comes from a timing session on the
-top's final netlist and SPEF with the engine's views. Where the sign-off
-report lists a port's worst path, the two agree to within 1.1 ps.
-
-================================  =================  =================
-Ports                             Neighbour early    Neighbour late
-================================  =================  =================
-``ingest_*`` in                   18.8 ps (FF)       126.6 ps (SS)
-``ingest_ready`` out              789.0 ps (SS)      200.1 ps (FF)
-``llr_*`` out                     1037.0 ps (SS)     72.1 ps (FF)
-``llr_ready`` in                  116.5 ps (FF)      1869.8 ps (SS)
-``phase_west``, ``phase_east``    116.2 ps (SS)      174.8 ps (FF)
-``write_bus_in`` in               21.1 ps (FF)       424.1 ps (SS)
-``write_bus_out`` out             327.3 ps (SS)      86.2 ps (FF)
-APB in                            12.6 ps (FF)       4281.4 ps (SS)
-APB out                           4860.9 ps (SS)     89.1 ps (FF)
-``scan_in`` in (func)             17.9 ps (FF)       165.8 ps (SS)
-``scan_out`` out (func)           249.3 ps (SS)      102.6 ps (FF)
-================================  =================  =================
-
-The smallest figures are input hold slacks at FF. A neighbour whose launching clock
-runs more than 12.6 ps ahead of the block's reference on APB, 18.8 ps on the
-west port or 21.1 ps on the write bus breaks hold inside the block, so the
-chip's tree should hold these neighbours at or behind the reference.
+one that arrives early does the opposite. The worst slack of each
+interface, which is the most skew that the chip can add there before a path
+of the block fails, was not measured on runs 21 and 22. Every port path
+keeps at least the block's worst slack over SS, TT and FF in the functional
+mode, +51.2 ps of setup at SS and +8.0 ps of hold at FF (run 22, sign-off).
+The chip's tree should therefore hold each neighbour within 8.0 ps of the
+block's reference until the interfaces are measured.
 
 3.4 Phase outputs
 ^^^^^^^^^^^^^^^^^
@@ -330,23 +306,23 @@ The sign-off IR-drop run takes every bump pin as an ideal source.
 ^^^^^^^^^^^
 
 The current per rail at SS under the sustained workload of the testbench
-(``test=workload``) is listed below (run 17, sign-off power, with each
-engine's power from run 16, sign-off power). VDD and VSS carry the same
+(``test=workload``) is listed below (run 22, sign-off power, with each
+engine's power from run 21, sign-off power). VDD and VSS carry the same
 current.
 
 =======================  ======  ============  ========  =============
 Load                     Count   Power each    Power     Current
 =======================  ======  ============  ========  =============
-engines                  8       13.46 mW      107.6 mW  170.9 mA
+engines                  8       13.41 mW      107.3 mW  170.3 mA
 register-file macros     16      5.55 mW       88.8 mW   141.0 mA
-top standard cells                             7.6 mW    12.0 mA
-total                                          204.0 mW  323.8 mA
+top standard cells                             7.7 mW    12.3 mA
+total                                          203.8 mW  323.5 mA
 =======================  ======  ============  ========  =============
 
 A macro counts the 2.55 mW of its typical-only model and the 3 mW for each
 SRAM macro that the specification adds, so the macro rows are estimates. The
 mean current is 7.2 mA per bump pin. The highest current in any one segment
-of the solved grid is 2.90 mA on VDD and 2.59 mA on VSS (run 17, sign-off
+of the solved grid is 2.80 mA on VDD and 2.26 mA on VSS (run 22, sign-off
 IR-drop run). The sign-off command does not judge current density.
 
 5.4 IR drop
@@ -359,15 +335,15 @@ rail in all, and is listed below.
 Level                Share    VDD                       VSS                       Run
 ===================  =======  ========================  ========================  ======================================
 engine               1%       0.26%                     0.26%                     run 21, sign-off
-top                  2%       1.14%                     1.55%                     run 17, sign-off
+top                  2%       1.21%                     1.05%                     run 22, sign-off
 summed at engines    3%       1.359% (``u_engine_5``)   1.316% (``u_engine_7``)   ``make measure-ir-drop``, runs 16, 17
 ===================  =======  ========================  ========================  ======================================
 
 The 3% is counted from the bump pins, which the sign-off run holds at
 exactly 0.63 V and 0 V. The drop in the package and in the chip's grid ahead
 of the bumps is the chip's share and is not part of it. Inside the block the
-worst drop is 1.55% (9.8 mV on VSS, outside the engines), so 1.45% of the
-block's 3% is not used.
+worst drop is 1.21% (7.6 mV on VDD, in the spine), so 1.79% of the block's 3%
+is not used.
 
 6 Scan
 ------
@@ -469,15 +445,15 @@ the APB reset's synchronizer on the ``clk_d4`` side. No functional path joins
 capture are not supported.
 
 The capture mode's slack at both levels, in ps with extracted parasitics and
-5% OCV, is listed below (engine run 21, sign-off, top runs 18 and 19,
-sign-off). It equals the shift mode's at every corner, because the two modes
-time the same paths (section 7.1).
+5% OCV, is listed below (runs 21 and 22, sign-off). It equals the shift
+mode's at every corner, because the two modes time the same paths (section
+7.1).
 
 ==========  ========  ========  ========  =======  =======  =======
 Level       Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 ==========  ========  ========  ========  =======  =======  =======
 engine      +6407.7   +6512.0   +6571.2   +21.0    +12.0    +4.9
-top         +413.6    +595.9    +699.9    +14.3    +8.6     +7.6
+top         +442.0    +610.2    +707.2    +0.8     +6.1     +4.8
 ==========  ========  ========  ========  =======  =======  =======
 
 The flat timing across both levels in the capture mode, between registers,
@@ -707,15 +683,13 @@ contains no macro, and none of its views is an estimate.
 9 Open at release
 -----------------
 
-The release build, runs 16 and 17, is one uninterrupted ``make signoff``
-from a clean checkout at commit 0be6bef. Both levels give SIGNOFF PASS in it,
-and the release runs of the sign-off command (``signoff run --release``)
-give SIGNOFF PASS at both levels. The items below lie outside the sign-off
-and are open at release.
+Runs 21 and 22 give SIGNOFF PASS at both levels. The release runs of the
+sign-off command (``signoff run --release``) have not been made on them. The
+items below lie outside the sign-off and are open at release.
 
 * The register-file macro has no layout in the kit and a typical timing view
   only. Its 16 instances in the merged GDS are empty, and their LEF
-  obstructions stood in for them in the sign-off checks of run 17. The chip
+  obstructions stood in for them in the sign-off checks of run 22. The chip
   must supply the macro's layout, and the estimates of section 8 stand until
   the macro has a view at each corner.
 * The constraints handed over name each port budget's reference register,
@@ -730,13 +704,12 @@ and are open at release.
 * No memory test of the register-file macros is defined. The bank bypass
   makes the write data observable in a scan capture, but the macros
   themselves and their enables and addresses are not observed.
-* The hold margins at FF are small. The top keeps +8.0 ps in the functional
-  mode and +7.6 ps in the shift mode (run 17, sign-off), and the flat timing
-  across both levels +6.3 ps in the functional and shift modes (``make
-  measure-flat-timing``, runs 16 and 17). The input hold slack of section 3.3
-  limits how early the chip may clock the neighbours.
-
-  In the capture mode the engine keeps +4.9 ps at FF (run 21, sign-off)
-  and the top +7.6 ps (run 19, sign-off), as in the shift mode.
+* The hold margins are small. The top keeps +8.0 ps at FF in the functional
+  mode, and +4.8 ps at FF and +0.8 ps at SS in the shift and capture modes
+  (run 22, sign-off). The engine keeps +4.9 ps at FF in all three modes (run
+  21, sign-off). The flat timing across both levels keeps +6.3 ps in the
+  functional and shift modes (``make measure-flat-timing``, runs 16 and
+  17). The hold slack of section 3.3 limits how far the chip may skew the
+  neighbours.
 
 * Current density in the grid and at the bump pins is not checked.

@@ -602,9 +602,9 @@ outputs  strobe     7500 ps to 10000 ps
 The windows hold as long as every reference arrival stays at or below
 600 ps at SS and at or above 100 ps at FF.
 
-A tester that forced the inputs at the pin edge would fail hold by about
-137 ps on the write bus at FF, where ``write_bus_in[188]`` has 8.5 ps of hold
-slack against the reference arrival of 145.5 ps.
+A tester that forced the inputs at the pin edge would fail hold on the write
+bus at FF, where ``write_bus_in[200]`` has 22.6 ps of hold slack (run 22,
+sign-off) against the reference arrival of 160.6 ps.
 
 With ``test_mode`` at 1 every test mux, in the top and in each engine, passes
 ``clk_ch`` to its divided branches. The divider flops then reach no clock pin
