@@ -143,10 +143,10 @@ registers in ps. It is the late arrival of the active edge with the
 constraints' 5% late derate. Divider flops and clock gates belong to the
 tree and the register-file macros have their own target, so none of them is
 counted. For the top's registers both columns equal the flow's clock report
-of run 22. The engine flops' rows are still those of runs 16 and 17, the SS
-column from ``make measure-insertion`` and the FF column from the same flat
-reading of both levels' netlists and SPEF at FF, which the project's
-measurement targets take only at SS. TT was not measured on runs 21 and 22.
+of run 22. For the engine flops they come from the project's flat timing
+session on both levels' netlists and SPEF (runs 21 and 22), the session that
+``make measure-insertion`` judges at SS, run here at SS and at FF. TT was not
+measured on runs 21 and 22.
 The top's Liberty models in the hand-off carry clock tree path arcs
 measured without OCV derate from an ideal edge at the port, for the chip's
 timing to use under its own derates, while the table gives the late arrival
@@ -161,16 +161,16 @@ top            ``clk_d2``  1,571      547.1 / 570.8 / 597.9  333.0 / 351.9 / 379
 top            ``clk_d4``  1,556      509.1 / 532.2 / 554.6  323.2 / 336.4 / 354.1
 top            ``clk_wr``  512        239.9 / 266.1 / 298.0  150.9 / 175.9 / 205.6
 top            ``pclk``    373        180.3 / 199.6 / 236.6  102.8 / 121.6 / 157.9
-engine flops   ``clk_ch``  14,224     506.1 / 536.0 / 559.2  317.3 / 339.2 / 354.7
-engine flops   ``clk_d2``  352        537.9 / 555.1 / 567.2  328.7 / 340.3 / 348.8
-engine flops   ``clk_d4``  2,912      499.1 / 524.6 / 542.3  311.7 / 331.7 / 345.6
+engine flops   ``clk_ch``  14,224     517.3 / 538.8 / 571.5  326.4 / 342.0 / 358.8
+engine flops   ``clk_d2``  352        537.3 / 548.8 / 561.7  332.1 / 340.0 / 348.0
+engine flops   ``clk_d4``  2,912      507.6 / 529.3 / 546.9  318.5 / 336.3 / 349.7
 =============  ==========  =========  =====================  =====================
 
 The top's ``clk_ch`` registers include the fourteen engine-stage copies of
 ``ch_reset`` and ``divider_hold`` (specification, section 7.1).
 
 The targets of 595 ps on ``clk_ch`` and 714 ps on the divided clocks hold at
-SS at the latest engine flop (runs 16 and 17). In the shift and capture modes the test muxes
+SS at the latest engine flop. In the shift and capture modes the test muxes
 pass ``clk_ch`` to the divided branches behind delay buffers that match the
 divider path, so the divided registers keep about the same insertion in every
 mode (specification, section 6.4).
@@ -336,7 +336,7 @@ Level                Share    VDD                       VSS                     
 ===================  =======  ========================  ========================  ======================================
 engine               1%       0.26%                     0.26%                     run 21, sign-off
 top                  2%       1.21%                     1.05%                     run 22, sign-off
-summed at engines    3%       1.359% (``u_engine_5``)   1.316% (``u_engine_7``)   ``make measure-ir-drop``, runs 16, 17
+summed at engines    3%       1.307% (``u_engine_5``)   1.230% (``u_engine_3``)   ``make measure-ir-drop``, runs 21, 22
 ===================  =======  ========================  ========================  ======================================
 
 The 3% is counted from the bump pins, which the sign-off run holds at
@@ -401,9 +401,9 @@ The block holds 21,566 scan flops, 2,188 in each engine and 4,062 in the
 top. The longest chain has 1,772 flops, so one load takes 1,772 shift cycles,
 17.72 us at 100 MHz. The order of the flops inside a chain follows placement
 and is given only by the netlist. The scan shift simulation flushes all 8
-chains of the routed engine (``make scan-sim``, run 16) and all 37 chains of
+chains of the routed engine (``make scan-sim``, run 21) and all 37 chains of
 the routed top with engine 5 disabled and the others idle
-(``make scan-sim-top``, run 17), whose chain 32 held 36 flops.
+(``make scan-sim-top``, run 22).
 
 6.3 Capture mode
 ^^^^^^^^^^^^^^^^
@@ -456,9 +456,8 @@ engine      +6407.7   +6512.0   +6571.2   +21.0    +12.0    +4.9
 top         +442.0    +610.2    +707.2    +0.8     +6.1     +4.8
 ==========  ========  ========  ========  =======  =======  =======
 
-The flat timing across both levels in the capture mode, between registers,
-gives setup +8484.3 ps at SS and hold +15.5 ps at SS and +6.3 ps at FF
-(``make measure-flat-timing``, runs 18 and 19), as in the shift mode.
+The flat timing across both levels in the capture mode was not measured on
+runs 21 and 22.
 
 The register-file macros are clocked by every ``clk_ch`` pulse in both test
 modes and are not scanned. In shift their enables follow the chain data, so
@@ -509,11 +508,10 @@ the same case analysis as the top's and no exception.
 OpenSTA times the setup and hold checks of a scan flop's D and SI inputs
 whatever ``scan_en`` holds. The capture
 and shift files differ only in the value of ``scan_en``, so the two modes
-time the same paths and give the same slack at every corner. The flat timing
-of the release 1.0 databases gives equal figures in both modes at SS and FF,
-with the worst hold slack +6.3 ps at FF and +15.5 ps at SS (runs 16 and 17).
-The shift-mode sign-off of release 1.0 therefore already timed every capture
-path. The capture mode adds the procedure of the specification (section
+time the same paths and give the same slack at every corner, as the
+sign-off of runs 21 and 22 shows at both levels (section 6.3). The
+shift-mode sign-off therefore times every capture path as well. The capture
+mode adds the procedure of the specification (section
 7.4), its own constraints files and its hand-off views.
 
 The flow uses a further file, which leaves ``test_mode`` and ``scan_en`` free
@@ -599,9 +597,11 @@ No.   Mode            Exception                                        Reason
 The top's sign-off times every mode with the functional engine views,
 because the sign-off command takes one Liberty view per corner for a
 hardened block, and every mode takes the derate of row 3 from one shared
-file. The engine boundary in the test modes is also judged by the flat
-timing across both levels, which passes at SS and FF in the functional and
-shift modes (``make measure-flat-timing``, runs 16 and 17). Both test modes
+file. The engine boundary is also judged by the flat timing across both
+levels. Between registers in the functional mode it gives setup +3.6 ps and
+hold +16.2 ps at SS and hold +4.9 ps at FF (the flat session of section 3.2,
+runs 21 and 22). The flat timing of the shift and capture modes was not
+measured on runs 21 and 22. Both test modes
 time the boundary's functional paths (section 7.1), and the capture figures
 are given in section 6.3.
 
@@ -707,9 +707,8 @@ items below lie outside the sign-off and are open at release.
 * The hold margins are small. The top keeps +8.0 ps at FF in the functional
   mode, and +4.8 ps at FF and +0.8 ps at SS in the shift and capture modes
   (run 22, sign-off). The engine keeps +4.9 ps at FF in all three modes (run
-  21, sign-off). The flat timing across both levels keeps +6.3 ps in the
-  functional and shift modes (``make measure-flat-timing``, runs 16 and
-  17). The hold slack of section 3.3 limits how far the chip may skew the
-  neighbours.
+  21, sign-off). The flat timing across both levels keeps +4.9 ps at FF in
+  the functional mode (section 7.2). The hold slack of section 3.3 limits
+  how far the chip may skew the neighbours.
 
 * Current density in the grid and at the bump pins is not checked.
