@@ -601,9 +601,8 @@ file. The engine boundary is also judged by the flat timing across both
 levels. Between registers in the functional mode it gives setup +3.6 ps and
 hold +16.2 ps at SS and hold +4.9 ps at FF (the flat session of section 3.2,
 runs 21 and 22). The flat timing of the shift and capture modes was not
-measured on runs 21 and 22. Both test modes
-time the boundary's functional paths (section 7.1), and the capture figures
-are given in section 6.3.
+measured on runs 21 and 22. Both test modes time the boundary's functional
+paths (section 7.1), and the capture figures are given in section 6.3.
 
 7.3 Crossings
 ^^^^^^^^^^^^^
