@@ -11,9 +11,15 @@ is hardened once and placed eight times in the top (`ceanothus_det`).
 
 ![Top level, final layout](runs/images/ceanothus_det_final.png)
 
-Release 1.2, an ECO on the released top with a test bypass of the
-register-file banks and one engine-stage register per engine, is in progress
-(section "Release 1.2, in progress").
+Release 1.2 lays out both levels again from the RTL, with the part's result
+taken as each part closes in the engine, STATUS.busy covering a sector that
+waits in a bank, a status handshake that leaves its unknown power-up state
+whenever the APB reset ends, a test bypass of the register-file banks and
+one engine-stage register per engine. One `make signoff` at commit cf87215
+(engine run 21, top run 22) gave SIGNOFF PASS at both levels in all three
+modes with every own script passing, and the design is signed off on that
+run. Its hand-off views and release runs have not been made, and one CI
+floorplan check fails as a listed miss (section "Release 1.2").
 
 Release 1.1 is commit f36e81e. It adds the scan capture mode (`test_mode` 1,
 `scan_en` 0) as the third mode of both levels, beside the functional and
@@ -25,94 +31,143 @@ hierarchy in the three modes at SS and FF, insertion delay, the skew at
 exchanging registers and of `clk_ch` against the divided clocks, hold-buffer
 area, SLVT share, summed IR drop, the outline, scan shift through every chain
 at both levels, the four-state reset simulation and the divider phase report.
-`signoff/pending` lists nothing. The design is signed off on that run. The capture mode needed no repair, so no ECO
+`signoff/pending` listed nothing, and release 1.1 was signed off on that run. The capture mode needed no repair, so no ECO
 was made, and runs 18 and 19 wrote the same final layouts as release 1.0.
 Section "Release 1.1" below gives what changed, the hand-off and the release
 runs, and the run records are in `runs/runs.rst`.
 
 The RTL is frozen at commit e774592. A later RTL change needs a reason from a
-report, a review or a failing test. One change has been made since, on the
-reason of the engine's sign-off report of run 8: each survivor copies the
-reader B targets on its own clock (DR-32, commit 4dabecf).
+report, a review or a failing test. On the reason of the engine's sign-off
+report of run 8, each survivor copies the reader B targets on its own clock
+(DR-32, commit 4dabecf). The five changes of release 1.2 and their reasons
+are listed in section "Release 1.2".
 
 ## Targets and results
 
 The table below gives each target against the latest measured figure, with the
-run that made it. Runs 16 and 17 are the engine and the top of the release
-build, one `make signoff` from a fresh clone of commit 0be6bef. The engine
-of run 16 is equal to that of run 14 at every stage. Runs 18 and 19, the
-release 1.1 build, wrote final layouts equal to runs 16 and 17, and their
-sign-off figures in the functional and shift modes are the same. The register-file macro
-has a typical view only, so the top's figures around the banks are
-estimates.
+run that made it. Runs 21 and 22 are the engine and the top of release 1.2,
+signed off by one `make signoff` at commit cf87215 (section "Release 1.2").
+The register-file macro has a typical view only, so the top's figures around
+the banks are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, LLR pairs per `clk_d2` cycle | at least 14.23 | 15.845 over one sector of 16 sets of 384 pairs per engine (3,072 beats, 48,960 LLR pairs) | bench `test=workload`, sign-off run of run 10 |
-| Testbench, both levels | 12 runs, BENCH PASS | 12 of 12, and gate simulation 24 of 24 at both levels | bench at dbea62e |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | coverage at f01e141 |
-| Mutants caught | 26 of 30, 14 of 20 in control | engine 27 and 16, top 27 and 18 | mutants at f01e141 |
-| Engine setup, func SS | 0 ps | +5.6 ps | run 16, sign-off |
-| Engine hold, worst mode and corner | 0 ps | +5.8 ps (func FF) | run 16, sign-off |
-| Top setup, func SS | 0 ps | +99.0 ps | run 17, sign-off |
-| Top hold, worst mode and corner | 0 ps | +7.6 ps (shift FF) | run 17, sign-off |
-| Engine capture mode, setup and hold, SS to FF | 0 ps | setup +6406.5 ps; hold +19.2, +13.3, +6.3 ps | run 18, sign-off |
-| Top capture mode, setup and hold, SS to FF | 0 ps | setup +413.6 ps; hold +14.3, +8.6, +7.6 ps | run 19, sign-off |
-| Flat timing across the hierarchy, between registers | 0 ps | setup +5.6 ps; hold +15.5 ps at SS, +6.3 ps at FF, the same in the capture mode | `make measure-flat-timing` on runs 18 and 19 |
-| DRC violations | 0 | 0 at both levels | runs 16 and 17, sign-off |
-| Engine cells | 52,000 (size ratio on synthesized cells) | 48,938 synthesized, 52,233 final | run 16 |
-| Engine outline | square at 58% start | 101.25 um die, 99.09 um core | run 16, `make measure-outline` |
-| Top outline | about 1.6 to 1, channels at most 12 um, at most 128,700 um2 | 453.8 um by 283.5 um (1.60), 128,642 um2, engine channels 11.07 um, bank channels 12.0 um | run 17, `make measure-outline` and sign-off goals |
-| Top cells | 30,000 | 19,111 synthesized, 24,846 final | run 17 |
-| Insertion at engine flops from the top pin | 595 ps `clk_ch`, 714 ps divided | 559.2 ps `clk_ch`, 567.2 ps `clk_d2`, 542.3 ps `clk_d4` | `make measure-insertion` on runs 16 and 17 |
-| Insertion, engine pin to `clk_ch` flops | 295 ps | 289.3 ps worst | `make measure-insertion` on run 16 |
-| Skew at exchanging registers | 80 ps in an engine, 100 ps across | -21.5 ps in the engine branches, +15.3 ps from the engine free root; across +44.0 ps `clk_ch`, +35.5 ps `clk_d2`, -66.9 ps `clk_d4` | `make measure-skew` on runs 16 and 17 |
-| `clk_ch` against divided clocks | 60 ps in an engine, 100 ps across | +32.8 ps in the branches, +21.9 ps from the free root, -56.9 ps to +18.5 ps at `run` and `running` across | `make measure-divided-skew` on runs 16 and 17 |
-| Hold-buffer area | under 10% of cell area | engine 0.56%, top 4.38% | `make measure-hold-buffers` on runs 16 and 17 |
-| SLVT share | at most 28% of cells | engine 25.35%, top 0% | `make measure-slvt` on runs 16 and 17 |
-| IR drop | 1% engine, 2% top, 3% summed | engine 0.26%; top VDD 1.14%, VSS 1.55%; summed VDD 1.359%, VSS 1.316% | runs 16 and 17, sign-off and `make measure-ir-drop` |
-| Scan shift | every chain flushes | engine 8 of 8, top 37 of 37 | `make scan-sim` on run 16, `make scan-sim-top` on run 17 |
-| Four-state reset simulation | no unknown control output | RESET PASS | `make reset-sim` in the release build at 0be6bef |
-| Divider phase report | nine dividers and both phase outputs | PHASE PASS in all four phases | `make phase-report` in the release build at 0be6bef |
+| Throughput, LLR pairs per `clk_d2` cycle | at least 14.23 | 15.845 over one sector of 16 sets of 384 pairs per engine (3,072 beats, 48,960 LLR pairs) | bench `test=workload`, sign-off of run 22 |
+| Testbench, both levels | 12 runs, BENCH PASS | 12 of 12 (17 and 15 bench items), and gate simulation 24 of 24 at both levels | sign-off of runs 21 and 22 |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off of runs 21 and 22 |
+| Mutants caught | 26 of 30, 14 of 20 in control | engine 27 and 16, top 28 and 19 | sign-off of runs 21 and 22 |
+| Engine setup, func SS | 0 ps | +3.6 ps | run 21, sign-off |
+| Engine hold, worst mode and corner | 0 ps | +4.9 ps (FF, every mode) | run 21, sign-off |
+| Top setup, func SS | 0 ps | +51.2 ps (output `phase_east`), +86.4 ps between registers | run 22, sign-off |
+| Top hold, worst mode and corner | 0 ps | +0.8 ps (shift and capture, SS) | run 22, sign-off |
+| Engine capture mode, setup and hold, SS to FF | 0 ps | setup +6407.7 ps; hold +21.0, +12.0, +4.9 ps | run 21, sign-off |
+| Top capture mode, setup and hold, SS to FF | 0 ps | setup +442.0 ps; hold +0.8, +6.1, +4.8 ps | run 22, sign-off |
+| Flat timing across the hierarchy, between registers | 0 ps | setup +3.6 ps; hold +16.2 ps at SS, +4.9 ps at FF, the same in the shift and capture modes | `make measure-flat-timing` on runs 21 and 22 |
+| DRC violations | 0 | 0 at both levels | runs 21 and 22, sign-off |
+| Engine cells | 52,000 (size ratio on synthesized cells) | 48,332 synthesized, 52,136 final | run 21 |
+| Engine outline | square at 58% start | 100.44 um die, 98.28 um core, 58.09% start | run 21, `make measure-outline` |
+| Top outline | about 1.6 to 1, channels at most 12 um, at most 128,700 um2 | 451.7 um by 282.1 um (1.601), 127,430 um2, engine channels 11.45 um, bank channels 12.0 um | run 22, `make measure-outline` and sign-off goals |
+| Top cells | 30,000 | 20,257 synthesized, 26,937 final | run 22 |
+| Insertion at engine flops from the top pin | 595 ps `clk_ch`, 714 ps divided | 571.5 ps `clk_ch`, 561.7 ps `clk_d2`, 546.9 ps `clk_d4` | `make measure-insertion` on runs 21 and 22 |
+| Insertion, engine pin to `clk_ch` flops | 295 ps | 293.4 ps worst | `make measure-insertion` on run 21 |
+| Skew at exchanging registers | 80 ps in an engine, 100 ps across | +27.7 ps in the engine branches, +26.9 ps from the engine root; across +54.9 ps `clk_ch`, +42.8 ps `clk_d2`, +32.0 ps `clk_d4` | `make measure-skew` on runs 21 and 22 |
+| `clk_ch` against divided clocks | 60 ps in an engine, 100 ps across | +24.3 ps and -18.2 ps in the branches, +32.9 ps from the root, -48.0 ps to +42.4 ps across | `make measure-divided-skew` on runs 21 and 22 |
+| Hold-buffer area | under 10% of cell area | engine 0.56%, top 5.90% (2,967 buffers) | `make measure-hold-buffers` on runs 21 and 22 |
+| SLVT share | at most 28% of cells | engine 25.78%, top 0% | `make measure-slvt` on runs 21 and 22 |
+| IR drop | 1% engine, 2% top, 3% summed | engine 0.26%; top VDD 1.213%, VSS 1.048%; summed VDD 1.307%, VSS 1.230% | runs 21 and 22, sign-off and `make measure-ir-drop` |
+| Scan shift | every chain flushes | engine 8 of 8, top 37 of 37 | `make scan-sim` and `make scan-sim-top` on runs 21 and 22 |
+| Scan capture, four-state | no unknown bit unloaded, bypass loads the write data | 0 unknown of 524,808 unloaded bits, 0 wrong in the bypass check; engine 0 unknown | `make capture-sim` and `make capture-sim-top` on runs 21 and 22 |
+| Four-state reset simulation | no unknown control output | RESET PASS, 76 of 76 reset timings | `make reset-sim` at cf87215 |
+| Divider phase report | nine dividers and both phase outputs | PHASE PASS in all four phases | `make phase-report` at cf87215 |
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 is an ECO on the routed top of release 1.1. It adds a test
-bypass at each of the sixteen register-file banks, so that a scan capture
-loads known values into the input buffers' `sample_data` and `carry_q`
-registers, and gives each engine its own engine-stage register of `ch_reset`
-and `divider_hold` (design review DR-46). The engine, its database and its
-views are those of release 1.1. The RTL stays frozen: the two changes are
-patches in `eco/rtl/`, and the bench's test-mode pass a patch in `eco/tb/`,
-which `make eco-source` applies to a copy in `build/eco_source/`. `make`
-rebuilds release 1.1 from the frozen RTL and scripts and then runs the ECO
-stages of `flow/ceanothus_det_eco.mk` on its routed top (specification,
-section 11).
+Release 1.2 lays out both levels again from the RTL, with the changes below
+(specification, section 11). Each RTL change has a reason from a failing
+test, a report or the design review.
 
-| Part | Change |
-|---|---|
-| RTL patches | `01_bank_bypass.patch`: each bank wrapper passes its write data to its read data while `test_mode` is 1; `02_engine_stage.patch`: one kept register per engine for each stage signal |
-| ECO stages | `flow/scripts/eco/`: patch by query on the release 1.1 database (960 AO22 bypass gates at the read pins, select pairs per 15 gates, 14 stage copies beside engines 1 to 7 on a BUFx2 branch from each engine's trunk, stitched into chain 32), route, repair per mode and corner, fill and GDS |
-| Sign-off | `signoff/ceanothus_det_eco.toml` with the same locked limits, a `[frozen]` table against the release 1.1 top and the plan's counts as goals |
-| Own scripts | four-state scan capture simulation of both levels in Icarus (`make capture-sim`, `make capture-sim-top`) |
-| Bench | `sector_idle` gains a test-mode pass that reads sets through the bypass |
-| Documents | specification 6.4, 7.1, 7.4, 9.5 and 11, integration notes 1, 3, 6 and 9, interface 2, design review section 7 (DR-47 to DR-53) |
+| Change | Level | Reason | Test |
+|---|---|---|---|
+| The part's offset and gain are taken once, as the part closes, a part without LLR included | engine | TRACK kept the previous part's values after a part without LLR, and changed with every LLR beat | bench `sets_lengths` (case `no_llr`) and `apb` (case `track_hold`) |
+| STATUS.busy also covers a sector that ingest has accepted and the scheduler has not yet opened | top | busy read 0 for one `clk_d4` cycle at the hand-over to a sector waiting in a bank | bench `apb` (case `handover`, 24 trials) |
+| The status request waits for `config_resend` to fall | top | the status handshake stayed unknown in a four-state simulation when the APB reset ended before the channel reset sequence | `make reset-sim`, 76 reset timings |
+| Test bypass of each register-file bank: read data are the bank's write data while `test_mode` is 1 | top | the capture simulation of release 1.1 unloaded 112 unknown bits (run record 4.19) | `make capture-sim-top` |
+| One kept engine-stage register of `ch_reset` and `divider_hold` for each engine | top | DR-46 | equivalence and the reset simulation |
 
-Release 1.2 is not yet signed off. Run 20, the ECO on the databases of runs
-18 and 19 at commit 2d77da2, is recorded in `runs/runs.rst` (record 4.20).
-Its sign-off passes 29 checks, among them frozen, equivalence with the
-patched RTL and the plan's goals (1,320 cells added against at most 1,355,
-1 removed, none sized or moved, 5,308 nets rerouted against at most 5,600),
-and fails on one pin's slew (`input415/A`, 0.3355 ns at SS against 0.32 ns),
-which stands in `signoff/pending` with the flow's fix. The four-state
-capture simulation fails on release 1.1 as it must (112 unknown bits
-unloaded from `sample_data` and `carry_q`, record 4.19) and passes on a
-trial database of the same patch, with 0 unknown of 524,808 unloaded bits
-(record 4.20). Its run on run 20's own database, the measurements and the
-hand-off from the ECO'd top are still to come. The clean `make
-signoff`, `make handoff` and `signoff run --release` of release 1.2 have
-not run yet. Releases 1.1 and 1.0 are rebuilt from their commits, f36e81e
+The flow gained one engine stage. After the routed repair, a register that
+is still short of setup at SS takes one clock delay buffer, where its hold
+and launch slack leave room (`flow/scripts/det_engine/skew.tcl`). In run 21
+it delayed `u_acs.total[29]` and `u_acs.total[31]`, which sizing could not
+bring from -4.1 ps (run record 4.21). The top's flow now runs at eight
+threads.
+
+Release 1.2 was first made as an ECO of the release 1.1 top (run 20, run
+record 4.20). The new layout does not need it, so its make file
+(`flow/ceanothus_det_eco.mk`), scripts (`flow/scripts/eco/`), patches
+(`eco/`) and sign-off configuration (`signoff/ceanothus_det_eco.toml`,
+`designs/ceanothus_det_eco.json`) stay in the tree for the record, outside
+the build and CI. They run at commit 9ba1b97. Releases 1.1 and 1.0 are rebuilt from their commits, f36e81e
 and 0be6bef, by `make -j2 signoff` in a clone of that commit.
+
+One `make -j2 signoff SIGNOFF_ARGS="-j 6 --record"` at commit cf87215, in a
+clone with the locked limits beside it, gave SIGNOFF PASS at both levels in
+all three modes at SS, TT and FF. Its build folder held the stages that the
+same clone had built at earlier commits from the same inputs: the engine
+(run 21) through its routed repair at 666a1aa and from the skew stage on at
+7bcd81a, and the top (run 22) through its routed repair at 8747a10, so the
+make built only the top's slew stage, fill and GDS, then ran both sign-offs
+side by side and the project's own scripts (run records 4.21 and 4.22).
+
+    SIGNOFF PASS det_engine: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ceanothus_det: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The record check reads not applicable because `--record` wrote the new
+figures into `runs/signoff.csv`. The slack of each mode and corner is given
+below in ps, from those sign-off runs with extracted parasitics and 5% OCV.
+
+| Level | Mode | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
+|---|---|---|---|---|---|---|---|
+| `det_engine` | func | +3.6 | +169.2 | +204.2 | +23.4 | +12.0 | +4.9 |
+| `det_engine` | shift, capture | +6407.7 | +6512.0 | +6571.2 | +21.0 | +12.0 | +4.9 |
+| `ceanothus_det` | func | +51.2 | +175.8 | +243.4 | +16.2 | +13.9 | +8.0 |
+| `ceanothus_det` | shift, capture | +442.0 | +610.2 | +707.2 | +0.8 | +6.1 | +4.8 |
+
+The project's own scripts ran in the same make and all pass: scan shift
+through all 8 engine chains and all 37 top chains, the four-state capture
+simulation at both levels (0 unknown of 56,736 and of 524,808 unloaded bits,
+0 wrong bits in the bypass check), the four-state reset simulation at 76
+reset timings, the divider phase report, and the eight measurements in the
+targets table. The make ended with exit 0 after 6,108 s.
+
+Open at release 1.2:
+
+* The engine's side follows its synthesized area, which fell from 101.25 um
+  to 100.44 um, while the pin order file keeps its offsets, so `clk_ch` sits
+  at 50.604 um, two M5 tracks east of the edge's middle (50.22 um) against
+  the plan's rule of the middle. The CI floorplan check fails on it
+  (`engine_floorplan`). The mend is a pin order file for the new side, or a
+  fixed side, and a new layout of both levels.
+* Hold in the test modes is +0.8 ps at SS at the top, on the input
+  `ingest_data[117]` into `u_ingest.data_q[117]`, and engine hold at FF is
+  +4.9 ps.
+* The top's functional setup at SS fell from +99.0 ps (run 19) to +51.2 ps,
+  on the output `phase_east`. Between registers it is +86.4 ps, from
+  `ingest_valid` into `u_ingest.sector_entry_q`.
+* The hand-off views of release 1.2 (`make handoff`) and its `signoff run
+  --release` have not run.
+* The pin order files were drawn for the 101.25 um engine of release 1.1.
+  Besides `clk_ch`, the top's pin groups now sit up to 1.7 um off the engine
+  columns and channels that they face (integration notes, section 2).
+* As at release 1.1: a test at speed is not defined, and patterns that pulse
+  two test clocks in one capture are not supported; the bypass does not
+  observe the macros' enables and addresses, and no memory test is defined;
+  the register-file macro has a typical view only, so the banks' figures are
+  estimates and the chip must supply the macro's layout; current density in
+  the grid is not checked.
+* The four-state reset simulation passes in Icarus, which takes an unknown
+  `if` condition as false. The configuration handshake's request would stay
+  unknown in a simulator that passes an unknown select through, since its
+  acknowledge is unknown until `clk_d4` runs.
 
 ## Release 1.1
 
@@ -307,6 +362,7 @@ notes (`doc/integration.rst`) describe the block as an integrator sees it.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes and design review |
+| `eco/` | patches of the release 1.2 ECO of the release 1.1 top, which run at commit 9ba1b97 only |
 | `model/` | bit-exact reference model and case generators |
 | `rtl/` | engine, top, wrappers and the macro's own model |
 | `tb/` | self-checking top testbench |
