@@ -93,6 +93,13 @@ foreach row [dict get $pin_order pins] {
   place_pin -pin_name $name -layer $layer \
     -location [list [expr {double($x) / $micron}] [expr {$pin_length / 2}]] \
     -pin_size [list $pin_width $pin_length] -force_to_die_boundary -placed_status
+  if {$name eq "clk_ch"} { set clock_x $x }
+}
+# The top's clock trunk reaches every engine at the middle of its pin edge.
+set middle [expr {$margin + $core_side / 2.0}]
+if {abs($clock_x - $middle) > [$pin_layer getPitch]} {
+  error [format "pin order: clk_ch at %.3f um, the edge's middle at %.3f um" \
+    [expr {double($clock_x) / $micron}] [expr {double($middle) / $micron}]]
 }
 
 # ============================================================================
