@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_cells.tcl]
 
 set mode $::env(TOP_MODE)
 set corner [lindex $top_corners 0]
@@ -41,25 +42,7 @@ set slew_margin 10
 set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_min_clock_layer-$top_max_layer
 set_global_routing_layer_adjustment $top_min_layer-$top_max_layer $top_layer_adjustment
 
-# A point moved sideways out of any macro, to the nearer side, and into
-# the core, in database units.
-proc clear_of_macros {x y macros} {
-  set clearance 2000
-  set core [[ord::get_db_block] getCoreArea]
-  foreach macro $macros {
-    if {$x > [$macro xMin] - $clearance && $x < [$macro xMax] + $clearance && $y > [$macro yMin] && $y < [$macro yMax]} {
-      set x [expr {$x - [$macro xMin] < [$macro xMax] - $x ? [$macro xMin] - $clearance : [$macro xMax] + $clearance}]
-    }
-  }
-  set x [expr {min(max($x, [$core xMin] + $clearance), [$core xMax] - $clearance)}]
-  set y [expr {min(max($y, [$core yMin] + $clearance), [$core yMax] - $clearance)}]
-  return [list $x $y]
-}
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [cell_snapshot $block]
 
 # ============================================================================
 #  Slew on the routed wires
@@ -120,12 +103,7 @@ if {$corner eq "slow"} {
   report_check_types -max_slew -violators
   set violators [sta::redirect_string_end]
 
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
-  }
-  set core [$block getCoreArea]
-  set clearance 2000
+  set macros [macro_boxes $block]
   set min_length 50000
   set prefix eco_slew_$::env(TOP_ECO_SPEF)
   set nets [dict create]
@@ -204,36 +182,8 @@ if {$corner eq "slow"} {
   puts "eco: $count clock buffers for register clock pins over the limit"
 }
 
-# Unchanged cells are locked while the new and resized ones are legalised,
-# so that only those move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_connect
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
-  }
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: [dict size $changed] nets routed again"
-global_route -end_incremental
+# Only the new and resized cells move, and their nets are routed again.
+puts "eco: [legalize_and_unroute $block $before] nets routed again"
 
 # ============================================================================
 #  Detailed route

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_cells.tcl]
 
 read_db $top_build/6_eco.odb
 set block [ord::get_db_block]
@@ -36,17 +37,9 @@ foreach line [split $violators \n] {
 }
 puts "slew: [dict size $nets] nets over the slew limit at SS"
 
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
-}
-set core [$block getCoreArea]
-set clearance 2000
+set macros [macro_boxes $block]
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [cell_snapshot $block]
 
 global_route -start_incremental
 set count 0
@@ -59,13 +52,7 @@ dict for {name net} $nets {
     lassign $ends first second
     set x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
     set y [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
-    foreach macro $macros {
-      if {$x > [$macro xMin] - $clearance && $x < [$macro xMax] + $clearance && $y > [$macro yMin] && $y < [$macro yMax]} {
-        set x [expr {$x - [$macro xMin] < [$macro xMax] - $x ? [$macro xMin] - $clearance : [$macro xMax] + $clearance}]
-      }
-    }
-    set x [expr {min(max($x, [$core xMin] + $clearance), [$core xMax] - $clearance)}]
-    set y [expr {min(max($y, [$core yMin] + $clearance), [$core yMax] - $clearance)}]
+    lassign [clear_of_macros $x $y $macros] x y
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $name \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name slew_half_$count -net_name slew_half_net_$count
@@ -81,35 +68,8 @@ dict for {name net} $nets {
   incr count
 }
 
-# Unchanged cells are locked while the new and resized ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_connect
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
-  }
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "slew: [dict size $changed] nets routed again"
-global_route -end_incremental
+# Only the new and resized cells move, and their nets are routed again.
+puts "slew: [legalize_and_unroute $block $before] nets routed again"
 
 # ============================================================================
 #  Detailed route and extraction
