@@ -69,7 +69,7 @@ $(eval $(call top_stamp,scan,$(TOP_STAMPS)/floorplan $(TOP_COMMON) $(TOP_SCRIPTS
 $(eval $(call top_stamp,pdn,$(TOP_STAMPS)/scan $(TOP_COMMON) $(TOP_SCRIPTS)/pdn.tcl))
 $(eval $(call top_stamp,place,$(TOP_STAMPS)/pdn $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl))
 $(eval $(call top_stamp,cts,$(TOP_STAMPS)/place $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_VIEWS) $(TOP_ENGINE_CLOCK_REPORT) $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_report.tcl $(TOP_SCRIPTS)/hold.tcl))
-$(eval $(call top_stamp,grt,$(TOP_STAMPS)/cts $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)/grt.tcl))
+$(eval $(call top_stamp,grt,$(TOP_STAMPS)/cts $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)/grt.tcl flow/scripts/common/global_route.tcl))
 $(eval $(call top_stamp,route,$(TOP_STAMPS)/grt $(TOP_COMMON) $(TOP_SCRIPTS)/route.tcl))
 $(eval $(call top_stamp,eco,$(TOP_STAMPS)/route $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/extract.tcl $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco_cells.tcl flow/scripts/common/detailed_route.tcl))
 $(eval $(call top_stamp,slew,$(TOP_STAMPS)/eco $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/slew.tcl $(TOP_SCRIPTS)/eco_cells.tcl flow/scripts/common/detailed_route.tcl))

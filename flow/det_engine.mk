@@ -92,7 +92,7 @@ $(eval $(call engine_stamp,scan,$(ENGINE_STAMPS)/floorplan $(ENGINE_COMMON) $(EN
 $(eval $(call engine_stamp,pdn,$(ENGINE_STAMPS)/scan $(ENGINE_COMMON) $(ENGINE_SCRIPTS)/pdn.tcl))
 $(eval $(call engine_stamp,place,$(ENGINE_STAMPS)/pdn $(ENGINE_COMMON) $(ENGINE_CONSTRAINTS) $(ENGINE_SCRIPTS)/place.tcl $(ENGINE_SCRIPTS)/scan_stitch.tcl $(ENGINE_SCRIPTS)/timing_report.tcl))
 $(eval $(call engine_stamp,cts,$(ENGINE_STAMPS)/place $(ENGINE_CORNER_COMMON) $(ENGINE_MODE_CONSTRAINTS) $(ENGINE_SCRIPTS)/cts.tcl $(ENGINE_SCRIPTS)/hold.tcl $(ENGINE_SCRIPTS)/clock_latency.tcl))
-$(eval $(call engine_stamp,grt,$(ENGINE_STAMPS)/cts $(ENGINE_CORNER_COMMON) $(ENGINE_MODE_CONSTRAINTS) $(ENGINE_SCRIPTS)/grt.tcl $(ENGINE_SCRIPTS)/hold.tcl))
+$(eval $(call engine_stamp,grt,$(ENGINE_STAMPS)/cts $(ENGINE_CORNER_COMMON) $(ENGINE_MODE_CONSTRAINTS) $(ENGINE_SCRIPTS)/grt.tcl $(ENGINE_SCRIPTS)/hold.tcl flow/scripts/common/global_route.tcl))
 $(eval $(call engine_stamp,route,$(ENGINE_STAMPS)/grt $(ENGINE_CORNER_COMMON) $(ENGINE_SCRIPTS)/route.tcl))
 $(eval $(call engine_stamp,eco,$(ENGINE_STAMPS)/route $(ENGINE_CORNER_COMMON) $(ENGINE_MODE_CONSTRAINTS) $(ENGINE_SCRIPTS)/eco.tcl flow/scripts/common/detailed_route.tcl))
 $(eval $(call engine_stamp,skew,$(ENGINE_STAMPS)/eco $(ENGINE_CORNER_COMMON) $(ENGINE_MODE_CONSTRAINTS) $(ENGINE_SCRIPTS)/skew.tcl flow/scripts/common/detailed_route.tcl))

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source [file dirname [info script]]/corner.tcl
+source [file join [file dirname [info script]] .. common global_route.tcl]
 set build $::env(ENGINE_BUILD)
 set reports $::env(ENGINE_REPORTS)
 
@@ -37,6 +38,6 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 6
 global_connect
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+end_incremental_route -congestion_report_file $reports/grt_congestion_repair.rpt
 check_placement -verbose
 write_db $build/grt_1.odb

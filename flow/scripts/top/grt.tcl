@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common global_route.tcl]
 
 read_db $top_build/5_cts.odb
 set ::clock_tree_built 1
@@ -32,7 +33,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $top_hold_margin -max_buffer_percent 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $top_build/reports/6_grt_congestion_final.rpt
+end_incremental_route -congestion_report_file $top_build/reports/6_grt_congestion_final.rpt
 global_connect
 check_placement -verbose
 
