@@ -73,7 +73,8 @@ $(eval $(call top_stamp,grt,$(TOP_STAMPS)/cts $(TOP_COMMON) $(TOP_CONSTRAINTS) $
 $(eval $(call top_stamp,route,$(TOP_STAMPS)/grt $(TOP_COMMON) $(TOP_SCRIPTS)/route.tcl))
 $(eval $(call top_stamp,eco,$(TOP_STAMPS)/route $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/extract.tcl $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco_cells.tcl flow/scripts/common/detailed_route.tcl))
 $(eval $(call top_stamp,slew,$(TOP_STAMPS)/eco $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/slew.tcl $(TOP_SCRIPTS)/eco_cells.tcl flow/scripts/common/detailed_route.tcl))
-$(eval $(call top_stamp,final,$(TOP_STAMPS)/slew $(TOP_COMMON) $(TOP_SCRIPTS)/final.tcl))
+$(eval $(call top_stamp,port,$(TOP_STAMPS)/slew $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_VIEWS) $(TOP_SCRIPTS)/port_skew.tcl $(TOP_SCRIPTS)/eco_cells.tcl flow/scripts/common/detailed_route.tcl))
+$(eval $(call top_stamp,final,$(TOP_STAMPS)/port $(TOP_COMMON) $(TOP_SCRIPTS)/final.tcl))
 $(eval $(call top_stamp,gds,$(TOP_STAMPS)/final $(TOP_ENGINE_LEF) $(TOP_ENGINE_GDS) $(TOP_SCRIPTS)/gds.py))
 $(eval $(call top_stamp,timing,$(TOP_STAMPS)/place $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)/timing.tcl))
 $(foreach stage,5_cts 6_eco 6_final,$(eval $(call top_stamp,timing_$(stage),$(TOP_STAMPS)/$(word 2,$(subst _, ,$(stage))) $(TOP_COMMON) $(TOP_CONSTRAINTS) $(TOP_MODE_CONSTRAINTS) $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/clock_report.tcl)))
@@ -163,7 +164,14 @@ $(TOP_BUILD)/6_slew.odb: $(TOP_STAMPS)/slew | $(TOP_BUILD)/6_eco.odb
 	$(call TOP_TIME,slew) $(TOP_ENV) TOP_MODE=func TOP_CORNERS=slow $(TOP_OPENROAD) $(TOP_SCRIPTS)/slew.tcl \
 	  > $(TOP_LOGS)/6_slew.log 2>&1 || { rm -f $(TOP_BUILD)/6_slew.odb; tail -30 $(TOP_LOGS)/6_slew.log; exit 1; }
 
-$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final | $(TOP_BUILD)/6_slew.odb
+# A register on a clk_ch port path that the eco stage's clock buffer made
+# late is hung on its leaf buffer again (run 24: 56.8 ps past the port
+# registers' mean at SS, against at most 55.55 ps).
+$(TOP_BUILD)/6_port.odb: $(TOP_STAMPS)/port | $(TOP_BUILD)/6_slew.odb
+	$(call TOP_TIME,port) $(TOP_ENV) TOP_MODE=func TOP_CORNERS=slow $(TOP_OPENROAD) $(TOP_SCRIPTS)/port_skew.tcl \
+	  > $(TOP_LOGS)/6_port.log 2>&1 || { rm -f $(TOP_BUILD)/6_port.odb; tail -30 $(TOP_LOGS)/6_port.log; exit 1; }
+
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final | $(TOP_BUILD)/6_port.odb
 	$(call TOP_TIME,final) $(TOP_ENV) $(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl > $(TOP_LOGS)/6_final.log 2>&1 || { rm -f $@; tail -30 $(TOP_LOGS)/6_final.log; exit 1; }
 
 $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds | $(TOP_BUILD)/6_final.odb

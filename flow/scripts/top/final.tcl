@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $top_build/6_slew.odb
+read_db $top_build/6_port.odb
 
 # ============================================================================
 #  Fill
