@@ -57,56 +57,57 @@ The top has 1,388 signal pins, 325 on the west edge, 389 on the east edge,
 340 on the north edge and 334 on the south edge. The top's pin order file
 lists every pin of each edge in order with its layer, pitch and offset. The
 groups are summarized below, with positions of pin centres measured from the
-die's south-west corner (run 22, final database). Every pin is 0.5 um deep,
+die's south-west corner (run 24, final database). Every pin is 0.5 um deep,
 0.024 um wide on M4 and M5 and 0.032 um wide on M7.
 
 =====  =====  ==========  =======================  ==============================================================
 Edge   Layer  Pitch       Span                     Pins in order
 =====  =====  ==========  =======================  ==============================================================
-west   M4     0.192 um    y = 110.652 to 172.860   ``ingest_valid``, ``ingest_ready``, ``ingest_data[319]`` to
+west   M4     0.192 um    y = 109.980 to 172.188   ``ingest_valid``, ``ingest_ready``, ``ingest_data[319]`` to
                                                    ``[0]``, ``ingest_start``, ``ingest_end``, ``phase_west``,
                                                    south to north
-east   M4     0.192 um    y = 104.508 to 179.004   ``llr_valid``, ``llr_ready``, ``llr_data[383]`` to ``[0]``,
+east   M4     0.192 um    y = 103.836 to 178.332   ``llr_valid``, ``llr_ready``, ``llr_data[383]`` to ``[0]``,
                                                    ``llr_start``, ``llr_end``, ``phase_east``, south to north
 north  M7     1.664 to    x = 8.656 to 445.136     ``write_bus_in[0]`` to ``[255]``, west to east
               1.728 um
-north  M5     0.096 um    x = 222.876 to 230.844   ``paddr[11:0]``, ``pwdata[31:16]``, ``psel``, ``penable``,
+north  M5     0.096 um    x = 221.820 to 229.788   ``paddr[11:0]``, ``pwdata[31:16]``, ``psel``, ``penable``,
                                                    ``presetn``, ``pclk``, ``clk_wr``, ``pwrite``,
                                                    ``pwdata[15:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``,
                                                    west to east
 south  M7     1.664 to    x = 8.656 to 445.136     ``write_bus_out[0]`` to ``[255]``, each bit directly below
               1.728 um                             the same bit of ``write_bus_in``
-south  M5     0.096 um    x = 226.236 to 227.484   ``scan_in[36:32]``, ``scan_en``, ``rst_n``, ``clk_ch``,
+south  M5     0.096 um    x = 225.180 to 226.428   ``scan_in[36:32]``, ``scan_en``, ``rst_n``, ``clk_ch``,
                                                    ``test_mode``, ``scan_out[32:36]``, west to east
 south  M5     0.192 um    four groups, under       ``scan_in[8c]`` to ``[8c+7]``, then ``scan_out[8c]`` to
                           engine columns 0 to 3    ``[8c+7]``, west to east, for column ``c``
 =====  =====  ==========  =======================  ==============================================================
 
-The west and east groups are centred on y = 141.756 um, 0.681 um north of
+The west and east groups are centred on y = 141.084 um, 0.009 um north of
 the spine's centre line (y = 141.075 um). The APB and south control groups
-are centred on x = 226.86 um, 1.032 um east of the middle channel's centre
-(x = 225.828 um), and the chain groups of columns 0 to 3 on x = 58.38,
-170.70, 283.02 and 395.34 um. The write bus pins sit on M7 tracks, so their pitch varies
-by one track around its mean of 1.712 um.
+are centred on x = 225.804 um, 0.024 um west of the middle channel's centre
+(x = 225.828 um), and the chain groups of columns 0 to 3 on x = 57.996,
+169.884, 281.772 and 393.660 um, each at the ``clk_ch`` pin of its column's
+engines. The write bus pins sit on M7 tracks, so their pitch varies by one
+track around its mean of 1.712 um.
 
 2.3 Engine pins
 ^^^^^^^^^^^^^^^
 
 Every signal pin of the engine lies on its south edge in R0, which faces the
 spine at both rows. The pins are on M5, 0.024 um by 0.192 um. ``clk_ch`` sits
-at x = 50.604 um, 0.384 um east of the middle of the edge. The engine's pin
-order file lists them all, and the groups are listed below from west to east
-(run 21, abstract).
+at x = 50.220 um, the middle of the edge. The engine's pin order file lists
+them all, and the groups are listed below from west to east (run 23,
+abstract).
 
 ========  ==========  ===========  ==============================================================
 Half      Pitch       Span         Pins in order
 ========  ==========  ===========  ==============================================================
-west      0.336 to    x = 3.036    ``sample_data[0:39]``, ``sample_valid``, ``sample_start``,
-          0.384 um    to 50.220    ``sample_end``, ``cfg_*``, ``scan_in[0:3]``, ``scan_en``,
+west      0.336 to    x = 2.652    ``sample_data[0:39]``, ``sample_valid``, ``sample_start``,
+          0.384 um    to 49.836    ``sample_end``, ``cfg_*``, ``scan_in[0:3]``, ``scan_en``,
                                    ``test_mode``, ``run``, ``divider_hold``, ``ch_reset``
-middle                x = 50.604   ``clk_ch``
-east      0.624 to    x = 51.276   ``running``, ``scan_out[0:3]``, ``status_*``, ``llr_valid``,
-          0.672 um    to 98.124    ``llr_start``, ``llr_end``, ``llr_data[0:47]``
+middle                x = 50.220   ``clk_ch``
+east      0.624 to    x = 50.892   ``running``, ``scan_out[0:3]``, ``status_*``, ``llr_valid``,
+          0.672 um    to 97.740    ``llr_start``, ``llr_end``, ``llr_data[0:47]``
 ========  ==========  ===========  ==============================================================
 
 3 Clocks
@@ -122,9 +123,9 @@ phase outputs (section 3.4).
 ==========  ======  =====  =============  ========  ===========================================
 Clock       Edge    Layer  Position       Period    Reaches
 ==========  ======  =====  =============  ========  ===========================================
-``clk_ch``  south   M5     x = 226.908    1111 ps   top divider, top registers, eight engines
-``clk_wr``  north   M5     x = 225.948    1666 ps   the two write bus stages only
-``pclk``    north   M5     x = 225.852    10000 ps  APB registers and synchronizers
+``clk_ch``  south   M5     x = 225.852    1111 ps   top divider, top registers, eight engines
+``clk_wr``  north   M5     x = 224.892    1666 ps   the two write bus stages only
+``pclk``    north   M5     x = 224.796    10000 ps  APB registers and synchronizers
 ==========  ======  =====  =============  ========  ===========================================
 
 The ``clk_ch`` tree climbs the middle channel from the south pin to the
