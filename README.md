@@ -15,11 +15,11 @@ Release 1.2 lays out both levels again from the RTL, with the part's result
 taken as each part closes in the engine, STATUS.busy covering a sector that
 waits in a bank, a status handshake that leaves its unknown power-up state
 whenever the APB reset ends, a test bypass of the register-file banks and
-one engine-stage register per engine. One `make signoff` at commit cf87215
-(engine run 21, top run 22) gave SIGNOFF PASS at both levels in all three
+one engine-stage register per engine. One `make signoff` at commit 5111eba
+(engine run 23, top run 24) gave SIGNOFF PASS at both levels in all three
 modes with every own script passing, and the design is signed off on that
-run. Its hand-off views and release runs have not been made, and one CI
-floorplan check fails as a listed miss (section "Release 1.2").
+run. The hand-off views were made from the same databases, and `signoff run
+--release` gave SIGNOFF PASS at both levels (section "Release 1.2").
 
 Release 1.1 is commit f36e81e. It adds the scan capture mode (`test_mode` 1,
 `scan_en` 0) as the third mode of both levels, beside the functional and
@@ -45,40 +45,40 @@ are listed in section "Release 1.2".
 ## Targets and results
 
 The table below gives each target against the latest measured figure, with the
-run that made it. Runs 21 and 22 are the engine and the top of release 1.2,
-signed off by one `make signoff` at commit cf87215 (section "Release 1.2").
+run that made it. Runs 23 and 24 are the engine and the top of release 1.2,
+signed off by one `make signoff` at commit 5111eba (section "Release 1.2").
 The register-file macro has a typical view only, so the top's figures around
 the banks are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, LLR pairs per `clk_d2` cycle | at least 14.23 | 15.845 over one sector of 16 sets of 384 pairs per engine (3,072 beats, 48,960 LLR pairs) | bench `test=workload`, sign-off of run 22 |
-| Testbench, both levels | 12 runs, BENCH PASS | 12 of 12 (17 and 15 bench items), and gate simulation 24 of 24 at both levels | sign-off of runs 21 and 22 |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off of runs 21 and 22 |
-| Mutants caught | 26 of 30, 14 of 20 in control | engine 27 and 16, top 28 and 19 | sign-off of runs 21 and 22 |
-| Engine setup, func SS | 0 ps | +3.6 ps | run 21, sign-off |
-| Engine hold, worst mode and corner | 0 ps | +4.9 ps (FF, every mode) | run 21, sign-off |
-| Top setup, func SS | 0 ps | +51.2 ps (output `phase_east`), +86.4 ps between registers | run 22, sign-off |
-| Top hold, worst mode and corner | 0 ps | +0.8 ps (shift and capture, SS) | run 22, sign-off |
-| Engine capture mode, setup and hold, SS to FF | 0 ps | setup +6407.7 ps; hold +21.0, +12.0, +4.9 ps | run 21, sign-off |
-| Top capture mode, setup and hold, SS to FF | 0 ps | setup +442.0 ps; hold +0.8, +6.1, +4.8 ps | run 22, sign-off |
-| Flat timing across the hierarchy, between registers | 0 ps | setup +3.6 ps; hold +16.2 ps at SS, +4.9 ps at FF, the same in the shift and capture modes | `make measure-flat-timing` on runs 21 and 22 |
-| DRC violations | 0 | 0 at both levels | runs 21 and 22, sign-off |
-| Engine cells | 52,000 (size ratio on synthesized cells) | 48,332 synthesized, 52,136 final | run 21 |
-| Engine outline | square at 58% start | 100.44 um die, 98.28 um core, 58.09% start | run 21, `make measure-outline` |
-| Top outline | about 1.6 to 1, channels at most 12 um, at most 128,700 um2 | 451.7 um by 282.1 um (1.601), 127,430 um2, engine channels 11.45 um, bank channels 12.0 um | run 22, `make measure-outline` and sign-off goals |
-| Top cells | 30,000 | 20,257 synthesized, 26,937 final | run 22 |
-| Insertion at engine flops from the top pin | 595 ps `clk_ch`, 714 ps divided | 571.5 ps `clk_ch`, 561.7 ps `clk_d2`, 546.9 ps `clk_d4` | `make measure-insertion` on runs 21 and 22 |
-| Insertion, engine pin to `clk_ch` flops | 295 ps | 293.4 ps worst | `make measure-insertion` on run 21 |
-| Skew at exchanging registers | 80 ps in an engine, 100 ps across | +27.7 ps in the engine branches, +26.9 ps from the engine root; across +54.9 ps `clk_ch`, +42.8 ps `clk_d2`, +32.0 ps `clk_d4` | `make measure-skew` on runs 21 and 22 |
-| `clk_ch` against divided clocks | 60 ps in an engine, 100 ps across | +24.3 ps and -18.2 ps in the branches, +32.9 ps from the root, -48.0 ps to +42.4 ps across | `make measure-divided-skew` on runs 21 and 22 |
-| Hold-buffer area | under 10% of cell area | engine 0.56%, top 5.90% (2,967 buffers) | `make measure-hold-buffers` on runs 21 and 22 |
-| SLVT share | at most 28% of cells | engine 25.78%, top 0% | `make measure-slvt` on runs 21 and 22 |
-| IR drop | 1% engine, 2% top, 3% summed | engine 0.26%; top VDD 1.213%, VSS 1.048%; summed VDD 1.307%, VSS 1.230% | runs 21 and 22, sign-off and `make measure-ir-drop` |
-| Scan shift | every chain flushes | engine 8 of 8, top 37 of 37 | `make scan-sim` and `make scan-sim-top` on runs 21 and 22 |
-| Scan capture, four-state | no unknown bit unloaded, bypass loads the write data | 0 unknown of 524,808 unloaded bits, 0 wrong in the bypass check; engine 0 unknown | `make capture-sim` and `make capture-sim-top` on runs 21 and 22 |
-| Four-state reset simulation | no unknown control output | RESET PASS, 76 of 76 reset timings | `make reset-sim` at cf87215 |
-| Divider phase report | nine dividers and both phase outputs | PHASE PASS in all four phases | `make phase-report` at cf87215 |
+| Throughput, LLR pairs per `clk_d2` cycle | at least 14.23 | 15.845 over one sector of 16 sets of 384 pairs per engine (3,072 beats, 48,960 LLR pairs) | bench `test=workload`, sign-off of run 24 |
+| Testbench, both levels | 12 runs, BENCH PASS | 12 of 12 (15 and 17 bench items), and gate simulation 24 of 24 at both levels | sign-off of runs 23 and 24 |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off of runs 23 and 24 |
+| Mutants caught | 26 of 30, 14 of 20 in control | engine 27 and 16, top 28 and 19 | sign-off of runs 23 and 24 |
+| Engine setup, func SS | 0 ps | +3.5 ps | run 23, sign-off |
+| Engine hold, worst mode and corner | 0 ps | +4.5 ps (func, FF) | run 23, sign-off |
+| Top setup, func SS | 0 ps | +75.3 ps (input `ingest_valid`), outputs +112.7 ps | run 24, sign-off |
+| Top hold, worst mode and corner | 0 ps | +7.3 ps (shift and capture, FF) | run 24, sign-off |
+| Engine capture mode, setup and hold, SS to FF | 0 ps | setup +6409.1 ps; hold +17.6, +10.7, +6.0 ps | run 23, sign-off |
+| Top capture mode, setup and hold, SS to FF | 0 ps | setup +481.1 ps; hold +8.3, +8.3, +7.3 ps | run 24, sign-off |
+| Flat timing across the hierarchy, between registers | 0 ps | setup +3.5 ps; hold +21.5 ps at SS, +5.5 ps at FF; shift and capture hold +21.5 ps at SS, +6.0 ps at FF | `make measure-flat-timing` on runs 23 and 24 |
+| DRC violations | 0 | 0 at both levels | runs 23 and 24, sign-off |
+| Engine cells | 52,000 (size ratio on synthesized cells) | 48,332 synthesized, 52,168 final | run 23 |
+| Engine outline | square at 58% start | 100.44 um die, 98.28 um core, 58.09% start | run 23, `make measure-outline` |
+| Top outline | about 1.6 to 1, channels at most 12 um, at most 128,700 um2 | 451.7 um by 282.1 um (1.601), 127,435 um2, engine channels 11.45 um, bank channels 12.0 um | run 24, `make measure-outline` and sign-off goals |
+| Top cells | 30,000 | 20,257 synthesized, 25,936 final | run 24 |
+| Insertion at engine flops from the top pin | 595 ps `clk_ch`, 714 ps divided | 546.7 ps `clk_ch`, 525.4 ps `clk_d2`, 540.5 ps `clk_d4` | `make measure-insertion` on runs 23 and 24 |
+| Insertion, engine pin to `clk_ch` flops | 295 ps | 276.5 ps worst | `make measure-insertion` on run 23 |
+| Skew at exchanging registers | 80 ps in an engine, 100 ps across | -20.1 ps in the engine branches, +14.3 ps from the engine root; across +64.1 ps `clk_ch`, -34.8 ps `clk_d2`, +47.8 ps `clk_d4`; inside the top -83.7 ps `clk_d2` | `make measure-skew` on runs 23 and 24 |
+| `clk_ch` against divided clocks | 60 ps in an engine, 100 ps across | +22.3 ps and -15.7 ps in the branches, +22.9 ps from the root, -33.6 ps to +57.0 ps across | `make measure-divided-skew` on runs 23 and 24 |
+| Hold-buffer area | under 10% of cell area | engine 0.55%, top 4.27% (2,107 buffers) | `make measure-hold-buffers` on runs 23 and 24 |
+| SLVT share | at most 28% of cells | engine 25.68%, top 0% | `make measure-slvt` on runs 23 and 24 |
+| IR drop | 1% engine, 2% top, 3% summed | engine 0.29%; top VDD 1.400%, VSS 1.002%; summed VDD 1.332%, VSS 1.244% | runs 23 and 24, sign-off and `make measure-ir-drop` |
+| Scan shift | every chain flushes | engine 8 of 8, top 37 of 37 | `make scan-sim` and `make scan-sim-top` on runs 23 and 24 |
+| Scan capture, four-state | no unknown bit unloaded, bypass loads the write data | 0 unknown of 524,808 unloaded bits, 0 wrong in the bypass check; engine 0 unknown | `make capture-sim` and `make capture-sim-top` on runs 23 and 24 |
+| Four-state reset simulation | no unknown control output | RESET PASS, 76 of 76 reset timings | `make reset-sim` at 5111eba |
+| Divider phase report | nine dividers and both phase outputs | PHASE PASS in all four phases | `make phase-report` at 5111eba |
 
 ## Release 1.2
 
@@ -94,70 +94,86 @@ test, a report or the design review.
 | Test bypass of each register-file bank: read data are the bank's write data while `test_mode` is 1 | top | the capture simulation of release 1.1 unloaded 112 unknown bits (run record 4.19) | `make capture-sim-top` |
 | One kept engine-stage register of `ch_reset` and `divider_hold` for each engine | top | DR-46 | equivalence and the reset simulation |
 
-The flow gained one engine stage. After the routed repair, a register that
-is still short of setup at SS takes one clock delay buffer, where its hold
-and launch slack leave room (`flow/scripts/det_engine/skew.tcl`). In run 21
-it delayed `u_acs.total[29]` and `u_acs.total[31]`, which sizing could not
-bring from -4.1 ps (run record 4.21). The top's flow now runs at eight
-threads.
+The flow gained three stages. After the engine's routed repair, a register
+that is still short of setup at SS takes one clock delay buffer, where its
+hold and launch slack leave room (`flow/scripts/det_engine/skew.tcl`, run
+record 4.21). After the top's repair rounds, the slew stage repairs the
+pins over the slew limit in the last route's own parasitics
+(`flow/scripts/top/slew.tcl`, run record 4.22), and the port stage hangs a
+`clk_ch` port register that a repair round's clock buffer made late on its
+leaf buffer again (`flow/scripts/top/port_skew.tcl`, run record 4.24). When
+the incremental global route after a repair stops on a wrapped edge usage
+(GRT-0229), the grt stages route every net again (run record 4.23). The
+top's flow runs at eight threads.
+
+The pin order files follow the engine's side of release 1.2 (100.44 um,
+from its synthesized area): `clk_ch` sits at the middle of the engine's
+edge, and the top's pin groups face the engine columns, the middle channel
+and the spine as in the floorplan they were first drawn from (integration
+notes, section 2). `flow/scripts/common/shift_pin_order.py` made the move
+from the rows of release 1.1, and the engine's floorplan stops if `clk_ch`
+is off the middle.
 
 Release 1.2 was first made as an ECO of the release 1.1 top (run 20, run
-record 4.20). The new layout does not need it, so its make file
-(`flow/ceanothus_det_eco.mk`), scripts (`flow/scripts/eco/`), patches
+record 4.20), and then laid out again as runs 21 and 22, which were signed
+off at commit cf87215 with the pin order of release 1.1 (run records 4.21
+and 4.22). The new layouts of runs 23 and 24 replace them. The ECO's make
+file (`flow/ceanothus_det_eco.mk`), scripts (`flow/scripts/eco/`), patches
 (`eco/`) and sign-off configuration (`signoff/ceanothus_det_eco.toml`,
 `designs/ceanothus_det_eco.json`) stay in the tree for the record, outside
-the build and CI. They run at commit 9ba1b97. Releases 1.1 and 1.0 are rebuilt from their commits, f36e81e
-and 0be6bef, by `make -j2 signoff` in a clone of that commit.
+the build and CI. They run at commit 9ba1b97. Releases 1.1 and 1.0 are
+rebuilt from their commits, f36e81e and 0be6bef, by `make -j2 signoff` in a
+clone of that commit.
 
-One `make -j2 signoff SIGNOFF_ARGS="-j 6 --record"` at commit cf87215, in a
-clone with the locked limits beside it, gave SIGNOFF PASS at both levels in
-all three modes at SS, TT and FF. Its build folder held the stages that the
-same clone had built at earlier commits from the same inputs: the engine
-(run 21) through its routed repair at 666a1aa and from the skew stage on at
-7bcd81a, and the top (run 22) through its routed repair at 8747a10, so the
-make built only the top's slew stage, fill and GDS, then ran both sign-offs
-side by side and the project's own scripts (run records 4.21 and 4.22).
+Release 1.2 was made in three steps, in one clone with the locked limits
+beside it and one build folder.
 
-    SIGNOFF PASS det_engine: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS ceanothus_det: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+1. `make -j2 signoff SIGNOFF_ARGS="-j 6 --record"` at commit 5111eba, exit 0
+   after 6,238 s. Its build folder held the stages that the same clone had
+   built at earlier commits from the same inputs: the engine (run 23) from
+   its grt stage on at 97e4b07, and the top (run 24) through its slew stage
+   at 97e4b07, so the make built the top's port stage, fill and GDS, then
+   ran both sign-offs side by side and the project's own scripts (run
+   records 4.23 and 4.24).
+2. `make handoff` at commit 5111eba on the same build folder, exit 0 after
+   1,529 s, 55 files in `build/handoff/MANIFEST.txt`.
+3. `signoff run --release` at both levels, the engine at commit 97e4b07,
+   whose engine inputs are those of 5111eba, and the top at 5111eba.
 
-The record check reads not applicable because `--record` wrote the new
-figures into `runs/signoff.csv`. The slack of each mode and corner is given
-below in ps, from those sign-off runs with extracted parasitics and 5% OCV.
+| Level | `make signoff` verdict | Release verdict |
+|---|---|---|
+| `det_engine` | SIGNOFF PASS, 27 passed, record written | SIGNOFF PASS, 28 passed (lock among them), 898 s |
+| `ceanothus_det` | SIGNOFF PASS, 29 passed, record written | SIGNOFF PASS, 30 passed (lock among them), 2,283 s |
+
+The make's record check reads not applicable because `--record` wrote the
+new figures into `runs/signoff.csv`. The slack of each mode and corner is
+given below in ps, from the make's sign-off runs with extracted parasitics
+and 5% OCV.
 
 | Level | Mode | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
 |---|---|---|---|---|---|---|---|
-| `det_engine` | func | +3.6 | +169.2 | +204.2 | +23.4 | +12.0 | +4.9 |
-| `det_engine` | shift, capture | +6407.7 | +6512.0 | +6571.2 | +21.0 | +12.0 | +4.9 |
-| `ceanothus_det` | func | +51.2 | +175.8 | +243.4 | +16.2 | +13.9 | +8.0 |
-| `ceanothus_det` | shift, capture | +442.0 | +610.2 | +707.2 | +0.8 | +6.1 | +4.8 |
+| `det_engine` | func | +3.5 | +160.7 | +198.0 | +13.9 | +7.5 | +4.5 |
+| `det_engine` | shift, capture | +6409.1 | +6508.6 | +6545.4 | +17.6 | +10.7 | +6.0 |
+| `ceanothus_det` | func | +75.3 | +233.8 | +301.7 | +23.9 | +14.6 | +8.0 |
+| `ceanothus_det` | shift, capture | +481.1 | +643.4 | +735.2 | +8.3 | +8.3 | +7.3 |
 
 The project's own scripts ran in the same make and all pass: scan shift
 through all 8 engine chains and all 37 top chains, the four-state capture
 simulation at both levels (0 unknown of 56,736 and of 524,808 unloaded bits,
 0 wrong bits in the bypass check), the four-state reset simulation at 76
 reset timings, the divider phase report, and the eight measurements in the
-targets table. The make ended with exit 0 after 6,108 s.
+targets table.
 
 Open at release 1.2:
 
-* The engine's side follows its synthesized area, which fell from 101.25 um
-  to 100.44 um, while the pin order file keeps its offsets, so `clk_ch` sits
-  at 50.604 um, two M5 tracks east of the edge's middle (50.22 um) against
-  the plan's rule of the middle. The CI floorplan check fails on it
-  (`engine_floorplan`). The mend is a pin order file for the new side, or a
-  fixed side, and a new layout of both levels.
-* Hold in the test modes is +0.8 ps at SS at the top, on the input
-  `ingest_data[117]` into `u_ingest.data_q[117]`, and engine hold at FF is
-  +4.9 ps.
-* The top's functional setup at SS fell from +99.0 ps (run 19) to +51.2 ps,
-  on the output `phase_east`. Between registers it is +86.4 ps, from
-  `ingest_valid` into `u_ingest.sector_entry_q`.
-* The hand-off views of release 1.2 (`make handoff`) and its `signoff run
-  --release` have not run.
-* The pin order files were drawn for the 101.25 um engine of release 1.1.
-  Besides `clk_ch`, the top's pin groups now sit up to 1.7 um off the engine
-  columns and channels that they face (integration notes, section 2).
+* Thin margins: engine setup +3.5 ps at SS and hold +4.5 ps at FF (sign-off
+  of run 23), flat hold +5.5 ps at FF, the top's worst hold +7.3 ps at FF in
+  the test modes, and the top's worst slew 0.3177 ns at SS against 0.32 ns
+  (`input604/A`, sign-off of run 24).
+* The port stage names the one register that it moves, with the reason, and
+  stops if that register is no longer the only load of a repair round's
+  clock buffer. A layout that makes another port register late needs the
+  stage's list extended.
 * As at release 1.1: a test at speed is not defined, and patterns that pulse
   two test clocks in one capture are not supported; the bypass does not
   observe the macros' enables and addresses, and no memory test is defined;
@@ -168,6 +184,13 @@ Open at release 1.2:
   `if` condition as false. The configuration handshake's request would stay
   unknown in a simulator that passes an unknown select through, since its
   acknowledge is unknown until `clk_d4` runs.
+* The bench check of the STATUS.busy hand-over caught the old gap in 2 of
+  its 24 trials, since the gap depends on the phase, and the TRACK hold
+  check leaves out a window of 19 reads around the status lag.
+* The top's cell edits on the routed layout (the eco, slew and port stages)
+  share `flow/scripts/top/eco_cells.tcl`. The engine's eco and skew stages
+  and the retired ECO's `flow/scripts/eco/repair.tcl` keep their own copies
+  of the legalize-and-reroute steps.
 
 ## Release 1.1
 
