@@ -27,7 +27,7 @@ OCV unless another corner is named.
 2.1 Outline
 ^^^^^^^^^^^
 
-The outlines of both levels are listed below (runs 21 and 22, final
+The outlines of both levels are listed below (runs 23 and 24, final
 databases).
 
 =======  =======================  ==========  ==================  ==================================
@@ -116,7 +116,7 @@ east      0.624 to    x = 50.892   ``running``, ``scan_out[0:3]``, ``status_*``,
 3.1 Clock pins
 ^^^^^^^^^^^^^^
 
-The three clock pins of the top are listed below (run 22, final database).
+The three clock pins of the top are listed below (run 24, final database).
 ``clk_d2`` and ``clk_d4`` are made inside the block and leave it only as the
 phase outputs (section 3.4).
 
@@ -130,8 +130,8 @@ Clock       Edge    Layer  Position       Period    Reaches
 
 The ``clk_ch`` tree climbs the middle channel from the south pin to the
 spine's centre and runs as a balanced trunk to the eight engine pins. The
-engine pins are reached at 272.8 to 292.8 ps (mean 282.5 ps) at SS and at
-175.5 to 187.9 ps (mean 181.7 ps) at FF (run 22, flow clock report on the
+engine pins are reached at 264.7 to 286.1 ps (mean 274.9 ps) at SS and at
+169.0 to 184.0 ps (mean 176.0 ps) at FF (run 24, flow clock report on the
 extracted layout). The budget of this segment is given in the
 specification, section 6.4.
 
@@ -144,7 +144,7 @@ registers in ps. It is the late arrival of the active edge with the
 constraints' 5% late derate. Divider flops and clock gates belong to the
 tree and the register-file macros have their own target, so none of them is
 counted. For the top's registers both columns equal the flow's clock report
-of run 22. For the engine flops they come from the project's flat timing
+of run 24. For the engine flops they come from the project's flat timing
 session on both levels' netlists and SPEF (runs 21 and 22), the session that
 ``make measure-insertion`` judges at SS, run here at SS and at FF. TT was not
 measured on runs 21 and 22.
@@ -157,11 +157,11 @@ judged.
 =============  ==========  =========  =====================  =====================
 Registers      Clock       Count      SS                     FF
 =============  ==========  =========  =====================  =====================
-top            ``clk_ch``  48         564.6 / 584.6 / 613.4  312.3 / 329.7 / 348.9
-top            ``clk_d2``  1,571      547.1 / 570.8 / 597.9  333.0 / 351.9 / 379.4
-top            ``clk_d4``  1,556      509.1 / 532.2 / 554.6  323.2 / 336.4 / 354.1
-top            ``clk_wr``  512        239.9 / 266.1 / 298.0  150.9 / 175.9 / 205.6
-top            ``pclk``    373        180.3 / 199.6 / 236.6  102.8 / 121.6 / 157.9
+top            ``clk_ch``  48         535.0 / 553.8 / 604.1  293.2 / 308.1 / 343.8
+top            ``clk_d2``  1,571      482.9 / 521.2 / 566.7  286.3 / 319.1 / 363.9
+top            ``clk_d4``  1,556      488.7 / 508.9 / 538.7  305.0 / 322.9 / 344.4
+top            ``clk_wr``  512        243.0 / 267.4 / 290.1  153.1 / 177.0 / 199.2
+top            ``pclk``    373        173.2 / 186.0 / 201.1  101.2 / 115.1 / 131.0
 engine flops   ``clk_ch``  14,224     517.3 / 538.8 / 571.5  326.4 / 342.0 / 358.8
 engine flops   ``clk_d2``  352        537.3 / 548.8 / 561.7  332.1 / 340.0 / 348.0
 engine flops   ``clk_d4``  2,912      507.6 / 529.3 / 546.9  318.5 / 336.3 / 349.7
@@ -274,7 +274,7 @@ be applied before functional operation.
 
 The block has one supply, VDD (0.63 V at the SS corner), and one ground,
 VSS. The top's grid is listed below. Each row gives one strap of each rail
-per pitch (run 22, final database).
+per pitch (run 24, final database).
 
 ======  ==========  ========  ========  ====================================================
 Layer   Direction   Width     Pitch     Role
@@ -295,7 +295,7 @@ a denser grid of its own on M5 to M7 that climbs to the top's M8.
 ^^^^^^^^^
 
 The block is fed only at bump pins on its M9 straps. Each rail has 45 pins,
-1.6 um by 16 um, in nine columns and five rows (run 22, final database). The
+1.6 um by 16 um, in nine columns and five rows (run 24, final database). The
 VDD columns stand at x = 50, 100, and so on to 400 um and at x = 449.888 um,
 where the strap and its pins are 1.376 um wide. The VSS columns stand at
 x = 25, 75, and so on to 425 um. The rows stand at y = 41.075, 91.075,
@@ -380,7 +380,7 @@ loaded. No test at speed is defined.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The 37 chains of
 the block are listed below, with engine ``e`` taking bits ``4e`` to
-``4e+3`` (runs 21 and 22, flow scan reports).
+``4e+3`` (runs 23 and 24, flow scan reports).
 
 ==================  =========================================================  ======
 Bit                 Chain                                                      Flops
@@ -536,7 +536,7 @@ No.   Mode            Exception                                        Reason
 3     all             early cell derate of 0.82 on the engine          The engine's view has one clock-to-output table, the latest path
                       instances while they are read as views           with the engine's own late derate. 0.82 of it stands for the
                                                                        earliest arrival. The engine's view stage checks every output
-                                                                       against it. The five views of run 21 give at least 0.855, and
+                                                                       against it. The five views of run 23 give at least 0.855, and
                                                                        the constraints file's comment quotes 0.853 from the five views
                                                                        of run 8.
 4     all             ``set_max_delay 1111 -ignore_clock_latency``     ``rst_n`` is asynchronous and reaches only the first stage of its
@@ -558,8 +558,8 @@ No.   Mode            Exception                                        Reason
                                                                        handshake alone, whose hold the handshake keeps as in row 7.
                                                                        The two trees are built apart. In the shift mode the
                                                                        ``clk_d4`` registers, whose branch then carries ``clk_ch``,
-                                                                       arrive on average 352.4 ps at SS and 222.6 ps at FF after the
-                                                                       ``pclk`` registers (run 22, flow clock report). The constraints
+                                                                       arrive on average 334.3 ps at SS and 211.9 ps at FF after the
+                                                                       ``pclk`` registers (run 24, flow clock report). The constraints
                                                                        file's comment gives about 400 ps. Setup stays timed.
 9     capture         no hold check between ``pclk`` and ``clk_ch``,   A capture pulses exactly one test clock, so a path between the
                       both ways                                        two starts at a register that last changed at the final load
@@ -588,8 +588,8 @@ No.   Mode            Exception                                        Reason
                                                                        view is written.
 13    func, shift     no driving cell on ``clk_ch`` while the views    The timing model writer adds that driver's delay to every arc.
                       are written
-14    all             the two divider flops listed as clock offsets    They make the divided clocks and are part of the tree, 241 ps
-                      in the engine's sign-off configuration           ahead of the other free-root registers at SS (run 21, flow
+14    all             the two divider flops listed as clock offsets    They make the divided clocks and are part of the tree, 223 ps
+                      in the engine's sign-off configuration           ahead of the other free-root registers at SS (run 23, flow
                                                                        clock report). Those registers are clocked near the leaves'
                                                                        mean. The divider flops keep their place in the test modes,
                                                                        where they capture as data.
@@ -676,7 +676,7 @@ and at SS and FF the paths into and out of the macros are timed with its
 typical delays derated by 10%. The top's Liberty views at SS and FF, the
 top's power and current per rail (section 5.3), its IR drop (section 5.4)
 and the time by which the macros' clock pins run ahead of the ``clk_d2``
-registers (91.7 ps at SS, run 22, flow clock report) are therefore
+registers (63.4 ps at SS, run 24, flow clock report) are therefore
 estimates. The engine
 contains no macro, and none of its views is an estimate.
 

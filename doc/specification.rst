@@ -381,9 +381,9 @@ mean arrival of the gated leaves. The chain is built of the tree's SLVT
 buffers, so that it follows the branches over the corners. At SS the free root
 reaches the chain about 45 ps after the pin and the leaves arrive at about
 290 ps, so the chain holds about 240 ps, 15 BUFx2 cells of about 16 ps each.
-The routed engine of run 21 has the registers at the chain's end at 293.2 ps
-at SS, against a mean of 270.5 ps for the gated ``clk_ch`` leaves, and at
-172.0 ps against 166.6 ps at FF (flow clock report), within the 30 ps allowed
+The routed engine of run 23 has the registers at the chain's end at 276.2 ps
+at SS, against a mean of 255.4 ps for the gated ``clk_ch`` leaves, and at
+161.5 ps against 157.5 ps at FF (flow clock report), within the 30 ps allowed
 at the port registers.
 
 The registers of the free root then exchange data with the leaves and with the
@@ -571,7 +571,7 @@ the write bus and bit 35, and ``pclk`` for the APB ports and bit 36. The
 section 2) counts from the arrival of that clock at a reference register
 near the mean arrival of its registers, as every port budget does, and not
 from the edge at the clock pin. The reference arrivals are listed below in
-ps from the clock pin (run 22, the flow's timing reports of the shift mode,
+ps from the clock pin (run 24, the flow's timing reports of the shift mode,
 whose clock network the capture mode shares). The SS column holds the
 latest arrivals and bounds the time after which an input may change, and
 the FF column bounds the time by which it must be stable.
@@ -579,15 +579,15 @@ the FF column bounds the time by which it must be stable.
 ==========  ======  ======
 Clock       SS      FF
 ==========  ======  ======
-``clk_ch``  563.1   346.8
-``clk_wr``  250.0   160.6
-``pclk``    226.0   148.2
+``clk_ch``  550.1   348.2
+``clk_wr``  254.5   164.2
+``pclk``    180.3   109.8
 ==========  ======  ======
 
 An input may therefore change only after the latest reference arrival and
 must be stable by the earliest reference arrival plus 3000 ps. An output is
 valid from the latest reference arrival plus 7000 ps, less the 300 ps setup
-uncertainty (7263.1 ps for ``llr_data`` at SS), until the reference arrival
+uncertainty (7250.1 ps for ``llr_data`` at SS), until the reference arrival
 of the next edge. The tester's windows below follow from these bounds. They
 apply to every shift and capture cycle and are measured from the test clock
 edge at the port's own clock pin.
@@ -645,8 +645,8 @@ launch and a capture on the same edge, which only a capture that pulses both
 clocks would run. The procedure never runs one, so that check is dropped. It
 could not be kept in any case, because the ``pclk`` and ``clk_ch`` trees are
 built apart. In the test modes the ``clk_d4`` registers, whose branch then
-carries ``clk_ch``, arrive on average 352.4 ps at SS and 222.6 ps at FF after
-the ``pclk`` registers (run 22, flow clock report). In a capture that
+carries ``clk_ch``, arrive on average 334.3 ps at SS and 211.9 ps at FF after
+the ``pclk`` registers (run 24, flow clock report). In a capture that
 pulsed both clocks, a ``clk_ch`` register that takes data from a ``pclk``
 register would fail hold, because the ``pclk`` register's new value arrives
 before the late ``clk_ch`` edge. A ``pclk`` register that takes ``clk_ch``
