@@ -16,8 +16,8 @@ and four itself. Its function, clocking and registers are given in the
 specification and the interface description.
 
 The figures below describe release 1.2, whose two levels are laid out from
-the RTL (specification, section 11). The engine is run 21 and the top is run
-22, built on the views of run 21. Both levels give SIGNOFF PASS in the
+the RTL (specification, section 11). The engine is run 23 and the top is run
+24, built on the views of run 23. Both levels give SIGNOFF PASS in the
 functional, shift and capture modes. Timing is at SS (0.63 V, 100 C) with 5%
 OCV unless another corner is named.
 
@@ -183,18 +183,18 @@ Every port budget counts from the mean clock arrival at the block's own
 registers, not from the clock pin. The sign-off constraints pick, for each
 clock, the register whose arrival is nearest that mean as the reference of
 the port delays. The reference arrivals are listed below in ps from the
-clock's pin (run 22, sign-off timing). The arrival is the mean of the early
+clock's pin (run 24, sign-off timing). The arrival is the mean of the early
 and the late arrival.
 
 ================  ==========  ======  ======  ======
 Mode              Clock       SS      TT      FF
 ================  ==========  ======  ======  ======
-func              ``clk_ch``  529.6   384.8   300.5
-func              ``clk_d2``  529.6   401.3   328.3
-func              ``clk_d4``  494.5   379.1   314.1
-shift, capture    ``clk_ch``  517.9   393.6   322.2
-all               ``clk_wr``  248.6   193.3   164.5
-all               ``pclk``    185.2   137.4   113.3
+func              ``clk_ch``  500.3   360.8   280.0
+func              ``clk_d2``  481.9   362.9   296.5
+func              ``clk_d4``  471.5   361.9   300.5
+shift, capture    ``clk_ch``  489.0   370.4   303.1
+all               ``clk_wr``  249.7   194.3   165.5
+all               ``pclk``    172.2   129.1   107.1
 ================  ==========  ======  ======  ======
 
 The capture mode has the clock network of the shift mode, since the two
@@ -208,9 +208,9 @@ assume no skew there. A neighbour's clock that arrives late takes setup
 slack from the block's input paths and hold slack from its output paths, and
 one that arrives early does the opposite. The worst slack of each
 interface, which is the most skew that the chip can add there before a path
-of the block fails, was not measured on runs 21 and 22. Every port path
+of the block fails, was not measured on runs 23 and 24. Every port path
 keeps at least the block's worst slack over SS, TT and FF in the functional
-mode, +51.2 ps of setup at SS and +8.0 ps of hold at FF (run 22, sign-off).
+mode, +75.3 ps of setup at SS and +8.0 ps of hold at FF (run 24, sign-off).
 The chip's tree should therefore hold each neighbour within 8.0 ps of the
 block's reference until the interfaces are measured.
 
@@ -307,23 +307,23 @@ The sign-off IR-drop run takes every bump pin as an ideal source.
 ^^^^^^^^^^^
 
 The current per rail at SS under the sustained workload of the testbench
-(``test=workload``) is listed below (run 22, sign-off power, with each
-engine's power from run 21, sign-off power). VDD and VSS carry the same
+(``test=workload``) is listed below (run 24, sign-off power, with each
+engine's power from run 23, sign-off power). VDD and VSS carry the same
 current.
 
 =======================  ======  ============  ========  =============
 Load                     Count   Power each    Power     Current
 =======================  ======  ============  ========  =============
-engines                  8       13.41 mW      107.3 mW  170.3 mA
+engines                  8       13.39 mW      107.1 mW  170.0 mA
 register-file macros     16      5.55 mW       88.8 mW   141.0 mA
-top standard cells                             7.7 mW    12.3 mA
-total                                          203.8 mW  323.5 mA
+top standard cells                             7.7 mW    12.1 mA
+total                                          203.6 mW  323.1 mA
 =======================  ======  ============  ========  =============
 
 A macro counts the 2.55 mW of its typical-only model and the 3 mW for each
 SRAM macro that the specification adds, so the macro rows are estimates. The
 mean current is 7.2 mA per bump pin. The highest current in any one segment
-of the solved grid is 2.80 mA on VDD and 2.26 mA on VSS (run 22, sign-off
+of the solved grid is 2.79 mA on VDD and 2.25 mA on VSS (run 24, sign-off
 IR-drop run). The sign-off command does not judge current density.
 
 5.4 IR drop
@@ -335,15 +335,15 @@ rail in all, and is listed below.
 ===================  =======  ========================  ========================  ======================================
 Level                Share    VDD                       VSS                       Run
 ===================  =======  ========================  ========================  ======================================
-engine               1%       0.26%                     0.26%                     run 21, sign-off
-top                  2%       1.21%                     1.05%                     run 22, sign-off
+engine               1%       0.29%                     0.27%                     run 23, sign-off
+top                  2%       1.40%                     1.00%                     run 24, sign-off
 summed at engines    3%       1.307% (``u_engine_5``)   1.230% (``u_engine_3``)   ``make measure-ir-drop``, runs 21, 22
 ===================  =======  ========================  ========================  ======================================
 
 The 3% is counted from the bump pins, which the sign-off run holds at
 exactly 0.63 V and 0 V. The drop in the package and in the chip's grid ahead
 of the bumps is the chip's share and is not part of it. Inside the block the
-worst drop is 1.21% (7.6 mV on VDD, in the spine), so 1.79% of the block's 3%
+worst drop is 1.40% (8.8 mV on VDD, in the spine), so 1.60% of the block's 3%
 is not used.
 
 6 Scan
@@ -446,15 +446,15 @@ the APB reset's synchronizer on the ``clk_d4`` side. No functional path joins
 capture are not supported.
 
 The capture mode's slack at both levels, in ps with extracted parasitics and
-5% OCV, is listed below (runs 21 and 22, sign-off). It equals the shift
+5% OCV, is listed below (runs 23 and 24, sign-off). It equals the shift
 mode's at every corner, because the two modes time the same paths (section
 7.1).
 
 ==========  ========  ========  ========  =======  =======  =======
 Level       Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 ==========  ========  ========  ========  =======  =======  =======
-engine      +6407.7   +6512.0   +6571.2   +21.0    +12.0    +4.9
-top         +442.0    +610.2    +707.2    +0.8     +6.1     +4.8
+engine      +6409.1   +6508.6   +6545.4   +17.6    +10.7    +6.0
+top         +481.1    +643.4    +735.2    +8.3     +8.3     +7.3
 ==========  ========  ========  ========  =======  =======  =======
 
 The flat timing across both levels in the capture mode was not measured on
@@ -510,7 +510,7 @@ OpenSTA times the setup and hold checks of a scan flop's D and SI inputs
 whatever ``scan_en`` holds. The capture
 and shift files differ only in the value of ``scan_en``, so the two modes
 time the same paths and give the same slack at every corner, as the
-sign-off of runs 21 and 22 shows at both levels (section 6.3). The
+sign-off of runs 23 and 24 shows at both levels (section 6.3). The
 shift-mode sign-off therefore times every capture path as well. The capture
 mode adds the procedure of the specification (section
 7.4), its own constraints files and its hand-off views.
@@ -683,13 +683,14 @@ contains no macro, and none of its views is an estimate.
 9 Open at release
 -----------------
 
-Runs 21 and 22 give SIGNOFF PASS at both levels. The release runs of the
-sign-off command (``signoff run --release``) have not been made on them. The
-items below lie outside the sign-off and are open at release.
+Runs 23 and 24 give SIGNOFF PASS at both levels. The release run of the
+sign-off command (``signoff run --release``) gives SIGNOFF PASS on the
+engine of run 23 and has not been made on the top of run 24. The items
+below lie outside the sign-off and are open at release.
 
 * The register-file macro has no layout in the kit and a typical timing view
   only. Its 16 instances in the merged GDS are empty, and their LEF
-  obstructions stood in for them in the sign-off checks of run 22. The chip
+  obstructions stood in for them in the sign-off checks of run 24. The chip
   must supply the macro's layout, and the estimates of section 8 stand until
   the macro has a view at each corner.
 * The constraints handed over name each port budget's reference register,
@@ -705,9 +706,10 @@ items below lie outside the sign-off and are open at release.
   makes the write data observable in a scan capture, but the macros
   themselves and their enables and addresses are not observed.
 * The hold margins are small. The top keeps +8.0 ps at FF in the functional
-  mode, and +4.8 ps at FF and +0.8 ps at SS in the shift and capture modes
-  (run 22, sign-off). The engine keeps +4.9 ps at FF in all three modes (run
-  21, sign-off). The flat timing across both levels keeps +4.9 ps at FF in
+  mode, and +7.3 ps at FF and +8.3 ps at SS in the shift and capture modes
+  (run 24, sign-off). The engine keeps +4.5 ps at FF in the functional mode
+  and +6.0 ps at FF in the shift and capture modes (run 23, sign-off). The
+  flat timing across both levels keeps +4.9 ps at FF in
   the functional mode (section 7.2). The hold slack of section 3.3 limits
   how far the chip may skew the neighbours.
 

@@ -603,8 +603,8 @@ The windows hold as long as every reference arrival stays at or below
 600 ps at SS and at or above 100 ps at FF.
 
 A tester that forced the inputs at the pin edge would fail hold on the write
-bus at FF, where ``write_bus_in[200]`` has 22.6 ps of hold slack (run 22,
-sign-off) against the reference arrival of 160.6 ps.
+bus at FF, where ``write_bus_in[249]`` has 19.1 ps of hold slack (run 24,
+sign-off) against the reference arrival of 164.2 ps.
 
 With ``test_mode`` at 1 every test mux, in the top and in each engine, passes
 ``clk_ch`` to its divided branches. The divider flops then reach no clock pin
