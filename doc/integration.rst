@@ -145,9 +145,9 @@ constraints' 5% late derate. Divider flops and clock gates belong to the
 tree and the register-file macros have their own target, so none of them is
 counted. For the top's registers both columns equal the flow's clock report
 of run 24. For the engine flops they come from the project's flat timing
-session on both levels' netlists and SPEF (runs 21 and 22), the session that
+session on both levels' netlists and SPEF (runs 23 and 24), the session that
 ``make measure-insertion`` judges at SS, run here at SS and at FF. TT was not
-measured on runs 21 and 22.
+measured on runs 23 and 24.
 The top's Liberty models in the hand-off carry clock tree path arcs
 measured without OCV derate from an ideal edge at the port, for the chip's
 timing to use under its own derates, while the table gives the late arrival
@@ -162,9 +162,9 @@ top            ``clk_d2``  1,571      482.9 / 521.2 / 566.7  286.3 / 319.1 / 363
 top            ``clk_d4``  1,556      488.7 / 508.9 / 538.7  305.0 / 322.9 / 344.4
 top            ``clk_wr``  512        243.0 / 267.4 / 290.1  153.1 / 177.0 / 199.2
 top            ``pclk``    373        173.2 / 186.0 / 201.1  101.2 / 115.1 / 131.0
-engine flops   ``clk_ch``  14,224     517.3 / 538.8 / 571.5  326.4 / 342.0 / 358.8
-engine flops   ``clk_d2``  352        537.3 / 548.8 / 561.7  332.1 / 340.0 / 348.0
-engine flops   ``clk_d4``  2,912      507.6 / 529.3 / 546.9  318.5 / 336.3 / 349.7
+engine flops   ``clk_ch``  14,224     493.2 / 514.9 / 546.7  310.6 / 326.6 / 344.3
+engine flops   ``clk_d2``  352        502.6 / 513.4 / 525.4  310.8 / 318.4 / 327.4
+engine flops   ``clk_d4``  2,912      502.4 / 521.2 / 540.5  313.9 / 329.2 / 345.0
 =============  ==========  =========  =====================  =====================
 
 The top's ``clk_ch`` registers include the fourteen engine-stage copies of
@@ -340,6 +340,9 @@ top                  2%       1.40%                     1.00%                   
 summed at engines    3%       1.307% (``u_engine_5``)   1.230% (``u_engine_3``)   ``make measure-ir-drop``, runs 21, 22
 ===================  =======  ========================  ========================  ======================================
 
+The summed row keeps the figures of runs 21 and 22, since the summed drop
+was not measured again on runs 23 and 24.
+
 The 3% is counted from the bump pins, which the sign-off run holds at
 exactly 0.63 V and 0 V. The drop in the package and in the chip's grid ahead
 of the bumps is the chip's share and is not part of it. Inside the block the
@@ -402,9 +405,9 @@ The block holds 21,566 scan flops, 2,188 in each engine and 4,062 in the
 top. The longest chain has 1,772 flops, so one load takes 1,772 shift cycles,
 17.72 us at 100 MHz. The order of the flops inside a chain follows placement
 and is given only by the netlist. The scan shift simulation flushes all 8
-chains of the routed engine (``make scan-sim``, run 21) and all 37 chains of
+chains of the routed engine (``make scan-sim``, run 23) and all 37 chains of
 the routed top with engine 5 disabled and the others idle
-(``make scan-sim-top``, run 22).
+(``make scan-sim-top``, run 24).
 
 6.3 Capture mode
 ^^^^^^^^^^^^^^^^
@@ -458,7 +461,7 @@ top         +481.1    +643.4    +735.2    +8.3     +8.3     +7.3
 ==========  ========  ========  ========  =======  =======  =======
 
 The flat timing across both levels in the capture mode was not measured on
-runs 21 and 22.
+runs 23 and 24.
 
 The register-file macros are clocked by every ``clk_ch`` pulse in both test
 modes and are not scanned. In shift their enables follow the chain data, so
@@ -599,10 +602,10 @@ The top's sign-off times every mode with the functional engine views,
 because the sign-off command takes one Liberty view per corner for a
 hardened block, and every mode takes the derate of row 3 from one shared
 file. The engine boundary is also judged by the flat timing across both
-levels. Between registers in the functional mode it gives setup +3.6 ps and
-hold +16.2 ps at SS and hold +4.9 ps at FF (the flat session of section 3.2,
-runs 21 and 22). The flat timing of the shift and capture modes was not
-measured on runs 21 and 22. Both test modes time the boundary's functional
+levels. Between registers in the functional mode it gives setup +3.5 ps and
+hold +21.5 ps at SS and hold +5.5 ps at FF (the flat session of section 3.2,
+runs 23 and 24). The flat timing of the shift and capture modes was not
+measured on runs 23 and 24. Both test modes time the boundary's functional
 paths (section 7.1), and the capture figures are given in section 6.3.
 
 7.3 Crossings
@@ -709,8 +712,8 @@ below lie outside the sign-off and are open at release.
   mode, and +7.3 ps at FF and +8.3 ps at SS in the shift and capture modes
   (run 24, sign-off). The engine keeps +4.5 ps at FF in the functional mode
   and +6.0 ps at FF in the shift and capture modes (run 23, sign-off). The
-  flat timing across both levels keeps +4.9 ps at FF in
-  the functional mode (section 7.2). The hold slack of section 3.3 limits
-  how far the chip may skew the neighbours.
+  flat timing across both levels keeps +5.5 ps at FF in the functional mode
+  (section 7.2). The hold slack of section 3.3 limits how far the chip may
+  skew the neighbours.
 
 * Current density in the grid and at the bump pins is not checked.
