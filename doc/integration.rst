@@ -686,10 +686,9 @@ contains no macro, and none of its views is an estimate.
 9 Open at release
 -----------------
 
-Runs 23 and 24 give SIGNOFF PASS at both levels. The release run of the
-sign-off command (``signoff run --release``) gives SIGNOFF PASS on the
-engine of run 23 and has not been made on the top of run 24. The items
-below lie outside the sign-off and are open at release.
+Runs 23 and 24 give SIGNOFF PASS at both levels, in the release runs of the
+sign-off command (``signoff run --release``) as well. The items below lie
+outside the sign-off and are open at release.
 
 * The register-file macro has no layout in the kit and a typical timing view
   only. Its 16 instances in the merged GDS are empty, and their LEF
