@@ -460,8 +460,9 @@ engine      +6409.1   +6508.6   +6545.4   +17.6    +10.7    +6.0
 top         +481.1    +643.4    +735.2    +8.3     +8.3     +7.3
 ==========  ========  ========  ========  =======  =======  =======
 
-The flat timing across both levels in the capture mode was not measured on
-runs 23 and 24.
+Between registers, the flat timing across both levels in the capture mode
+gives setup +8417.9 ps and hold +21.5 ps at SS and hold +6.0 ps at FF
+(``make measure``, runs 23 and 24).
 
 The register-file macros are clocked by every ``clk_ch`` pulse in both test
 modes and are not scanned. In shift their enables follow the chain data, so
@@ -604,9 +605,9 @@ hardened block, and every mode takes the derate of row 3 from one shared
 file. The engine boundary is also judged by the flat timing across both
 levels. Between registers in the functional mode it gives setup +3.5 ps and
 hold +21.5 ps at SS and hold +5.5 ps at FF (the flat session of section 3.2,
-runs 23 and 24). The flat timing of the shift and capture modes was not
-measured on runs 23 and 24. Both test modes time the boundary's functional
-paths (section 7.1), and the capture figures are given in section 6.3.
+runs 23 and 24). The flat timing of the shift mode was not measured on runs
+23 and 24. Both test modes time the boundary's functional paths (section
+7.1), and the capture figures are given in section 6.3.
 
 7.3 Crossings
 ^^^^^^^^^^^^^
