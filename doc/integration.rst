@@ -16,8 +16,8 @@ and four itself. Its function, clocking and registers are given in the
 specification and the interface description.
 
 The figures below describe release 1.2, whose two levels are laid out from
-the RTL (specification, section 11). The engine is run 21 and the top is run
-22, built on the views of run 21. Both levels give SIGNOFF PASS in the
+the RTL (specification, section 11). The engine is run 23 and the top is run
+24, built on the views of run 23. Both levels give SIGNOFF PASS in the
 functional, shift and capture modes. Timing is at SS (0.63 V, 100 C) with 5%
 OCV unless another corner is named.
 
@@ -27,7 +27,7 @@ OCV unless another corner is named.
 2.1 Outline
 ^^^^^^^^^^^
 
-The outlines of both levels are listed below (runs 21 and 22, final
+The outlines of both levels are listed below (runs 23 and 24, final
 databases).
 
 =======  =======================  ==========  ==================  ==================================
@@ -116,7 +116,7 @@ east      0.624 to    x = 50.892   ``running``, ``scan_out[0:3]``, ``status_*``,
 3.1 Clock pins
 ^^^^^^^^^^^^^^
 
-The three clock pins of the top are listed below (run 22, final database).
+The three clock pins of the top are listed below (run 24, final database).
 ``clk_d2`` and ``clk_d4`` are made inside the block and leave it only as the
 phase outputs (section 3.4).
 
@@ -130,8 +130,8 @@ Clock       Edge    Layer  Position       Period    Reaches
 
 The ``clk_ch`` tree climbs the middle channel from the south pin to the
 spine's centre and runs as a balanced trunk to the eight engine pins. The
-engine pins are reached at 272.8 to 292.8 ps (mean 282.5 ps) at SS and at
-175.5 to 187.9 ps (mean 181.7 ps) at FF (run 22, flow clock report on the
+engine pins are reached at 264.7 to 286.1 ps (mean 274.9 ps) at SS and at
+169.0 to 184.0 ps (mean 176.0 ps) at FF (run 24, flow clock report on the
 extracted layout). The budget of this segment is given in the
 specification, section 6.4.
 
@@ -144,10 +144,10 @@ registers in ps. It is the late arrival of the active edge with the
 constraints' 5% late derate. Divider flops and clock gates belong to the
 tree and the register-file macros have their own target, so none of them is
 counted. For the top's registers both columns equal the flow's clock report
-of run 22. For the engine flops they come from the project's flat timing
-session on both levels' netlists and SPEF (runs 21 and 22), the session that
+of run 24. For the engine flops they come from the project's flat timing
+session on both levels' netlists and SPEF (runs 23 and 24), the session that
 ``make measure-insertion`` judges at SS, run here at SS and at FF. TT was not
-measured on runs 21 and 22.
+measured on runs 23 and 24.
 The top's Liberty models in the hand-off carry clock tree path arcs
 measured without OCV derate from an ideal edge at the port, for the chip's
 timing to use under its own derates, while the table gives the late arrival
@@ -157,14 +157,14 @@ judged.
 =============  ==========  =========  =====================  =====================
 Registers      Clock       Count      SS                     FF
 =============  ==========  =========  =====================  =====================
-top            ``clk_ch``  48         564.6 / 584.6 / 613.4  312.3 / 329.7 / 348.9
-top            ``clk_d2``  1,571      547.1 / 570.8 / 597.9  333.0 / 351.9 / 379.4
-top            ``clk_d4``  1,556      509.1 / 532.2 / 554.6  323.2 / 336.4 / 354.1
-top            ``clk_wr``  512        239.9 / 266.1 / 298.0  150.9 / 175.9 / 205.6
-top            ``pclk``    373        180.3 / 199.6 / 236.6  102.8 / 121.6 / 157.9
-engine flops   ``clk_ch``  14,224     517.3 / 538.8 / 571.5  326.4 / 342.0 / 358.8
-engine flops   ``clk_d2``  352        537.3 / 548.8 / 561.7  332.1 / 340.0 / 348.0
-engine flops   ``clk_d4``  2,912      507.6 / 529.3 / 546.9  318.5 / 336.3 / 349.7
+top            ``clk_ch``  48         535.0 / 553.8 / 604.1  293.2 / 308.1 / 343.8
+top            ``clk_d2``  1,571      482.9 / 521.2 / 566.7  286.3 / 319.1 / 363.9
+top            ``clk_d4``  1,556      488.7 / 508.9 / 538.7  305.0 / 322.9 / 344.4
+top            ``clk_wr``  512        243.0 / 267.4 / 290.1  153.1 / 177.0 / 199.2
+top            ``pclk``    373        173.2 / 186.0 / 201.1  101.2 / 115.1 / 131.0
+engine flops   ``clk_ch``  14,224     493.2 / 514.9 / 546.7  310.6 / 326.6 / 344.3
+engine flops   ``clk_d2``  352        502.6 / 513.4 / 525.4  310.8 / 318.4 / 327.4
+engine flops   ``clk_d4``  2,912      502.4 / 521.2 / 540.5  313.9 / 329.2 / 345.0
 =============  ==========  =========  =====================  =====================
 
 The top's ``clk_ch`` registers include the fourteen engine-stage copies of
@@ -183,18 +183,18 @@ Every port budget counts from the mean clock arrival at the block's own
 registers, not from the clock pin. The sign-off constraints pick, for each
 clock, the register whose arrival is nearest that mean as the reference of
 the port delays. The reference arrivals are listed below in ps from the
-clock's pin (run 22, sign-off timing). The arrival is the mean of the early
+clock's pin (run 24, sign-off timing). The arrival is the mean of the early
 and the late arrival.
 
 ================  ==========  ======  ======  ======
 Mode              Clock       SS      TT      FF
 ================  ==========  ======  ======  ======
-func              ``clk_ch``  529.6   384.8   300.5
-func              ``clk_d2``  529.6   401.3   328.3
-func              ``clk_d4``  494.5   379.1   314.1
-shift, capture    ``clk_ch``  517.9   393.6   322.2
-all               ``clk_wr``  248.6   193.3   164.5
-all               ``pclk``    185.2   137.4   113.3
+func              ``clk_ch``  500.3   360.8   280.0
+func              ``clk_d2``  481.9   362.9   296.5
+func              ``clk_d4``  471.5   361.9   300.5
+shift, capture    ``clk_ch``  489.0   370.4   303.1
+all               ``clk_wr``  249.7   194.3   165.5
+all               ``pclk``    172.2   129.1   107.1
 ================  ==========  ======  ======  ======
 
 The capture mode has the clock network of the shift mode, since the two
@@ -208,9 +208,9 @@ assume no skew there. A neighbour's clock that arrives late takes setup
 slack from the block's input paths and hold slack from its output paths, and
 one that arrives early does the opposite. The worst slack of each
 interface, which is the most skew that the chip can add there before a path
-of the block fails, was not measured on runs 21 and 22. Every port path
+of the block fails, was not measured on runs 23 and 24. Every port path
 keeps at least the block's worst slack over SS, TT and FF in the functional
-mode, +51.2 ps of setup at SS and +8.0 ps of hold at FF (run 22, sign-off).
+mode, +75.3 ps of setup at SS and +8.0 ps of hold at FF (run 24, sign-off).
 The chip's tree should therefore hold each neighbour within 8.0 ps of the
 block's reference until the interfaces are measured.
 
@@ -274,7 +274,7 @@ be applied before functional operation.
 
 The block has one supply, VDD (0.63 V at the SS corner), and one ground,
 VSS. The top's grid is listed below. Each row gives one strap of each rail
-per pitch (run 22, final database).
+per pitch (run 24, final database).
 
 ======  ==========  ========  ========  ====================================================
 Layer   Direction   Width     Pitch     Role
@@ -295,7 +295,7 @@ a denser grid of its own on M5 to M7 that climbs to the top's M8.
 ^^^^^^^^^
 
 The block is fed only at bump pins on its M9 straps. Each rail has 45 pins,
-1.6 um by 16 um, in nine columns and five rows (run 22, final database). The
+1.6 um by 16 um, in nine columns and five rows (run 24, final database). The
 VDD columns stand at x = 50, 100, and so on to 400 um and at x = 449.888 um,
 where the strap and its pins are 1.376 um wide. The VSS columns stand at
 x = 25, 75, and so on to 425 um. The rows stand at y = 41.075, 91.075,
@@ -307,23 +307,23 @@ The sign-off IR-drop run takes every bump pin as an ideal source.
 ^^^^^^^^^^^
 
 The current per rail at SS under the sustained workload of the testbench
-(``test=workload``) is listed below (run 22, sign-off power, with each
-engine's power from run 21, sign-off power). VDD and VSS carry the same
+(``test=workload``) is listed below (run 24, sign-off power, with each
+engine's power from run 23, sign-off power). VDD and VSS carry the same
 current.
 
 =======================  ======  ============  ========  =============
 Load                     Count   Power each    Power     Current
 =======================  ======  ============  ========  =============
-engines                  8       13.41 mW      107.3 mW  170.3 mA
+engines                  8       13.39 mW      107.1 mW  170.0 mA
 register-file macros     16      5.55 mW       88.8 mW   141.0 mA
-top standard cells                             7.7 mW    12.3 mA
-total                                          203.8 mW  323.5 mA
+top standard cells                             7.7 mW    12.1 mA
+total                                          203.6 mW  323.1 mA
 =======================  ======  ============  ========  =============
 
 A macro counts the 2.55 mW of its typical-only model and the 3 mW for each
 SRAM macro that the specification adds, so the macro rows are estimates. The
 mean current is 7.2 mA per bump pin. The highest current in any one segment
-of the solved grid is 2.80 mA on VDD and 2.26 mA on VSS (run 22, sign-off
+of the solved grid is 2.79 mA on VDD and 2.25 mA on VSS (run 24, sign-off
 IR-drop run). The sign-off command does not judge current density.
 
 5.4 IR drop
@@ -335,15 +335,18 @@ rail in all, and is listed below.
 ===================  =======  ========================  ========================  ======================================
 Level                Share    VDD                       VSS                       Run
 ===================  =======  ========================  ========================  ======================================
-engine               1%       0.26%                     0.26%                     run 21, sign-off
-top                  2%       1.21%                     1.05%                     run 22, sign-off
+engine               1%       0.29%                     0.27%                     run 23, sign-off
+top                  2%       1.40%                     1.00%                     run 24, sign-off
 summed at engines    3%       1.307% (``u_engine_5``)   1.230% (``u_engine_3``)   ``make measure-ir-drop``, runs 21, 22
 ===================  =======  ========================  ========================  ======================================
+
+The summed row keeps the figures of runs 21 and 22, since the summed drop
+was not measured again on runs 23 and 24.
 
 The 3% is counted from the bump pins, which the sign-off run holds at
 exactly 0.63 V and 0 V. The drop in the package and in the chip's grid ahead
 of the bumps is the chip's share and is not part of it. Inside the block the
-worst drop is 1.21% (7.6 mV on VDD, in the spine), so 1.79% of the block's 3%
+worst drop is 1.40% (8.8 mV on VDD, in the spine), so 1.60% of the block's 3%
 is not used.
 
 6 Scan
@@ -380,7 +383,7 @@ loaded. No test at speed is defined.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The 37 chains of
 the block are listed below, with engine ``e`` taking bits ``4e`` to
-``4e+3`` (runs 21 and 22, flow scan reports).
+``4e+3`` (runs 23 and 24, flow scan reports).
 
 ==================  =========================================================  ======
 Bit                 Chain                                                      Flops
@@ -402,9 +405,9 @@ The block holds 21,566 scan flops, 2,188 in each engine and 4,062 in the
 top. The longest chain has 1,772 flops, so one load takes 1,772 shift cycles,
 17.72 us at 100 MHz. The order of the flops inside a chain follows placement
 and is given only by the netlist. The scan shift simulation flushes all 8
-chains of the routed engine (``make scan-sim``, run 21) and all 37 chains of
+chains of the routed engine (``make scan-sim``, run 23) and all 37 chains of
 the routed top with engine 5 disabled and the others idle
-(``make scan-sim-top``, run 22).
+(``make scan-sim-top``, run 24).
 
 6.3 Capture mode
 ^^^^^^^^^^^^^^^^
@@ -446,19 +449,20 @@ the APB reset's synchronizer on the ``clk_d4`` side. No functional path joins
 capture are not supported.
 
 The capture mode's slack at both levels, in ps with extracted parasitics and
-5% OCV, is listed below (runs 21 and 22, sign-off). It equals the shift
+5% OCV, is listed below (runs 23 and 24, sign-off). It equals the shift
 mode's at every corner, because the two modes time the same paths (section
 7.1).
 
 ==========  ========  ========  ========  =======  =======  =======
 Level       Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 ==========  ========  ========  ========  =======  =======  =======
-engine      +6407.7   +6512.0   +6571.2   +21.0    +12.0    +4.9
-top         +442.0    +610.2    +707.2    +0.8     +6.1     +4.8
+engine      +6409.1   +6508.6   +6545.4   +17.6    +10.7    +6.0
+top         +481.1    +643.4    +735.2    +8.3     +8.3     +7.3
 ==========  ========  ========  ========  =======  =======  =======
 
-The flat timing across both levels in the capture mode was not measured on
-runs 21 and 22.
+Between registers, the flat timing across both levels in the capture mode
+gives setup +8417.9 ps and hold +21.5 ps at SS and hold +6.0 ps at FF
+(``make measure``, runs 23 and 24).
 
 The register-file macros are clocked by every ``clk_ch`` pulse in both test
 modes and are not scanned. In shift their enables follow the chain data, so
@@ -510,7 +514,7 @@ OpenSTA times the setup and hold checks of a scan flop's D and SI inputs
 whatever ``scan_en`` holds. The capture
 and shift files differ only in the value of ``scan_en``, so the two modes
 time the same paths and give the same slack at every corner, as the
-sign-off of runs 21 and 22 shows at both levels (section 6.3). The
+sign-off of runs 23 and 24 shows at both levels (section 6.3). The
 shift-mode sign-off therefore times every capture path as well. The capture
 mode adds the procedure of the specification (section
 7.4), its own constraints files and its hand-off views.
@@ -536,7 +540,7 @@ No.   Mode            Exception                                        Reason
 3     all             early cell derate of 0.82 on the engine          The engine's view has one clock-to-output table, the latest path
                       instances while they are read as views           with the engine's own late derate. 0.82 of it stands for the
                                                                        earliest arrival. The engine's view stage checks every output
-                                                                       against it. The five views of run 21 give at least 0.855, and
+                                                                       against it. The five views of run 23 give at least 0.855, and
                                                                        the constraints file's comment quotes 0.853 from the five views
                                                                        of run 8.
 4     all             ``set_max_delay 1111 -ignore_clock_latency``     ``rst_n`` is asynchronous and reaches only the first stage of its
@@ -558,8 +562,8 @@ No.   Mode            Exception                                        Reason
                                                                        handshake alone, whose hold the handshake keeps as in row 7.
                                                                        The two trees are built apart. In the shift mode the
                                                                        ``clk_d4`` registers, whose branch then carries ``clk_ch``,
-                                                                       arrive on average 352.4 ps at SS and 222.6 ps at FF after the
-                                                                       ``pclk`` registers (run 22, flow clock report). The constraints
+                                                                       arrive on average 334.3 ps at SS and 211.9 ps at FF after the
+                                                                       ``pclk`` registers (run 24, flow clock report). The constraints
                                                                        file's comment gives about 400 ps. Setup stays timed.
 9     capture         no hold check between ``pclk`` and ``clk_ch``,   A capture pulses exactly one test clock, so a path between the
                       both ways                                        two starts at a register that last changed at the final load
@@ -588,8 +592,8 @@ No.   Mode            Exception                                        Reason
                                                                        view is written.
 13    func, shift     no driving cell on ``clk_ch`` while the views    The timing model writer adds that driver's delay to every arc.
                       are written
-14    all             the two divider flops listed as clock offsets    They make the divided clocks and are part of the tree, 241 ps
-                      in the engine's sign-off configuration           ahead of the other free-root registers at SS (run 21, flow
+14    all             the two divider flops listed as clock offsets    They make the divided clocks and are part of the tree, 223 ps
+                      in the engine's sign-off configuration           ahead of the other free-root registers at SS (run 23, flow
                                                                        clock report). Those registers are clocked near the leaves'
                                                                        mean. The divider flops keep their place in the test modes,
                                                                        where they capture as data.
@@ -599,11 +603,11 @@ The top's sign-off times every mode with the functional engine views,
 because the sign-off command takes one Liberty view per corner for a
 hardened block, and every mode takes the derate of row 3 from one shared
 file. The engine boundary is also judged by the flat timing across both
-levels. Between registers in the functional mode it gives setup +3.6 ps and
-hold +16.2 ps at SS and hold +4.9 ps at FF (the flat session of section 3.2,
-runs 21 and 22). The flat timing of the shift and capture modes was not
-measured on runs 21 and 22. Both test modes time the boundary's functional
-paths (section 7.1), and the capture figures are given in section 6.3.
+levels. Between registers in the functional mode it gives setup +3.5 ps and
+hold +21.5 ps at SS and hold +5.5 ps at FF (the flat session of section 3.2,
+runs 23 and 24). The flat timing of the shift mode was not measured on runs
+23 and 24. Both test modes time the boundary's functional paths (section
+7.1), and the capture figures are given in section 6.3.
 
 7.3 Crossings
 ^^^^^^^^^^^^^
@@ -676,20 +680,20 @@ and at SS and FF the paths into and out of the macros are timed with its
 typical delays derated by 10%. The top's Liberty views at SS and FF, the
 top's power and current per rail (section 5.3), its IR drop (section 5.4)
 and the time by which the macros' clock pins run ahead of the ``clk_d2``
-registers (91.7 ps at SS, run 22, flow clock report) are therefore
+registers (63.4 ps at SS, run 24, flow clock report) are therefore
 estimates. The engine
 contains no macro, and none of its views is an estimate.
 
 9 Open at release
 -----------------
 
-Runs 21 and 22 give SIGNOFF PASS at both levels. The release runs of the
-sign-off command (``signoff run --release``) have not been made on them. The
-items below lie outside the sign-off and are open at release.
+Runs 23 and 24 give SIGNOFF PASS at both levels, in the release runs of the
+sign-off command (``signoff run --release``) as well. The items below lie
+outside the sign-off and are open at release.
 
 * The register-file macro has no layout in the kit and a typical timing view
   only. Its 16 instances in the merged GDS are empty, and their LEF
-  obstructions stood in for them in the sign-off checks of run 22. The chip
+  obstructions stood in for them in the sign-off checks of run 24. The chip
   must supply the macro's layout, and the estimates of section 8 stand until
   the macro has a view at each corner.
 * The constraints handed over name each port budget's reference register,
@@ -705,10 +709,11 @@ items below lie outside the sign-off and are open at release.
   makes the write data observable in a scan capture, but the macros
   themselves and their enables and addresses are not observed.
 * The hold margins are small. The top keeps +8.0 ps at FF in the functional
-  mode, and +4.8 ps at FF and +0.8 ps at SS in the shift and capture modes
-  (run 22, sign-off). The engine keeps +4.9 ps at FF in all three modes (run
-  21, sign-off). The flat timing across both levels keeps +4.9 ps at FF in
-  the functional mode (section 7.2). The hold slack of section 3.3 limits
-  how far the chip may skew the neighbours.
+  mode, and +7.3 ps at FF and +8.3 ps at SS in the shift and capture modes
+  (run 24, sign-off). The engine keeps +4.5 ps at FF in the functional mode
+  and +6.0 ps at FF in the shift and capture modes (run 23, sign-off). The
+  flat timing across both levels keeps +5.5 ps at FF in the functional mode
+  (section 7.2). The hold slack of section 3.3 limits how far the chip may
+  skew the neighbours.
 
 * Current density in the grid and at the bump pins is not checked.
