@@ -337,11 +337,8 @@ Level                Share    VDD                       VSS                     
 ===================  =======  ========================  ========================  ======================================
 engine               1%       0.29%                     0.27%                     run 23, sign-off
 top                  2%       1.40%                     1.00%                     run 24, sign-off
-summed at engines    3%       1.307% (``u_engine_5``)   1.230% (``u_engine_3``)   ``make measure-ir-drop``, runs 21, 22
+summed at engines    3%       1.332% (``u_engine_5``)   1.244% (``u_engine_3``)   ``make measure-ir-drop``, runs 23, 24
 ===================  =======  ========================  ========================  ======================================
-
-The summed row keeps the figures of runs 21 and 22, since the summed drop
-was not measured again on runs 23 and 24.
 
 The 3% is counted from the bump pins, which the sign-off run holds at
 exactly 0.63 V and 0 V. The drop in the package and in the chip's grid ahead
@@ -605,8 +602,9 @@ hardened block, and every mode takes the derate of row 3 from one shared
 file. The engine boundary is also judged by the flat timing across both
 levels. Between registers in the functional mode it gives setup +3.5 ps and
 hold +21.5 ps at SS and hold +5.5 ps at FF (the flat session of section 3.2,
-runs 23 and 24). The flat timing of the shift mode was not measured on runs
-23 and 24. Both test modes time the boundary's functional paths (section
+runs 23 and 24). In the shift mode it gives setup +8417.9 ps and hold
++21.5 ps at SS and hold +6.0 ps at FF (``make measure-flat-timing``, runs
+23 and 24). Both test modes time the boundary's functional paths (section
 7.1), and the capture figures are given in section 6.3.
 
 7.3 Crossings

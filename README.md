@@ -170,6 +170,14 @@ Open at release 1.2:
   of run 23), flat hold +5.5 ps at FF, the top's worst hold +7.3 ps at FF in
   the test modes, and the top's worst slew 0.3177 ns at SS against 0.32 ns
   (`input604/A`, sign-off of run 24).
+* The flat timing session lists input port paths without judging them. In
+  the shift and capture modes at SS it reads -0.2 ps of hold on one of 622
+  `clk_ch` input paths (runs 23 and 24; -13.9 ps on 25 paths on runs 21 and
+  22), while the top's sign-off times the same ports against their port
+  budgets with +8.3 ps. The difference between the two port models has not
+  been examined.
+* The integration notes give the TT insertion and the worst slack of each
+  interface from runs 21 and 22 and say so, since no target measures them.
 * The port stage names the one register that it moves, with the reason, and
   stops if that register is no longer the only load of a repair round's
   clock buffer. A layout that makes another port register late needs the
