@@ -176,8 +176,8 @@ Open at release 1.2:
   22), while the top's sign-off times the same ports against their port
   budgets with +8.3 ps. The difference between the two port models has not
   been examined.
-* The integration notes give the TT insertion and the worst slack of each
-  interface from runs 21 and 22 and say so, since no target measures them.
+* The integration notes leave out the insertion at TT and the worst slack
+  of each interface, which no target measures, and say so.
 * The port stage names the one register that it moves, with the reason, and
   stops if that register is no longer the only load of a repair round's
   clock buffer. A layout that makes another port register late needs the
