@@ -1330,7 +1330,59 @@ module ceanothus_det_tb;
     check_registers(case_register(ADDRESS_CONTROL, RESET_CONTROL), 32'd36, case_register(ADDRESS_WARMUP, RESET_WARMUP),
                     case_register(ADDRESS_TARGET_A, RESET_TARGET_A), case_register(ADDRESS_TARGET_B, RESET_TARGET_B),
                     case_register(ADDRESS_ADAPT, RESET_ADAPT));
+
+    check_waiting_configuration();
     check_idle_status(1'b0);
+  endtask
+
+  // Three single-set sectors with llr_ready held low, so the first cannot
+  // finish and the other two wait, each with a different configuration. The
+  // third's first beat must stop ingest, and a write while both wait must
+  // change neither.
+  task automatic check_waiting_configuration();
+    int matched_before;
+    int ended_before;
+    int moved_before;
+    int expected_beats;
+
+    matched_before = u_east.beats_matched;
+    ended_before = u_east.sectors_ended;
+    u_east.ready_percent = 0;
+
+    // first sector, reset values
+    configure("short");
+    moved_before = u_west.beats_moved;
+    queue_case("short", 0, 0);
+    expected_beats = queued_output_beats;
+    wait_until_moved(moved_before + queued_input_beats, 0, 5000, "first sector while llr_ready is low");
+
+    // second sector
+    configure("sweep");
+    moved_before = u_west.beats_moved;
+    queue_case("sweep");
+    expected_beats = expected_beats + queued_output_beats;
+    wait_until_moved(moved_before + queued_input_beats, 0, 5000, "second sector while llr_ready is low");
+
+    // third sector, reset values again
+    configure("short");
+    moved_before = u_west.beats_moved;
+    queue_case("short", 1, 1);
+    expected_beats = expected_beats + queued_output_beats;
+    wait_until_moved(moved_before + 1, 0, 5000, "first beat of the third sector while llr_ready is low");
+
+    // write while two sectors wait
+    write_case_config("config");
+    wait_config_transferred();
+    repeat (40) @(posedge clk_ch);
+    require(u_west.beats_moved == moved_before + 1 && u_east.sectors_ended == ended_before,
+            $sformatf("ingest stopped after the third sector's first beat (%0d of %0d moved) and no llr_end moved: two sectors waited across the write",
+                      u_west.beats_moved - moved_before, queued_input_beats));
+
+    u_east.ready_percent = 100;
+    wait_drained(10000, "sectors that waited across a write");
+    require(u_east.beats_matched - matched_before == expected_beats && u_east.sectors_ended == ended_before + 3,
+            $sformatf("%0d LLR beats of three sectors matched, each with the configuration taken at its ingest_start",
+                      u_east.beats_matched - matched_before));
   endtask
 
   // TRACK0 read back to back while a sector of 400 beats follows one of 60.
