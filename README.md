@@ -199,6 +199,12 @@ Open at release 1.2:
   share `flow/scripts/top/eco_cells.tcl`. The engine's eco and skew stages
   and the retired ECO's `flow/scripts/eco/repair.tcl` keep their own copies
   of the legalize-and-reroute steps.
+* The skid buffer's assertion in `rtl/top/llr_collect.sv` is enabled by
+  `reset_d4` alone, which is undefined before the first channel reset. With
+  random register values at power-up (Verilator `+verilator+rand+reset+2`),
+  the bench stops on it at 4 ns for 4 of 40 seeds (11, 26, 27 and 38, run
+  `phase` at commit f3bd4c9). The sign-off's RTL runs start from zeros and
+  its gate simulations carry no assertions, so neither reaches it.
 
 ## Release 1.1
 
