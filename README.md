@@ -19,7 +19,10 @@ one engine-stage register per engine. One `make signoff` at commit 5111eba
 (engine run 23, top run 24) gave SIGNOFF PASS at both levels in all three
 modes with every own script passing, and the design is signed off on that
 run. The hand-off views were made from the same databases, and `signoff run
---release` gave SIGNOFF PASS at both levels (section "Release 1.2").
+--release` gave SIGNOFF PASS at both levels (section "Release 1.2"). A fresh
+clone of commit f3bd4c9, whose bench also lets two sectors wait with
+different configurations, rebuilt the same layouts as runs 25 and 26 with
+SIGNOFF PASS at both levels and every own script passing.
 
 Release 1.1 is commit f36e81e. It adds the scan capture mode (`test_mode` 1,
 `scan_en` 0) as the third mode of both levels, beside the functional and
@@ -47,15 +50,17 @@ are listed in section "Release 1.2".
 The table below gives each target against the latest measured figure, with the
 run that made it. Runs 23 and 24 are the engine and the top of release 1.2,
 signed off by one `make signoff` at commit 5111eba (section "Release 1.2").
+Runs 25 and 26 rebuilt them at commit f3bd4c9 with the same figures, and the
+testbench rows are from their sign-off.
 The register-file macro has a typical view only, so the top's figures around
 the banks are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, LLR pairs per `clk_d2` cycle | at least 14.23 | 15.845 over one sector of 16 sets of 384 pairs per engine (3,072 beats, 48,960 LLR pairs) | bench `test=workload`, sign-off of run 24 |
-| Testbench, both levels | 12 runs, BENCH PASS | 12 of 12 (15 and 17 bench items), and gate simulation 24 of 24 at both levels | sign-off of runs 23 and 24 |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off of runs 23 and 24 |
-| Mutants caught | 26 of 30, 14 of 20 in control | engine 27 and 16, top 28 and 19 | sign-off of runs 23 and 24 |
+| Testbench, both levels | 12 runs, BENCH PASS | 12 of 12 (15 and 17 bench items), and gate simulation 24 of 24 at both levels | sign-off of runs 25 and 26 |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off of runs 25 and 26 |
+| Mutants caught | 26 of 30, 14 of 20 in control | engine 27 and 16, top 28 and 19 | sign-off of runs 25 and 26 |
 | Engine setup, func SS | 0 ps | +3.5 ps | run 23, sign-off |
 | Engine hold, worst mode and corner | 0 ps | +4.5 ps (func, FF) | run 23, sign-off |
 | Top setup, func SS | 0 ps | +75.3 ps (input `ingest_valid`), outputs +112.7 ps | run 24, sign-off |
@@ -163,6 +168,19 @@ simulation at both levels (0 unknown of 56,736 and of 524,808 unloaded bits,
 0 wrong bits in the bypass check), the four-state reset simulation at 76
 reset timings, the divider phase report, and the eight measurements in the
 targets table.
+
+At commit f3bd4c9 the bench's `config_change` run also holds `llr_ready`
+low behind a first sector, so that two more sectors wait with different
+configurations across a further configuration write, and compares all three
+with the model (run records, section 3.4). `make -j2 signoff SIGNOFF_ARGS="-j
+6"` in a fresh clone of f3bd4c9, with the locked limits beside it and an
+empty build folder, built both levels again as runs 25 and 26 (exit
+0 after 17,956 s). They have the cell counts, wire lengths and slack of runs 23
+and 24 in every mode and corner, and the record check passed at both levels.
+The engine gave SIGNOFF PASS with 28 passed and the top SIGNOFF PASS with 30
+passed, the lock among them, with the bench at 12 of 12 and gate simulation
+at 24 of 24 at both levels, and every own script passed. The hand-off views
+and the release runs were not made again.
 
 Open at release 1.2:
 
